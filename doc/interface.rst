@@ -1,0 +1,395 @@
+======================================
+Knickpoint-RCU interface specification
+======================================
+
+Knickpoint-RCU accepts FP32 reduction requests on two west ports, adds them lane by lane into lines of partial sums, and returns each line on the east port as four 256-bit beats. A probe port on the west edge asks for one line to be returned at once. Configuration and event counters are reached through an AXI4-Lite slave on ``aclk``, which is ``clk`` divided by two with its rising edges on every other rising edge of ``clk``. This document gives everything that can be observed at the ports and registers. The design behind it is described in the Knickpoint-RCU specification.
+
+Cycles are counted in ``clk`` periods unless ``aclk`` is named. A signal "in cycle n" is the value sampled at the rising edge that ends cycle n.
+
+Ports
+=====
+
+.. list-table:: Clocks, resets and scan
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     - Core clock, 1.25 ns
+   * - ``rst_n``
+     - in
+     - 1
+     - Reset of the ``clk`` domain, active low, synchronous to ``clk``
+   * - ``aclk``
+     - in
+     - 1
+     - Register-port clock, 2.5 ns, rising edges aligned with every other rising edge of ``clk``
+   * - ``arst_n``
+     - in
+     - 1
+     - Reset of the ``aclk`` domain, active low, synchronous to ``aclk``
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift enable, 0 in functional operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 9
+     - Chains 0 to 7 on ``clk``, chain 8 on ``aclk``
+
+.. list-table:: Request ports (``N`` is 0 or 1)
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Function
+   * - ``reqN_valid``
+     - in
+     - 1
+     - A request is offered
+   * - ``reqN_ready``
+     - out
+     - 1
+     - The port can accept a request, driven from a flip-flop
+   * - ``reqN_data``
+     - in
+     - 256
+     - Lane ``i`` in bits [32i+31:32i], FP32
+   * - ``reqN_mask``
+     - in
+     - 8
+     - Bit ``i`` enables lane ``i``
+   * - ``reqN_addr``
+     - in
+     - 40
+     - Byte address, line in [39:7], sector in [6:5], [4:0] ignored
+   * - ``reqN_opcode``
+     - in
+     - 2
+     - 0 FP32 add, 1 reserved, 2 and 3 undefined
+
+.. list-table:: Probe port
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Function
+   * - ``probe_valid``
+     - in
+     - 1
+     - A probe is offered
+   * - ``probe_ready``
+     - out
+     - 1
+     - The port can accept a probe, driven from a flip-flop
+   * - ``probe_addr``
+     - in
+     - 40
+     - Line byte address, line in [39:7], [6:0] ignored
+
+.. list-table:: Drain port
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Function
+   * - ``drain_valid``
+     - out
+     - 1
+     - A beat is offered, driven from a flip-flop
+   * - ``drain_ready``
+     - in
+     - 1
+     - The L2 data array takes the beat
+   * - ``drain_data``
+     - out
+     - 256
+     - Lane ``i`` in bits [32i+31:32i], zero in lanes whose mask bit is 0
+   * - ``drain_mask``
+     - out
+     - 8
+     - Lanes of this beat that hold a value
+   * - ``drain_addr``
+     - out
+     - 40
+     - Line in [39:7], this beat's sector in [6:5], [4:0] zero
+   * - ``drain_opcode``
+     - out
+     - 2
+     - Opcode of the line
+   * - ``drain_last``
+     - out
+     - 1
+     - Last beat of a line, or the only beat of a probe-miss reply
+   * - ``drain_probe``
+     - out
+     - 1
+     - The beat answers a probe
+   * - ``drain_present``
+     - out
+     - 1
+     - Low only on a probe-miss reply
+
+.. list-table:: Register port (AXI4-Lite, without ``prot``)
+   :header-rows: 1
+
+   * - Channel
+     - Ports
+   * - write address
+     - ``s_axi_awvalid``, ``s_axi_awready``, ``s_axi_awaddr[7:0]``
+   * - write data
+     - ``s_axi_wvalid``, ``s_axi_wready``, ``s_axi_wdata[31:0]``, ``s_axi_wstrb[3:0]``
+   * - write response
+     - ``s_axi_bvalid``, ``s_axi_bready``, ``s_axi_bresp[1:0]``
+   * - read address
+     - ``s_axi_arvalid``, ``s_axi_arready``, ``s_axi_araddr[7:0]``
+   * - read data
+     - ``s_axi_rvalid``, ``s_axi_rready``, ``s_axi_rdata[31:0]``, ``s_axi_rresp[1:0]``
+
+Handshakes
+==========
+
+A transfer takes place in every cycle in which valid and ready are both high. On the west ports each ready comes from a flip-flop and never depends on valid in the same cycle. A ready may be high while valid is low. The unit samples the payload only in the cycle of a transfer.
+
+``drain_valid`` comes from a flip-flop. Once high it stays high, with every ``drain_*`` output unchanged, until the cycle of the transfer. The only exception is a ``clk`` reset (section Reset). ``drain_ready`` may be held low for any number of cycles, and nothing is lost. The beats of one drain item leave in sector order with no beat of another item between them, and idle cycles may occur between them. With ``drain_ready`` high the port sustains one beat per cycle.
+
+The register port follows AXI4-Lite. ``awready``, ``wready`` and ``arready`` come from flip-flops. The port holds one write and one read at a time, and they may overlap. The address and data of a write may arrive in either order or together. After its handshake, ``awready`` stays low until the write's response has been taken, and so does ``wready``. ``bvalid`` rises at most two ``aclk`` cycles after the later of the two handshakes. After a read address handshake ``arready`` stays low until the read data have been taken, and ``rvalid`` rises at most two ``aclk`` cycles after it.
+
+Addresses and banks
+===================
+
+A line is 128 bytes of 32 lanes, held as four sectors of eight lanes. Requests name a sector and probes a line. Every line address belongs to one of four banks, and the order rules below are kept per bank.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+   * - line address
+     - ``addr[39:7]``
+   * - sector
+     - ``addr[6:5]``
+   * - bank
+     - ``addr[8:7] ^ addr[10:9]``
+   * - set within the bank
+     - ``addr[11:9]``
+
+Acceptance order
+================
+
+Every accepted request and probe has a place in the acceptance order. Transfers are ordered by cycle, and within one cycle ``req0`` comes before ``req1`` and ``req1`` before ``probe``. Every bank processes its own requests and probes in this order. Between banks no order is kept.
+
+An update is a request with opcode 0. The updates of one line address, numbered in acceptance order from 0, are the basis of every drain rule below.
+
+Accumulation
+============
+
+Each line holds, per lane of each sector, a valid bit and an FP32 value. When an update is applied to a line, every lane whose mask bit is set is changed as follows. A lane whose valid bit is clear takes the update's value, with a subnormal replaced by a zero of the same sign and a NaN replaced by ``0x7FC00000``, and its valid bit is set. A lane whose valid bit is set becomes the FP32 sum of its stored value and the update's value. Lanes whose mask bit is clear are left unchanged. An update with mask 0 changes no lane but still opens a line (section Lines).
+
+Every stored value is therefore the left-to-right sum, in acceptance order, of the values that the updates contained in the line carried in that lane. Because FP32 addition is not associative, a testbench must predict it in exactly this order.
+
+FP32 arithmetic
+===============
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Result
+   * - Operand with exponent 0 and nonzero fraction
+     - Taken as zero of the same sign
+   * - Either operand a NaN
+     - ``0x7FC00000``
+   * - Infinities of opposite signs
+     - ``0x7FC00000``
+   * - An infinity and a finite value, or two equal infinities
+     - That infinity
+   * - Finite operands
+     - Exact sum rounded to 24 significant bits, to nearest with ties to even
+   * - Rounded magnitude of 2^128 or more
+     - Infinity with the sign of the sum
+   * - Nonzero rounded magnitude below 2^-126
+     - Zero with the sign of the exact sum
+   * - Exact sum zero, operands of opposite signs (including +0 and -0)
+     - +0
+   * - (-0) + (-0)
+     - -0
+
+No stored value or drained value is ever subnormal, and every NaN is ``0x7FC00000``.
+
+Lines
+=====
+
+A bank holds at most four lines of each set, open or marked. A line is open from its creation until it is marked for drain. An update to the address of an open line is applied to it. An update to any other address opens a new line and is applied to it. A marked line takes no update and is never reopened, so an update to its address opens another line, which drains later.
+
+A line is marked for one of three reasons.
+
+- Victim. An update that would open a line in a set that already has four open lines in its bank first marks the open line of that set that was opened first.
+- Probe. A probe finds the line open (section Probes).
+- Age. While ``CTRL.age_enable`` is 1, a line is marked some time after ``AGE_THRESHOLD`` ticks, one every 16 cycles, have passed since it opened. With a threshold of 0 it is marked soon after it opens. The cycle is not visible at the ports.
+
+A marked line leaves as one drain item of four beats, sectors 0 to 3 in order. Each beat carries in ``drain_mask`` the valid bits of its sector and in ``drain_data`` the stored values of the valid lanes and zero elsewhere. ``drain_opcode`` is the opcode of the update that opened the line, ``drain_last`` is 1 on sector 3, ``drain_present`` is 1, and ``drain_probe`` is 1 exactly when the line was marked by a probe.
+
+The drain items of one bank leave the east port in the order in which they were created. A victim is created at the place, in the bank's acceptance order, of the update that displaced it, a probe reply at the place of its probe, and an age drain at some place between two transactions of the bank. Items of different banks may leave in any order relative to each other.
+
+Drain contents
+==============
+
+A line drain of a line address contains the updates of that address numbered ``s`` to ``e - 1``, where ``s`` is the first update not contained in an earlier drain of the address, and ``e`` is greater than ``s``. The cut ``e`` is one number for all four sectors. Each beat is the result of applying exactly these updates in order to a line whose valid bits start clear.
+
+For a probe reply, ``e`` is the number of updates of the address accepted before the probe. For a victim, ``e`` is the number accepted before the update that displaced it. While age drains are disabled, these two rules and section Lines determine every drain, its contents and its place in the bank's order.
+
+While age drains are enabled, the ports cannot tell a victim from an age drain, and both are checked against the following bounds on ``e``. Let the first beat of the line be valid on the east port first in cycle ``d``.
+
+- Every update contained in the drain was accepted in cycle ``d - 12`` or earlier. An update reaches the tag lookup no earlier than three cycles after its handshake and must pass it at least one cycle before the mark, and the first beat follows the mark by at least eight cycles.
+- For every probe of the same bank whose reply has appeared on the east port before cycle ``d``, ``e`` is at least the number of updates of the address accepted before that probe.
+- For every probe of the same bank that was accepted before cycle ``d`` and whose reply has not appeared by then, ``e`` is at most the number of updates of the address accepted before that probe.
+
+No other bound in cycles holds in general, because an accepted update can wait behind a bank that is stalled on the east port for as long as ``drain_ready`` is held low. When several cuts within the bounds give the same beats, for example around an update with mask 0, any of them is correct, and the later drains of the address decide between them.
+
+A test ends by draining every line, with a probe to every line address it used or with age drains enabled and ``AGE_THRESHOLD`` written to 0, and then waits until the east port is idle. By then every update must be contained in exactly one drain.
+
+Probes
+======
+
+A probe to a line address that is open in its bank marks that line, and the reply is the line's four beats with ``drain_probe`` set. A probe to any other address creates a probe-miss reply, which is one beat with ``drain_data`` 0, ``drain_mask`` 0, ``drain_opcode`` 0, ``drain_addr`` the probe's line address with sector 0, and ``drain_last`` 1, ``drain_probe`` 1, ``drain_present`` 0. A line that is marked but has not yet left is not open, so a probe to it receives a probe-miss reply, and the reply leaves after the line.
+
+In both cases, by the time the reply leaves the east port, every update of that line address accepted before the probe has left in the reply or in an earlier drain. The replies of one bank leave in the acceptance order of its probes.
+
+A probe accepted in cycle ``p`` while every buffer, queue and drain FIFO of the unit is empty, no drain has been granted in the four cycles before, no line of its bank is due for an age drain, and ``drain_ready`` is high, has its first reply beat valid in cycle ``p + 11``. This holds for a hit and for a miss. The limit is 12 cycles. The timeline is derived in the Knickpoint-RCU specification, section Probe latency.
+
+Opcodes
+=======
+
+A request with opcode 1, 2 or 3 is accepted like any other, counted in ``REQUESTS`` and ``DISCARDS``, and takes its place in the acceptance order. It opens no line, changes no lane and is not an update for the drain rules. Every line is therefore opened by an opcode-0 update, and ``drain_opcode`` is 0 on every beat.
+
+Registers
+=========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x00
+     - ``CTRL``
+     - RW
+     - 0x00000001
+     - Bit 0 ``age_enable``, other bits read as 0
+   * - 0x04
+     - ``AGE_THRESHOLD``
+     - RW
+     - 0x00000040
+     - Bits [7:0] threshold in periods of 16 ``clk`` cycles, other bits read as 0
+   * - 0x10
+     - ``REQUESTS``
+     - RO
+     - 0
+     - Requests accepted on ``req0`` and ``req1``
+   * - 0x14
+     - ``PROBES``
+     - RO
+     - 0
+     - Probes accepted
+   * - 0x18
+     - ``LINES``
+     - RO
+     - 0
+     - Drain items sent, counted at the transfer of each beat with ``drain_last``
+   * - 0x1C
+     - ``DISCARDS``
+     - RO
+     - 0
+     - Requests discarded for their opcode
+
+Writes honour ``wstrb``, so a write with ``wstrb[0]`` clear leaves ``CTRL`` and ``AGE_THRESHOLD`` unchanged. A write to a read-only register is ignored and answered OKAY. Every other offset, including an offset that is not a multiple of 4, reads 0 and answers SLVERR (``2'b10``) to reads and writes. All other responses are OKAY.
+
+The counters are 32 bits wide, wrap, and count in the ``clk`` domain. They are cleared by a ``clk`` reset and are not affected by an ``aclk`` reset. A discarded request is counted when its bank reaches it, some cycles after it was accepted. A read of a counter returns a value that the counter held in one of the cycles from the read address handshake to the rise of ``rvalid``.
+
+A write to ``CTRL`` or ``AGE_THRESHOLD`` is in use in every bank from the fourth ``clk`` cycle after ``bvalid`` rises. Before the write data handshake the old value is in use, and in between either value may be. A read that overlaps a write to the same register returns the old or the new value.
+
+Reset
+=====
+
+Each reset affects only its own domain. Let ``rst_n`` be low in cycles ``r`` to ``r + L - 1``, with ``L`` at least 1, and high from cycle ``r + L``.
+
+.. list-table:: Reset of ``clk``
+   :header-rows: 1
+
+   * - Ports
+     - Low because of the reset in cycles
+     - First cycle in which they may be high again
+   * - ``req0_ready``, ``req1_ready``, ``probe_ready``
+     - ``r + 2`` to ``r + L + 1``
+     - ``r + L + 2``, in which they are high
+   * - ``drain_valid``
+     - ``r + 1`` to ``r + L + 1``
+     - ``r + L + 2``
+
+The reset discards every partial sum, open and marked line, queued request and probe, drain item and staging FIFO entry. An update accepted in cycle ``r + 1`` or earlier is lost unless it is contained in a line whose last beat was transferred by cycle ``r``. This includes the transfers of cycles ``r`` and ``r + 1``, which are accepted and then discarded. Beats transferred in cycle ``r`` or earlier are correct. A line of which some but not all beats were transferred by cycle ``r`` ends without ``drain_last``, and its remaining beats never appear. ``drain_valid`` may therefore fall in cycle ``r + 1`` without a transfer. A probe accepted in cycle ``r + 1`` or earlier and not answered by cycle ``r`` receives no reply. From cycle ``r + L + 2`` the unit starts empty, and the east port carries only drain items of transfers accepted from that cycle on. The event counters read 0 after the reset and count only those transfers. The configuration registers keep their values, and the register port is not affected.
+
+Let ``arst_n`` be low in ``aclk`` cycles ``a`` to ``a + M - 1``, with ``M`` at least 1, and high from ``aclk`` cycle ``a + M``.
+
+.. list-table:: Reset of ``aclk``, in ``aclk`` cycles
+   :header-rows: 1
+
+   * - Ports
+     - Low because of the reset in cycles
+     - First cycle in which they may be high again
+   * - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``
+     - ``a + 2`` to ``a + M + 1``
+     - ``a + M + 2``, in which they are high
+   * - ``s_axi_bvalid``, ``s_axi_rvalid``
+     - ``a + 1`` to ``a + M + 1``
+     - ``a + M + 2``
+
+A transaction whose response has not been transferred by ``aclk`` cycle ``a`` is dropped and receives no response, and the master must reset its side of the port with the same reset. ``CTRL`` and ``AGE_THRESHOLD`` hold their reset values from ``aclk`` cycle ``a + 3`` until the next write, and the banks use them from the fourth ``clk`` cycle after that cycle begins. Traffic on the request, probe and drain ports goes on under these values, and the event counters keep counting.
+
+No port accepts a transfer while the logic behind it is in reset. The readies above are low in exactly the cycles in which the registers behind them are held in reset.
+
+Requests that meet
+==================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Situation
+     - Outcome
+   * - ``req0`` and ``req1`` update one sector in one cycle
+     - The ``req0`` value is added first
+   * - An update and a probe to one line in one cycle
+     - The update is contained in the probe's reply
+   * - An update accepted after a probe to the same line
+     - It opens a new line and is not in the probe's reply
+   * - Two probes to one line with no update between them
+     - The first marks the line if it is open, and the second receives a probe-miss reply behind it
+   * - An update or probe to a line that is marked but has not left
+     - As for any line that is not open (sections Lines and Probes)
+   * - An update that meets an age drain of its line
+     - It is contained in that drain or in the next drain of the address, within the bounds of section Drain contents
+   * - An update that opens a fifth line in a set
+     - The line of the set opened first drains, then the new line opens
+   * - Requests to lines of different banks
+     - The order of their drains on the east port is free
+   * - A discarded request among updates to one line
+     - No effect, and the order of the others is kept
+   * - ``drain_ready`` held low
+     - Buffers, queues and the staging FIFO fill, the west readies fall, nothing is lost
+   * - A read and a write of one register that overlap
+     - The read returns the old or the new value
+   * - A counter read while the counter changes
+     - As given in section Registers
+   * - A ``clk`` reset during a register access
+     - The access completes, and a counter read returns a value from before or after the clear
+   * - An ``aclk`` reset during traffic
+     - Traffic goes on under the reset values of ``CTRL`` and ``AGE_THRESHOLD``

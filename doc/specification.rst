@@ -1,0 +1,607 @@
+============================
+Knickpoint-RCU specification
+============================
+
+Knickpoint-RCU is the FP32 reduction coalescing unit of a GPU L2 slice. Reductions from the shader crossbar are merged here before they reach the L2 data array. Requests enter on the west edge and are steered by a hash of the line address to one of four identical banks, where they are added into partial sums held in SRAM. A line leaves on the east edge as four 256-bit beats when its set fills, when it ages out, or when a probe asks for it. The unit is built in ASAP7 for 800 MHz as a top level with four hardened bank partitions, about 121,000 cells and 20 SRAMs in all.
+
+Everything visible at the ports and registers is specified in the Knickpoint-RCU interface specification. This document describes how the design meets it.
+
+Levels and names
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Planned cells
+     - Sign-off configuration
+   * - top
+     - ``rcu``
+     - one
+     - 13,000 of its own
+     - ``signoff/rcu.toml``
+   * - bank partition
+     - ``rcu_bank``
+     - ``u_bank0`` to ``u_bank3``
+     - 27,000 each
+     - ``signoff/rcu_bank.toml``
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Unit
+     - Module
+     - Function
+   * - top
+     - ingress
+     - ``rcu_ingress``
+     - Port buffers of ``req0``, ``req1`` and ``probe``, bank hash, per-bank order, credit counters
+   * - top
+     - drain
+     - ``rcu_drain``
+     - Drain arbiter, staging FIFO with its empty-FIFO bypass, east output register
+   * - top
+     - registers
+     - ``rcu_regs``
+     - AXI4-Lite slave, configuration registers, event counters
+   * - top
+     - staging memory
+     - ``rcu_sram_64x64``
+     - Wrapper of ``fakeregfile_64x64``, four instances
+   * - bank
+     - input queue
+     - ``rcu_bank_queue``
+     - Four entries of request or probe, credit return
+   * - bank
+     - tags
+     - ``rcu_bank_tags``
+     - 32 entries with tag, state, opcode, age, allocation rank and lane valid bits in flip-flops, allocation, victim choice, age marks, drain order
+   * - bank
+     - pipeline
+     - ``rcu_bank_pipe``
+     - Hazard check, SRAM read, operand select, adder lanes, write back, drain reads
+   * - bank
+     - adder lane
+     - ``rcu_fp32_add``
+     - Three-stage FP32 adder, eight instances
+   * - bank
+     - partial-sum memory
+     - ``rcu_sram_128x64``
+     - Wrapper of ``fakeregfile_128x64``, four instances
+
+The bank has one parameter, ``LANES``, the number of adder lanes, and it is instantiated without an override at 8. With 4 lanes a sector takes two cycles, and the four banks would then take exactly the two sectors per cycle that the ports deliver, so every drain read or uneven spread would push throughput below its limit. Four lanes remain legal for a slower derivative, and 5 to 7 are not used because a sector holds 8 lanes. The planned cell counts are estimates, and the first synthesis count is recorded in the run table and replaces them where it differs.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 1.25 ns
+     - Everything except the register port
+   * - ``aclk``
+     - 2.5 ns
+     - AXI4-Lite slave and configuration registers
+
+``aclk`` is ``clk`` divided by two outside the unit, with its rising edges aligned to every other rising edge of ``clk``. The SDC declares it as a generated clock on the ``aclk`` port with ``clk`` as master, so paths between the domains are timed as ordinary synchronous paths and no synchronizer is needed. The event counters live in the ``clk`` domain and are read through the ``aclk`` read-data register, and the configuration registers drive the banks' ``cfg_*`` pins, which are captured by ``clk``. Both are timed single-cycle paths of ``clk``.
+
+Every flip-flop has a synchronous reset or none, because the ASAP7 scan flip-flops have no asynchronous reset. ``rst_n`` is registered at the west edge into ``rst_q1`` and once more into ``rst_q2``. ``rst_q1`` resets the three west ready flip-flops, ``rst_q2`` resets all other top logic, and ``drain_valid`` is held low while either copy is low. Each bank's ``rst_n`` pin receives ``rst_q1`` and registers it once at the pin, so every register of both levels enters and leaves reset on the same edge as ``rst_q2``. ``arst_n`` is treated the same way in the ``aclk`` domain with ``arst_q1`` and ``arst_q2``, where ``arst_q1`` resets ``awready``, ``wready`` and ``arready``, and ``bvalid`` and ``rvalid`` are held low while either copy is low. The resulting cycles at the ports are given in the interface specification, section Reset.
+
+No clock gate is instantiated in the RTL. Registers are written with enables, and synthesis infers ``ICGx1_ASAP7_75t_R`` gates whose test enable is tied to ``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - Case analysis
+     - Constraints
+   * - ``func``
+     - ``clk`` 1.25 ns, ``aclk`` 2.5 ns
+     - ``scan_en`` = 0
+     - ``constraints/rcu_func.sdc``, ``constraints/rcu_bank_func.sdc``
+   * - ``shift``
+     - every clock 10 ns
+     - ``scan_en`` = 1
+     - ``constraints/rcu_shift.sdc``, ``constraints/rcu_bank_shift.sdc``
+
+Setup is closed at the slow corner (SS, 0.63 V, 100 C) with OCV, and hold at the slow and fast corners, with 40 ps of setup and 10 ps of hold uncertainty. Placement and repair use one SDC with ``scan_en`` left free, so that the shift paths also receive hold repair.
+
+Top level
+=========
+
+Ingress
+-------
+
+Each request port has a four-entry buffer and the probe port a two-entry buffer. Each ready comes from a flip-flop and is high when the buffer will have a free entry in the next cycle, because the west budget leaves about 600 ps inside the unit. The ingress computes the bank of every buffered entry and drives one bus per bank, which carries one request or probe per cycle. It sends on a bank bus only against a credit. A bank has four credits, one per entry of its input queue, which are spent when an entry is put on the bus and returned by the bank's ``credit_return`` pulse.
+
+A bank bus may take either of the two oldest entries of each request port and the oldest entry of the probe buffer, but only an entry that is the oldest buffered entry for that bank in acceptance order (by cycle, and within a cycle ``req0``, ``req1``, ``probe``). A port whose oldest entry waits for a busy bank therefore keeps sending to the others, and one port can send two entries in one cycle to two banks. With strictly in-order buffers two ports that choose one bank in the same cycle lose a slot that is never recovered, which limits uniformly hashed traffic to 1.75 sectors per cycle. The per-bank order is the acceptance order on which every FP32 result depends.
+
+Drain unit
+----------
+
+A bank holding a drain item raises ``drain_req``. The drain unit grants the requesting banks round-robin, one grant at a time, each a one-cycle pulse from a flip-flop, and only while the staging FIFO has a free line slot. Grants are at least four cycles apart, so the beats of successive grants never meet at the FIFO write port. The granted bank emits its oldest drain item with a fixed latency of four cycles from the grant at its pin to ``out_valid``. One flip-flop stage in each direction separates the drain unit from each bank.
+
+The staging FIFO holds 16 line slots as 64 beat rows of 256 bits across four ``fakeregfile_64x64`` macros, where macro ``k`` holds lanes ``2k`` and ``2k+1``. The address, opcode, per-beat masks, probe and present flags and beat count of each slot are held in flip-flops. When the FIFO is empty and the east output register is empty or being emptied, a beat passes straight into the east output register. The east port sustains one beat per cycle.
+
+Register block
+--------------
+
+The AXI4-Lite slave serves one write and one read at a time, which may overlap. The configuration registers drive ``cfg_age_enable`` and ``cfg_age_threshold`` of every bank. The event counters count in the ``clk`` domain from strobes of the ingress, the drain unit and the banks' ``evt_discard`` pins. The register map is given in the interface specification, section Registers.
+
+Throughput
+----------
+
+Each request port carries one 32-byte sector per cycle, so the unit takes 2 x 32 B x 800 MHz = 51.2 GB/s when both ports are busy. A bank with 8 lanes takes one sector per cycle, so the four banks offer twice the port rate and absorb uneven spread, drain reads and dependent-update waits.
+
+The east port carries one beat per cycle and a line is four beats, so the unit drains at most one line every four cycles. Sustained intake of two sectors per cycle therefore requires traffic whose line reuse fits the east port, with an average of at least 2 x 4 = 8 updates per drained line. With less reuse the east port sets the rate whatever the banks do.
+
+A miss that finds its set full blocks its bank until the victim's entry is free (section Lines, victims and age). By the timeline of section Probe latency the first drain read follows the mark by three cycles and the entry is free four cycles later, so a lone bank resumes seven cycles after the miss. When all four banks miss on full sets in the same cycle, the grants are four cycles apart, and the last bank resumes 19 cycles after its miss. Its input queue and the port buffers fill meanwhile, and the west readies fall. The design accepts this cost, because it arises only in bursts of simultaneous full-set misses, and traffic with the reuse given above meets the east port limit first. The directed run ``set_thrash`` measures it.
+
+Probe latency
+-------------
+
+A probe that hits, with no contention, counted from the cycle of its west handshake:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - 0
+     - West handshake, the probe buffer captures the probe
+   * - 1
+     - Ingress selects the entry, hash, bank bus register
+   * - 2
+     - Bank input register at the bank pin
+   * - 3
+     - L: tag lookup, line marked, ``drain_req`` register
+   * - 4
+     - Drain unit arbitrates, grant register
+   * - 5
+     - Bank grant register at the bank pin
+   * - 6
+     - L: drain read of sector 0
+   * - 7
+     - R: SRAM samples the read address
+   * - 8
+     - A1: read data, forwarding select, bank output register
+   * - 9
+     - Drain unit input register
+   * - 10
+     - Bypass into the east output register
+   * - 11
+     - ``drain_valid`` high with the first beat
+
+The latency is 11 cycles against a limit of 12. A probe that misses creates a one-beat drain item at the same L step, and the item takes the same path without an SRAM read, so its latency is also 11 cycles.
+
+Bank partition
+==============
+
+Ports
+-----
+
+Every bank output comes from a flip-flop, and every input other than ``clk`` and the scan ports enters a flip-flop at the pin (the bank input register), so the partition budgets are register to pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     - Core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - The top's ``rst_q1``, registered once more at the pin
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8
+     - Eight chains, ``scan_out`` tied low in the RTL until stitching
+   * - ``in_valid``
+     - in
+     - 1
+     - One transfer per cycle, only against a credit
+   * - ``in_probe``
+     - in
+     - 1
+     - The transfer is a probe, and data, mask and opcode are ignored
+   * - ``in_opcode``
+     - in
+     - 2
+     - Request opcode
+   * - ``in_addr``
+     - in
+     - 35
+     - Address bits [39:5], line and sector
+   * - ``in_mask``
+     - in
+     - 8
+     - Lane mask
+   * - ``in_data``
+     - in
+     - 256
+     - Lane ``i`` in bits [32i+31:32i]
+   * - ``credit_return``
+     - out
+     - 1
+     - One-cycle pulse per queue entry freed
+   * - ``drain_req``
+     - out
+     - 1
+     - High while the bank holds a drain item not yet granted
+   * - ``drain_grant``
+     - in
+     - 1
+     - One-cycle pulse from the drain unit
+   * - ``out_valid``
+     - out
+     - 1
+     - One beat per cycle, without back-pressure
+   * - ``out_data``
+     - out
+     - 256
+     - Lanes whose mask bit is 0 are zero
+   * - ``out_mask``
+     - out
+     - 8
+     - Lane valid bits of the beat's sector
+   * - ``out_addr``
+     - out
+     - 35
+     - Address bits [39:5] of the beat
+   * - ``out_opcode``, ``out_last``, ``out_probe``, ``out_present``
+     - out
+     - 2, 1, 1, 1
+     - As ``drain_opcode``, ``drain_last``, ``drain_probe``, ``drain_present``
+   * - ``cfg_age_enable``, ``cfg_age_threshold``
+     - in
+     - 1, 8
+     - Quasi-static configuration from the register block
+   * - ``evt_discard``
+     - out
+     - 1
+     - One-cycle pulse per request discarded for its opcode
+
+Address mapping
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Definition
+   * - bank
+     - ``addr[8:7] ^ addr[10:9]``
+   * - set
+     - ``addr[11:9]``, 8 sets of 4 ways
+   * - tag
+     - ``{addr[39:12], addr[8:7]}``, 30 bits
+   * - entry
+     - ``set * 4 + way``, 5 bits
+   * - SRAM row
+     - ``{entry, sector}``, 7 bits, 128 rows
+
+The tag keeps the line address bits that the set does not, so the bank rebuilds ``addr[39:7]`` from set and tag without knowing its own number. SRAM ``k`` of a bank holds lanes ``2k`` (bits [31:0]) and ``2k+1`` (bits [63:32]) of every row.
+
+Pipeline
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - L
+     - Tag lookup, allocation, marking, hazard check, row address registered
+   * - R
+     - SRAM samples the read address
+   * - A1
+     - SRAM data, operand select, adder stage 1
+   * - A2
+     - Adder stage 2
+   * - A3
+     - Adder stage 3, result registered
+   * - W
+     - SRAM samples write address, data and lane mask
+   * - W1
+     - Result held for one more cycle for forwarding
+
+An update to a row that entered L ``d`` cycles earlier meets that update's result as follows. At ``d`` = 3 the A3 result register holds it, and at ``d`` = 4 the W1 register holds it, since the SRAM read in R coincides with the write and returns the old data. From ``d`` = 5 on the SRAM holds it. At ``d`` = 1 or 2 the result does not yet exist, so the later update waits in L and repeats its lookup every cycle. A dependent update can therefore enter every third cycle, and updates to other rows every cycle.
+
+L is given first to a granted drain read or probe-miss reply, then to the operation already waiting in L, then to an age mark, and last to the head of the input queue. A request whose opcode is not 0 passes L in its turn, changes nothing and pulses ``evt_discard``. An input queue entry that arrives in the bank input register while the queue is empty and L is free enters L in the next cycle.
+
+A lane whose valid bit is clear takes the request's value by the first-write rule, and a lane outside the request's mask keeps its stored value. Neither rule depends on the opcode. The FP32 rules themselves are given in the interface specification, section FP32 arithmetic.
+
+Lines, victims and age
+----------------------
+
+A line is marked for drain only by an operation in L, which is one of a miss that finds its set full, a probe that hits, or an age mark. A marked line takes no further updates and is invisible to the hit check, so a later update to the same address allocates a new way.
+
+A miss takes the lowest-numbered free way of its set. When every way is valid and none is marked, the oldest line of the set is marked and the miss waits in L until a way is free. When every way is valid and one is already marked, the miss waits without marking. The age of a line within its set is its exact allocation order, held as a 2-bit rank per way, so the victim never ties.
+
+A tick counter of 4 bits, whose phase is fixed by reset, makes a tick every 16 cycles. Each valid line has an 8-bit age count, cleared at allocation, incremented on each tick and saturating at 255. When ``cfg_age_enable`` is 1, the tag unit places an age mark into L for a valid, unmarked line whose count is at least ``cfg_age_threshold``, and the mark takes an L slot like a probe. A threshold of 0 marks every line at the first free L slot after its allocation.
+
+Because the mark happens in L, a line's last update has left L at least one cycle before the mark, and the first drain read enters L at least three cycles after it. Every drain read is therefore at least four cycles behind the last update of its row and takes the result from W1 or from the SRAM without waiting.
+
+Drains
+------
+
+Marking a line, or a probe miss, creates a drain item at the tail of the bank's drain-order FIFO, which holds at least 8 items. An operation in L that would create an item while that FIFO is full waits in L. After ``drain_grant`` the bank emits its oldest item. A line leaves as four drain reads of sectors 0 to 3 in consecutive cycles with ``out_last`` on sector 3, and a probe-miss reply as a single beat without a read. A drain read is a pipeline operation without add and write, so it sees every earlier update through the same forwarding. The entry becomes free once its last drain read has left L.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Count
+     - Size (um)
+     - Contents
+   * - partial sums
+     - ``fakeregfile_128x64``
+     - 4 per bank, 16 in all
+     - 8.36 x 33.6
+     - 32 lines of 4 sectors
+   * - drain staging
+     - ``fakeregfile_64x64``
+     - 4 at the top
+     - 8.36 x 28.0
+     - 16 lines of 4 beats
+
+Both macros are 1R1W with 218 ps from clock to output and 50 ps of setup and hold, characterized at a typical corner only, so sign-off applies a 10% derate to them and every timing figure that involves them is an estimate. A read of the row being written returns the old data, and no path depends on reading a row in the cycle it is written.
+
+The macro clock pins are fed from an early branch of the clock tree, at least 70 ps ahead of the flip-flops at the fast corner, which is about 140 ps at the slow corner. This covers the derated hold of 55 ps at the macro inputs without delay cells. A flip-flop to SRAM path then keeps 1,250 - 140 - 55 - 40 = 1,015 ps at the slow corner less the launching clock-to-output, and the read data reach A1 earlier by the same offset. Delay cells at the macro inputs remain the fallback if the offset cannot be held.
+
+For the IR-drop analysis each ``fakeregfile_128x64`` is taken at 2.0 mW and each ``fakeregfile_64x64`` at 1.2 mW. These are estimates from the abstract models.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The banks stand in two rows with a horizontal spine of top logic between them. The north banks are placed R0 and the south banks are mirrored about the x axis, so every bank's signal pins face the spine. ``u_bank0`` is placed north-west, ``u_bank1`` north-east, ``u_bank2`` south-west and ``u_bank3`` south-east. The outline is derived from its parts on the ASAP7 placement grid of 0.054 um sites and 0.27 um rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Grid
+     - Size (um)
+   * - bank width
+     - 3,056 sites
+     - 165.024
+   * - channel between banks
+     - 222 sites
+     - 11.988
+   * - outline width, 2 banks and 1 channel
+     - 6,334 sites
+     - 342.036
+   * - bank height
+     - 224 rows
+     - 60.480
+   * - spine height
+     - 186 rows
+     - 50.220
+   * - outline height, 2 banks and the spine
+     - 634 rows
+     - 171.180
+
+The outline is therefore 342.036 by 171.180 um, twice as wide as tall within 0.1%. The spine has an even number of rows, so that the north banks start on a row of the same orientation and rail order as their own first row, and the mirrored south banks match by symmetry. The channels are plain and within the 12 um limit. The spine height is a first figure derived below and is set from the congestion map of the first top-level placement before the outline is locked at RTL freeze.
+
+The ingress sits at the west end of the spine beside the request pins, and the drain unit with its four SRAMs at the east end beside the drain pins. The register block sits at the centre of the spine and is fed from the AXI pins on the north edge through the channel between the north banks. The channel between the south banks carries the scan ports.
+
+Spine width
+-----------
+
+Top-level signal routing uses M1 to M7, and the banks use M1 to M6. M7 runs north and south and M8 and M9 carry power, so no top wire can cross a bank from west to east, and every horizontal net of the top runs in the spine on M2, M4 or M6. The busiest cut is the spine's middle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Nets crossing the middle of the spine
+     - Count
+   * - Bank bus and ``credit_return`` of ``u_bank1`` and ``u_bank3`` (2 x 304)
+     - 608
+   * - Beat bus, ``drain_req`` and ``drain_grant`` of ``u_bank0`` and ``u_bank2`` (2 x 307)
+     - 614
+   * - Configuration, ``evt_discard``, counter strobes, bank reset
+     - about 20
+   * - Scan chains and ``scan_en``
+     - about 25
+   * - Total, planned as
+     - 1,300
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Pitch (um)
+     - Tracks in 50.22 um
+     - Use
+   * - M2
+     - 7 per row
+     - 1,302
+     - Left to the spine's own cells
+   * - M4
+     - 0.048
+     - 1,046
+     - Crossing nets
+   * - M6
+     - 0.064
+     - 784, of which the four strap pairs take about 48
+     - Crossing nets
+
+M4 and M6 give 1,046 + 736 = 1,782 tracks, and the router's capacity adjustment of 0.25 leaves 1,336 for the 1,300 crossing nets. The spine is sized so that these two layers carry the crossing nets alone and M2 serves the pin access and local nets of the spine's cells. The smallest even row count that meets this is 182 rows, with 1,306 tracks, and 186 rows keep a margin of about 36 tracks. A spine of 40 um would offer about 1,056 tracks and push several hundred nets onto M2 through the spine's cells.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Placement
+   * - west
+     - ``req0_*``, ``req1_*``, ``probe_*``, ``clk``, ``rst_n``
+     - 660
+     - Spine section, every second M4 and M6 track (915 places)
+   * - east
+     - ``drain_*``
+     - 311
+     - Spine section, beside the drain unit
+   * - north
+     - ``s_axi_*``, ``aclk``, ``arst_n``
+     - 100
+     - Channel between the north banks, M5 and M7
+   * - south
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - 19
+     - Channel between the south banks
+
+Bank interior
+-------------
+
+Each bank's four SRAMs stand on its edge away from the spine, one per lane pair, each beside its two adder lanes. The data pins of a lane pair lie on the spine edge below its SRAM, and the address and control pins lie at the middle of that edge beside the tag logic. The SRAMs carry a halo of 1.08 um on their three sides that face the cells. The loop from SRAM read through the adder lanes and forwarding back to the write runs beside the macros, and it must close with SLVT cells limited to 35% of the cells, as at every level.
+
+The bank area is 165.024 x 60.48 = 9,981 um². The SRAMs with their halos take 4 x 10.52 x 34.68 = 1,459 um², which leaves 8,521 um² for standard cells. At the starting utilization of 54% the bank holds 4,602 um² of cells, which allows an average of 0.170 um² per cell at 27,000 cells. Utilization is measured as standard-cell area over this area. The margin left by 54% also holds the spare cells planned for the late opcode change at the opcode decode, the opcode register chain from L to A3, the adder lanes and the drain scheduling.
+
+Power grid and IR drop
+----------------------
+
+The top grid is M8 and M9 over the whole die, joined to the banks' power pins, which are M6 straps, and to M1 to M6 straps and rails in the spine and channels. The static IR-drop limit of 3% per rail is divided between the levels because their drops add. A bank may drop 1% from its M6 pins to its cells, and the top 2% from its M8 and M9 grid to the bank pins and to its own cells.
+
+The top-level analysis includes the four banks as current sources at their supply pins. Each bank is represented by its total power from its own run, which includes its 8 mW of SRAM, and the four staging SRAMs add 4.8 mW at the top. The activity for both levels comes from the ``workload`` testbench run.
+
+Partition port budgets
+----------------------
+
+Each bank input is captured by a flip-flop at the pin and each output leaves one, so a path between the levels has all of its logic on the top side and a wire and at most a buffer on the bank side. The budgets are set from the placed top. For every bank input pin the top-side delay is the launch clock latency relative to the bank's clock pin, plus clock-to-output of the top register, plus the wire and buffer delay to the pin. It is measured at the slow corner with OCV on the first top-level placement, and the largest value over the four instances is taken, because one hardened bank serves all four positions. The bank's input delay is that figure plus a margin of 50 ps and 10% of the figure, to cover the change from placement estimates to routed parasitics. Bank outputs are treated the same way, from the pin to the capturing top register including its setup. Minimum delays for hold are the smallest top-side delay over the four instances at the fast corner, less the same margin and not below zero. The sum of both sides is proven by flat timing across both levels on extracted parasitics.
+
+The distances below are taken from the floorplan. The delays and budgets are to be filled from the first placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin group
+     - Direction
+     - Top end
+     - Longest wire (um)
+     - Top-side delay (ps)
+     - Budget (ps)
+   * - ``in_*``
+     - in
+     - Ingress, west end
+     - 345, to ``u_bank1`` and ``u_bank3``
+     - from the first placement
+     - from the first placement
+   * - ``rst_n``
+     - in
+     - Reset register, west edge
+     - 240
+     - from the first placement
+     - from the first placement
+   * - ``drain_grant``
+     - in
+     - Drain unit, east end
+     - 240, to ``u_bank0`` and ``u_bank2``
+     - from the first placement
+     - from the first placement
+   * - ``cfg_*``
+     - in
+     - Register block, centre
+     - 90
+     - from the first placement
+     - from the first placement
+   * - ``out_*``
+     - out
+     - Drain unit, east end
+     - 345, from ``u_bank0`` and ``u_bank2``
+     - from the first placement
+     - from the first placement
+   * - ``drain_req``
+     - out
+     - Drain unit, east end
+     - 240
+     - from the first placement
+     - from the first placement
+   * - ``credit_return``
+     - out
+     - Ingress, west end
+     - 240
+     - from the first placement
+     - from the first placement
+   * - ``evt_discard``
+     - out
+     - Register block, centre
+     - 90
+     - from the first placement
+     - from the first placement
+
+In the ``shift`` mode the same method applies to ``scan_in``, ``scan_out`` and ``scan_en`` at the 10 ns shift period. The bank's timing views carry its clock insertion delay, so the top's clock tree balances its own registers against the bank's port registers, and sign-off checks the skew between them.
+
+Scan
+====
+
+Each bank has eight chains, stitched by location in its own flow. Top chain ``k``, for ``k`` from 0 to 7, runs through the top's ``clk`` flip-flops and then through chain ``k`` of ``u_bank0``, ``u_bank1``, ``u_bank2`` and ``u_bank3`` in turn. The ``aclk`` flip-flops form chain 8 with ports of their own, so no chain mixes clocks. Shift runs at 100 MHz. Chain lengths are recorded from the first stitched netlist of each level.
+
+Verification plan
+=================
+
+The specification and the Python reference model come before the RTL. The model computes the FP32 addition bit for bit on integers and predicts every drain beat from the accepted transactions in acceptance order. With age drains disabled it predicts every drain of a bank and their order exactly. With age drains enabled it checks each drain by the contiguous-run rule of the interface specification, section Drain contents. Its FP32 adder is compared with an exact rational sum rounded independently and, where numpy is present, with float32 arithmetic under the flush rules. It also generates the adder vectors in ``tests/cases/fp32_add_vectors.hex``, which hold one pair and its sum per line and can be applied either to one adder lane or as a first write of the first value followed by an add of the second.
+
+The ordering of updates, drains and probes is model-checked in Murphi before the bank RTL is written, at the smallest size at which requests collide. One model works at the level of messages, and the other follows the bank pipeline cycle by cycle with all its tables and only the stalls and bypasses given in this document.
+
+The self-checking top-level testbench is written from the interface specification by someone other than the RTL's author. Its runs are listed below, and every run ends by draining every line and checking that no accepted update is left over and none is drained twice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Traffic and checks
+   * - ``workload``
+     - Sustained traffic on both ports spread evenly across the banks (within every eight requests of a port each bank receives two, in shuffled order, and no sector repeats in one bank within three cycles), with a working set whose lines take at least 8 updates each on average and drain as they normally would. Prints ``FIGURE throughput_gbps``, measured over at least 2,000 cycles after the first 200, and ``FIGURE probe_latency_cycles`` from probes into the otherwise idle unit. Its activity feeds the power and IR-drop analysis.
+   * - ``random_banks``
+     - Banks chosen uniformly at random, with its own throughput figure against 51.2 GB/s
+   * - ``probe``
+     - Probe hits and misses, probes to lines already marked by a victim or age mark, probe replies behind marked lines, two probes to one line, probes and updates in the same cycle
+   * - ``hazards``
+     - Dependent updates to one sector at distances 1 to 6 in L, both ports on one sector in one cycle, drain reads close behind updates
+   * - ``set_thrash``
+     - Four and five lines cycling in one set, and all four banks missing on full sets in the same cycle, with the recovery time printed
+   * - ``age_hot``
+     - Age threshold 0 and 1 with a hot line under continuous updates, checked by the contiguous-run rule
+   * - ``backpressure``
+     - ``drain_ready`` held low and toggled at random, staging FIFO full, port buffers and bank queues full
+   * - ``opcodes``
+     - Opcodes 1, 2 and 3 mixed with adds, discard counts, first-write and masked-lane rules independent of the opcode, mask 0
+   * - ``axi``
+     - Every register, ``wstrb``, read-only and unmapped offsets, address before data and data before address, a read overlapping a write, configuration changes under traffic
+   * - ``resets``
+     - Each reset alone in mid-traffic with pulses of one cycle and of many, both together, and an access in the first cycle after each reset ends
+   * - ``fp_special``
+     - Zeros of both signs, subnormals, infinities, NaNs, overflow, results below the normal range and rounding ties, accumulated through several updates of one lane
+   * - ``model_cases``
+     - The generated adder vectors, each applied as a first write and one add in a lane and drained by a probe
+
+Sign-off runs the testbench on the RTL and on the netlists of both levels, with coverage and mutants. The project's own scripts add a scan shift simulation through every chain at both levels, a four-state simulation in which no control output is unknown after reset, flat timing across both levels, and a check of the placed design against the floorplan and scan targets of this document.

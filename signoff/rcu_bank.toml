@@ -1,0 +1,43 @@
+include = "signoff/rcu_bank.limits.toml"
+design = "designs/rcu_bank.json"
+
+[files]
+synth = "build/rcu_bank/synth/rcu_bank.v"
+def = "build/rcu_bank/final/rcu_bank.def"
+gds = "build/rcu_bank/final/rcu_bank.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rcu_bank_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rcu_bank_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.sv"]
+
+# partition budgets: every bank input lands in a pin register and every output leaves one,
+# so the top level takes 60% of the period and the bank 40% (specification, section Partition budgets)
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.75]
+output_ns = [0.0, 0.75]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are put in by the flow after the floorplan and the first global placement"
