@@ -1,0 +1,58 @@
+BANK_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT := $(abspath $(BANK_FLOW)/../..)
+
+export DESIGN_NAME = rcu_bank
+export DESIGN_NICKNAME = rcu_bank
+export PLATFORM = asap7
+
+# netlist and constraints
+export SYNTH_NETLIST_FILES ?= $(PROJECT)/build/rcu_bank/synth/rcu_bank.v
+export SDC_FILE = $(PROJECT)/constraints/rcu_bank_flow.sdc
+export BANK_SDC = $(SDC_FILE)
+
+# libraries: slow corner for setup, fast for hold, three thresholds
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Only flops with a scan twin may be placed, and scan flops and clock gates come from synthesis
+# and the scan step alone. The RVT XOR2 and XNOR2 cells lack arcs in the fast view. The platform
+# sets this list after us, hence the override.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* DHL* DLL* SDF* ICG* \
+  XOR2x1_ASAP7_75t_R XOR2x2_ASAP7_75t_R XNOR2x1_ASAP7_75t_R XNOR2x2_ASAP7_75t_R
+
+# run
+export NUM_CORES ?= 4
+export OR_SEED = 1
+export SKIP_REPORT_METRICS = 1
+
+# floorplan: 224 rows of 0.27 um, core two rows in from the die edge
+export DIE_AREA = 0 0 165.024 60.48
+export CORE_AREA = 0.54 0.54 164.484 59.94
+export FOOTPRINT_TCL = $(BANK_FLOW)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(BANK_FLOW)/macros.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(BANK_FLOW)/pdn.tcl
+export POST_SYNTH_TCL = $(BANK_FLOW)/check_constraints.tcl
+export POST_FLOORPLAN_TCL = $(BANK_FLOW)/scan_insert.tcl
+export POST_PDN_TCL = $(BANK_FLOW)/check_grid.tcl
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export MIN_CLK_ROUTING_LAYER = M4
+
+# placement
+export PLACE_DENSITY = 0.65
+export POST_GLOBAL_PLACE_TCL = $(BANK_FLOW)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(BANK_FLOW)/check_placement.tcl
+
+# clock tree: port budgets follow the built tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(BANK_FLOW)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 20
