@@ -1,5 +1,3 @@
--- one bank set of two ways, cycle by cycle
-
 const
   way_count: 2;
   address_count: 3;
@@ -179,7 +177,7 @@ begin
   push_item(line_item, w);
 end;
 
--- hazard: a writer of the row left L one or two cycles ago
+-- a writer of the row left L one or two cycles ago
 function row_busy(w: way; s: sector): boolean;
 begin
   return (r_stage.busy & r_stage.kind = update_stage & r_stage.target = w & r_stage.sector = s)
@@ -194,7 +192,7 @@ begin
   return result;
 end;
 
--- one operation in L; returns the stage it sends to R, and sets keep when it must wait
+-- lookup in L, keep is set when the operation must wait
 procedure lookup(op: operation; var next_r: stage; var keep: boolean);
 var
   w: way_or_none;
@@ -253,7 +251,7 @@ begin
   end;
 end;
 
--- one clock cycle: offered is what the queue head or the tag unit offers to L
+-- one clock cycle, offered comes from the queue head or the tag unit
 procedure cycle(offer: boolean; offered: operation; grant: boolean);
 var
   next_r: stage;
@@ -264,7 +262,7 @@ var
 begin
   next_r := empty_stage();
 
-  -- A1: operand select, then add
+  -- operand select and add
   if a1_stage.busy & a1_stage.kind != reply_stage then
     if w_stage.busy & w_stage.kind = update_stage & w_stage.target = a1_stage.target & w_stage.sector = a1_stage.sector then
       operand := w_stage.data;
@@ -311,7 +309,7 @@ begin
     rows[w_stage.target][w_stage.sector] := w_stage.data;
   end;
 
-  -- L: drain reads first, then the waiting operation, then an age mark, then the queue head
+  -- L priority
   if bank_grant then
     if order_count = 0 | draining then
       error "drain grant without an ungranted drain item";

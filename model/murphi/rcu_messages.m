@@ -1,5 +1,3 @@
--- one bank set of two ways, three line addresses
-
 const
   way_count: 2;
   address_count: 3;
@@ -189,7 +187,7 @@ end;
 
 -- operation in L
 
--- True when the operation in L would only repeat its lookup and change nothing.
+-- true when the operation in L would only repeat its lookup
 function lookup_waits(): boolean;
 var full: boolean;
 begin
@@ -229,7 +227,7 @@ begin
       lookup_busy := false;
       undefine lookup;
     else
-      -- set full: mark the oldest line once, then wait for its way
+      -- a full set marks its oldest line once, then waits for the way
       if !any_marked() then
         mark_line(oldest_way(), false, 0);
       end;
