@@ -91,7 +91,20 @@ for {set k 0} {$k < $chains} {incr k} {
   # chain output, in place of the constant that the RTL drives
   set port [$block findBTerm "scan_out\[$k\]"]
   set net [$port getNet]
+
+  # synthesis joins the tied-low outputs on one net, so each port first gets a net of its own
+  if {[llength [$net getBTerms]] > 1} {
+    $port disconnect
+    set net [odb::dbNet_create $block "scan_chain_${k}_tail"]
+    $port connect $net
+  }
+
   set source [driver $net]
+  if {$source eq "NULL"} {
+    port_buffer $port "scan_out_buffer_$k" $previous $net
+    utl::info FLW 905 "Scan chain $k: [llength $order] flops."
+    continue
+  }
   set cell [$source getInst]
   if {[string match BUF* [[$cell getMaster] getName]]} {
     set input [$cell findITerm A]
