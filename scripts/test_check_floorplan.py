@@ -1,0 +1,55 @@
+import pathlib
+import subprocess
+import sys
+
+import pytest
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases" / "floorplan"
+SCRIPT = ROOT / "scripts" / "check_floorplan.py"
+
+
+def run(level, def_file, config):
+    result = subprocess.run([sys.executable, str(SCRIPT), "--level", level, "--def", str(CASES / def_file),
+                             "--config", str(CASES / config)], capture_output=True, text=True)
+    return result.returncode, result.stdout + result.stderr
+
+
+@pytest.mark.parametrize("level, def_file, config", [
+    ("rcu_bank", "bank_good.def", "rcu_bank.mk"),
+    ("rcu", "top_good.def", "rcu.mk"),
+])
+def test_good_floorplan_passes(level, def_file, config):
+    status, output = run(level, def_file, config)
+    assert status == 0, output
+    assert f"PASS: {level} floorplan" in output
+
+
+@pytest.mark.parametrize("level, def_file, config, message", [
+    ("rcu_bank", "bank_pin_west.def", "rcu_bank.mk", "pin scan_en is on the west edge, not south"),
+    ("rcu_bank", "bank_pin_lane.def", "rcu_bank.mk", "pin in_data[64] of lane pair 1 lies under SRAM 0"),
+    ("rcu_bank", "bank_sram_turned.def", "rcu_bank.mk", "SRAMs differ in orientation: FN, N"),
+    ("rcu_bank", "bank_chain_open.def", "rcu_bank.mk", "chain 3: tied to a constant by scan_tie (TIELOx1_ASAP7_75t_R), not stitched"),
+    ("rcu_bank", "bank_halo.def", "rcu_bank.mk", "cell stray_buffer lies in the halo"),
+    ("rcu_bank", "bank_full.def", "rcu_bank.mk", "utilization 74.0% is over 54%"),
+    ("rcu_bank", "bank_good.def", "rcu_bank_m7.mk", "routing M2 to M7, allowed up to M6"),
+    ("rcu", "top_bank_orient.def", "rcu.mk", "south bank u_bank2 is placed N, not FS (MX)"),
+    ("rcu", "top_pin_east.def", "rcu.mk", "pin drain_valid is on the west edge, not east"),
+    ("rcu", "top_channel_open.def", "rcu.mk", "channel between u_bank0 and u_bank1 is not covered"),
+    ("rcu", "top_chain_skip.def", "rcu.mk", "chain 2 runs through u_bank0, u_bank2, u_bank3, not"),
+    ("rcu", "top_chain_clocks.def", "rcu.mk", "chain 8 is clocked by aclk, clk, not aclk alone"),
+    ("rcu", "top_supply.def", "rcu.mk", "the top's supply uses M8, not M8 and M9"),
+])
+def test_bad_floorplan_fails(level, def_file, config, message):
+    status, output = run(level, def_file, config)
+    assert status == 1, output
+    assert message in output
+
+
+def test_unreadable_def_fails(tmp_path):
+    broken = tmp_path / "broken.def"
+    broken.write_text("VERSION 5.8 ;\nDESIGN rcu_bank ;\n")
+    result = subprocess.run([sys.executable, str(SCRIPT), "--level", "rcu_bank", "--def", str(broken),
+                             "--config", str(CASES / "rcu_bank.mk")], capture_output=True, text=True)
+    assert result.returncode == 1
+    assert "FAIL: " in result.stdout
