@@ -1,0 +1,43 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+include tools/tools.mk
+include flow/rcu_bank.mk
+include flow/rcu.mk
+include tools/equiv.mk
+include tools/sim.mk
+
+JOBS ?= 4
+SIGNOFF := signoff run -j $(JOBS)
+
+.PHONY: help ci test-model bench-rtl bench-bank early-bank early-top floorplan-check model
+
+help:
+	@echo "make ci          checks run on every landing"
+	@echo "make model       Murphi models of the ordering rules"
+	@echo "make bank-place  bank partition through placement"
+
+# checks on every landing
+ci: test-model bench-rtl bench-bank bank-place bank-equiv early-bank early-top floorplan-check xcheck
+
+test-model:
+	python3 -m pytest -q model scripts
+
+bench-rtl:
+	$(SIGNOFF) signoff/rcu.toml --only lock,design,bench --out build/signoff/ci_rcu
+
+bench-bank:
+	$(SIGNOFF) signoff/rcu_bank.toml --only lock,design,bench --out build/signoff/ci_rcu_bank
+
+early-bank: $(BANK)/place.def
+	$(SIGNOFF) signoff/rcu_bank.toml --early $(BANK)/place.def --out build/signoff/early_rcu_bank
+
+early-top: $(TOP_NETLIST)
+	$(SIGNOFF) signoff/rcu.toml --early $(TOP_NETLIST) --out build/signoff/early_rcu
+
+floorplan-check: $(BANK)/place.def
+	python3 scripts/check_floorplan.py --level rcu_bank --def $(BANK)/place.def --config flow/rcu_bank/config.mk
+
+# ordering models, outside CI
+model:
+	bash model/murphi/run.sh

@@ -1,0 +1,64 @@
+{
+ "top": "rcu_bank",
+ "files": [
+  "rtl/rcu_fp32_add.sv",
+  "rtl/rcu_sram_128x64.sv",
+  "rtl/rcu_bank_queue.sv",
+  "rtl/rcu_bank_tags.sv",
+  "rtl/rcu_bank_pipe.sv",
+  "rtl/rcu_bank.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "clk",
+   "period_ns": 1.25,
+   "target_ns": 1.25
+  }
+ ],
+ "reset": {
+  "port": "rst_n",
+  "active": "low",
+  "sync": true
+ },
+ "bench": {
+  "top": "rcu_tb",
+  "files": [
+   "rtl/rcu_sram_64x64.sv",
+   "rtl/rcu_ingress.sv",
+   "rtl/rcu_drain.sv",
+   "rtl/rcu_regs.sv",
+   "rtl/rcu.sv",
+   "tb/rcu_tb.sv"
+  ],
+  "inc": [],
+  "data": [
+   "tests/cases/fp32_add_vectors.hex"
+  ],
+  "seconds": 40,
+  "instance": "dut.u_bank0",
+  "plusargs": [
+   "+test=workload"
+  ]
+ },
+ "spec": "doc/specification.rst",
+ "model": "model/rcu_model.py",
+ "macros": [
+  "fakeregfile_128x64"
+ ],
+ "platform": "asap7",
+ "flow": {
+  "config": "flow/rcu_bank/config.mk",
+  "sdc": [
+   "constraints/rcu_bank_flow.sdc"
+  ]
+ },
+ "goal": {
+  "figure": "cells",
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}

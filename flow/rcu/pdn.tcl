@@ -1,0 +1,34 @@
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# spine rails and straps, and the mesh over the whole die
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+# The M7 offset keeps every strap clear of the bank edges, where a strap half over a bank
+# would get no vias to its M6 straps.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.64 -pitch 10.8 -offset 1.2
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+
+# The default via arrays above M6 break the cut spacing rules, so V6 and V8
+# get explicit cut pitches.
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# bank partitions: their M6 straps meet the M7 straps of the mesh
+define_pdn_grid -name bank -macro -cells rcu_bank -voltage_domains CORE -halo {0 0 0 0}
+add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# staging FIFO SRAMs: their M4 rails meet the M5 straps of the spine
+define_pdn_grid -name sram -macro -cells fakeregfile_64x64 -voltage_domains CORE -halo {1 1 1 1}
+add_pdn_connect -grid sram -layers {M4 M5}
