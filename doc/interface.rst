@@ -333,10 +333,10 @@ Each reset affects only its own domain. Let ``rst_n`` be low in cycles ``r`` to 
      - ``r + 2`` to ``r + L + 1``
      - ``r + L + 2``, in which they are high
    * - ``drain_valid``
-     - ``r + 1`` to ``r + L + 1``
-     - ``r + L + 2``
+     - ``r + 2`` to ``r + L + 2``
+     - ``r + L + 3``
 
-The reset discards every partial sum, open and marked line, queued request and probe, drain item and staging FIFO entry. An update accepted in cycle ``r + 1`` or earlier is lost unless it is contained in a line whose last beat was transferred by cycle ``r``. This includes the transfers of cycles ``r`` and ``r + 1``, which are accepted and then discarded. Beats transferred in cycle ``r`` or earlier are correct. A line of which some but not all beats were transferred by cycle ``r`` ends without ``drain_last``, and its remaining beats never appear. ``drain_valid`` may therefore fall in cycle ``r + 1`` without a transfer. A probe accepted in cycle ``r + 1`` or earlier and not answered by cycle ``r`` receives no reply. From cycle ``r + L + 2`` the unit starts empty, and the east port carries only drain items of transfers accepted from that cycle on. The event counters read 0 after the reset and count only those transfers. The configuration registers keep their values, and the register port is not affected.
+The reset discards every partial sum, open and marked line, queued request and probe, drain item and staging FIFO entry. An update accepted in cycle ``r + 1`` or earlier is lost unless it is contained in a line whose last beat was transferred by cycle ``r + 1``. This includes the transfers of cycles ``r`` and ``r + 1``, which are accepted and then discarded. Beats transferred in cycle ``r + 1`` or earlier are correct. A line of which some but not all beats were transferred by cycle ``r + 1`` ends without ``drain_last``, and its remaining beats never appear. ``drain_valid`` may therefore fall in cycle ``r + 2`` without a transfer. A probe accepted in cycle ``r + 1`` or earlier and not answered by cycle ``r + 1`` receives no reply. From cycle ``r + L + 2`` the unit starts empty, and the east port carries only drain items of transfers accepted from that cycle on. The event counters read 0 after the reset and count only those transfers. The configuration registers keep their values, and the register port is not affected.
 
 Let ``arst_n`` be low in ``aclk`` cycles ``a`` to ``a + M - 1``, with ``M`` at least 1, and high from ``aclk`` cycle ``a + M``.
 
@@ -350,10 +350,10 @@ Let ``arst_n`` be low in ``aclk`` cycles ``a`` to ``a + M - 1``, with ``M`` at l
      - ``a + 2`` to ``a + M + 1``
      - ``a + M + 2``, in which they are high
    * - ``s_axi_bvalid``, ``s_axi_rvalid``
-     - ``a + 1`` to ``a + M + 1``
-     - ``a + M + 2``
+     - ``a + 2`` to ``a + M + 2``
+     - ``a + M + 3``
 
-A transaction whose response has not been transferred by ``aclk`` cycle ``a`` is dropped and receives no response, and the master must reset its side of the port with the same reset. ``CTRL`` and ``AGE_THRESHOLD`` hold their reset values from ``aclk`` cycle ``a + 3`` until the next write, and the banks use them from the fourth ``clk`` cycle after that cycle begins. Traffic on the request, probe and drain ports goes on under these values, and the event counters keep counting.
+A transaction whose response has not been transferred by ``aclk`` cycle ``a + 1`` is dropped and receives no response, and the master must reset its side of the port with the same reset. ``CTRL`` and ``AGE_THRESHOLD`` hold their reset values from ``aclk`` cycle ``a + 3`` until the next write, and the banks use them from the fourth ``clk`` cycle after that cycle begins. Traffic on the request, probe and drain ports goes on under these values, and the event counters keep counting.
 
 No port accepts a transfer while the logic behind it is in reset. The readies above are low in exactly the cycles in which the registers behind them are held in reset.
 
