@@ -18,6 +18,7 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Only flops with a scan twin may be placed, and scan flops and clock gates come from synthesis
 # and the scan step alone. The RVT XOR2 and XNOR2 cells lack arcs in the fast view. The platform
@@ -29,10 +30,11 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DF
 export NUM_CORES ?= 4
 export OR_SEED = 1
 export SKIP_REPORT_METRICS = 1
+export LAYER_PARASITICS_FILE = $(BANK_FLOW)/parasitics.tcl
 
-# floorplan: 224 rows of 0.27 um, core two rows in from the die edge
-export DIE_AREA = 0 0 165.024 60.48
-export CORE_AREA = 0.54 0.54 164.484 59.94
+# floorplan: 238 rows of 0.27 um for 54% utilization, core two rows in from the die edge
+export DIE_AREA = 0 0 165.024 64.26
+export CORE_AREA = 0.54 0.54 164.484 63.72
 export FOOTPRINT_TCL = $(BANK_FLOW)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(BANK_FLOW)/macros.tcl
 export MACRO_ROWS_HALO_X = 2
@@ -40,7 +42,7 @@ export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(BANK_FLOW)/pdn.tcl
 export POST_SYNTH_TCL = $(BANK_FLOW)/check_constraints.tcl
 export POST_FLOORPLAN_TCL = $(BANK_FLOW)/scan_insert.tcl
-export POST_PDN_TCL = $(BANK_FLOW)/check_grid.tcl
+export POST_PDN_TCL = $(BANK_FLOW)/post_pdn.tcl
 
 # routing layers
 export MIN_ROUTING_LAYER = M2
@@ -52,7 +54,6 @@ export PLACE_DENSITY = 0.65
 export POST_GLOBAL_PLACE_TCL = $(BANK_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(BANK_FLOW)/check_placement.tcl
 
-# clock tree: port budgets follow the built tree
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(BANK_FLOW)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 20
+# later stages, each in a file of its own so that a change there reruns only that stage and those after it
+include $(BANK_FLOW)/cts.mk
+include $(BANK_FLOW)/route.mk

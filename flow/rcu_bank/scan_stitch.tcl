@@ -92,11 +92,16 @@ for {set k 0} {$k < $chains} {incr k} {
   set port [$block findBTerm "scan_out\[$k\]"]
   set net [$port getNet]
 
-  # synthesis joins the tied-low outputs on one net, so each port first gets a net of its own
-  if {[llength [$net getBTerms]] > 1} {
+  # Synthesis joins the tied-low outputs on one net, so each port first gets a net of its own.
+  # The last port to leave that net leaves it too, since the net carries another port's name.
+  if {[llength [$net getBTerms]] > 1 || [$net getName] ne [$port getName]} {
+    set shared $net
     $port disconnect
     set net [odb::dbNet_create $block "scan_chain_${k}_tail"]
     $port connect $net
+    if {![llength [$shared getBTerms]] && [driver $shared] ne "NULL"} {
+      remove_if_unloaded [[driver $shared] getInst]
+    }
   }
 
   set source [driver $net]

@@ -1,0 +1,3 @@
+set here [file dirname [info script]]
+source $here/check_grid.tcl
+source $here/utilization.tcl
