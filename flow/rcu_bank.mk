@@ -101,12 +101,16 @@ FORCE:
 # with BANK_VIEW_STAGE=4_cts, from the clock tree.
 BANK_VIEW_STAGE ?= 6_final
 BANK_VIEWS := $(BANK)/views
+BANK_VIEW_FILES := $(addprefix $(BANK_VIEWS)/,rcu_bank.lef rcu_bank_slow.lib rcu_bank_typical.lib rcu_bank_fast.lib)
 BANK_VIEW_ARGS = RUN_SCRIPT=$(abspath flow/rcu_bank/views.tcl) VIEW_STAGE=$(BANK_VIEW_STAGE) \
   VIEW_SDC=$(abspath constraints/rcu_bank_views.sdc) VIEW_DIR=$(abspath $(BANK_VIEWS))
 
-bank-views: $(BANK_RESULTS)/$(BANK_VIEW_STAGE).odb
+bank-views: $(BANK_VIEW_FILES)
+
+$(BANK_VIEW_FILES) &: $(BANK_RESULTS)/$(BANK_VIEW_STAGE).odb flow/rcu_bank/views.tcl constraints/rcu_bank_views.sdc
 	@for corner in slow typical fast; do \
 	  $(call orfs,$(BANK_CONFIG),$(BANK_NETLIST),$(BANK)/orfs,$(BANK_VIEW_ARGS) CORNERS=$$corner RUN_LOG_NAME_STEM=7_views_$$corner run) \
 	    > $(BANK)/views_$$corner.log 2>&1 || exit 1; \
 	done
-	@ls -l $(BANK_VIEWS)
+
+FORCE:
