@@ -15,7 +15,8 @@ export ASAP7_USE_VT = RVT LVT SLVT
 export CORNER       = WC
 export CORNERS      = slow fast
 
-RCU_BANK_VIEWS ?= $(RCU_ROOT)/build/rcu_bank/views
+export RCU_BANK_VIEWS ?= $(RCU_ROOT)/build/rcu_bank/views
+export RCU_BANK_GDS   ?= $(RCU_ROOT)/build/rcu_bank/final/rcu_bank.gds
 RCU_FIFO_SRAM   = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 RCU_FIFO_LIB    = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 
@@ -35,8 +36,9 @@ export LAYER_PARASITICS_FILE = $(RCU_FLOW)/parasitics.tcl
 # floorplan
 # The outline is built in the floorplan hook from the bank abstract, the spine height in whole
 # rows and the channel between the banks of a row, cut down to the grid on which the east banks'
-# pins meet their tracks.
-export RCU_SPINE_HEIGHT   ?= 50
+# pins meet their tracks. At 50 um the global route stayed 117 tracks over on 113 gcell edges,
+# all within 10 um of the bank pin edges; 54 um took that to about 55 on 50.
+export RCU_SPINE_HEIGHT   ?= 54
 export RCU_CHANNEL_WIDTH  ?= 12
 export RCU_SRAM_GAP       ?= 19
 export PRE_FLOORPLAN_TCL   = $(RCU_FLOW)/outline.tcl
@@ -45,9 +47,12 @@ export MACRO_PLACEMENT_TCL = $(RCU_FLOW)/macros.tcl
 export TAPCELL_TCL         = $(RCU_FLOW)/tapcell.tcl
 export PDN_TCL             = $(RCU_FLOW)/pdn.tcl
 export POST_PDN_TCL        = $(RCU_FLOW)/check_grid.tcl
+export POST_FLOORPLAN_TCL  = $(RCU_FLOW)/scan_insert.tcl
 
+# The first global route overflowed in the rows along the bank pin edges, where every bank net
+# turns into the spine, so eight rows there are kept free of cells.
 export MACRO_ROWS_HALO_X = 2.16
-export MACRO_ROWS_HALO_Y = 1.08
+export MACRO_ROWS_HALO_Y = 2.16
 export IO_PLACER_H       = M4 M6
 export IO_PLACER_V       = M5 M7
 
@@ -55,18 +60,18 @@ export IO_PLACER_V       = M5 M7
 export PLACE_DENSITY    = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL  = $(RCU_ROOT)/tools/hooks/rcu_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(RCU_FLOW)/scan_stitch.tcl
 
-# clock tree
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(RCU_FLOW)/cts.tcl
-export HOLD_SLACK_MARGIN      = 20
-
-# routing, M1 carries cell pins only
+# routing layers, M8 and M9 carry the supply alone
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
 
-# layout views: the FIFO SRAMs have no layout of their own
-export GDS_ALLOW_EMPTY = fake.*
+# later stages, each in a file of its own so that a change there reruns only that stage and those after it
+include $(RCU_FLOW)/cts.mk
+include $(RCU_FLOW)/route.mk
+include $(RCU_FLOW)/final.mk
 
 # run
 export NUM_CORES ?= 4

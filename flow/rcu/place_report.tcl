@@ -3,7 +3,6 @@ load_design 3_place.odb 3_place.sdc
 
 set block [ord::get_db_block]
 set reports $::env(REPORTS_DIR)
-write_def $::env(RESULTS_DIR)/3_place.def
 
 set die [$block getDieArea]
 set die_width [ord::dbu_to_microns [$die xMax]]
