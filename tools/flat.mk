@@ -1,0 +1,29 @@
+PLACER ?= laypnr
+
+FLAT := build/flat
+FLAT_MODES ?= func shift
+FLAT_CORNERS ?= slow fast
+FLAT_THREADS ?= 4
+
+# final netlists and extracted parasitics, as each level's sign-off run wrote them
+FLAT_TOP_SIGNOFF ?= build/signoff/top_timing
+FLAT_BANK_SIGNOFF ?= build/signoff/rcu_bank
+
+.PHONY: flat-timing
+
+# Flat timing of the top and its four banks, one session for each mode and corner. Every
+# session runs, and the target fails if any of them failed.
+flat-timing: scripts/flat_timing.tcl
+	@status=0; \
+	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	  case $$corner in slow) tag=SS ;; fast) tag=FF ;; *) tag=TT ;; esac; \
+	  reports=$(FLAT)/$${mode}_$$corner; mkdir -p $$reports; \
+	  MODE=$$mode CORNER=$$corner REPORTS=$$reports \
+	  TOP_NETLIST=$${TOP_NETLIST:-$(FLAT_TOP_SIGNOFF)/layout/final.v} \
+	  TOP_SPEF=$${TOP_SPEF:-$(FLAT_TOP_SIGNOFF)/parasitics/$$tag.spef} \
+	  BANK_NETLIST=$${BANK_NETLIST:-$(FLAT_BANK_SIGNOFF)/layout/final.v} \
+	  BANK_SPEF=$${BANK_SPEF:-$(FLAT_BANK_SIGNOFF)/parasitics/$$tag.spef} \
+	  $(PLACER) -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl > $$reports/flat.log 2>&1 || status=1; \
+	  tail -n 1 $$reports/flat.log | grep '^flat timing' || { echo "flat timing $$mode $$corner: FAIL, see $$reports/flat.log"; status=1; }; \
+	done; done; \
+	exit $$status
