@@ -6,6 +6,7 @@ include flow/rcu_bank.mk
 include flow/rcu.mk
 include tools/equiv.mk
 include tools/sim.mk
+include tools/flat.mk
 
 JOBS ?= 4
 SIGNOFF := signoff run -j $(JOBS)

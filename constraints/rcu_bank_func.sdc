@@ -22,11 +22,11 @@ set_timing_derate -late -cell_check 1.10 $sram
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
-# partition budget, 40% of the period inside the bank
+# partition budget from the flat timing of the top floorplan: 750 ps of the period to the top on inputs, 850 ps on outputs
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set inputs [all_inputs -no_clocks]
 set_input_delay {*}$outside -max 750 $inputs
 set_input_delay {*}$outside -min 0 $inputs
-set_output_delay {*}$outside -max 750 [all_outputs]
+set_output_delay {*}$outside -max 850 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

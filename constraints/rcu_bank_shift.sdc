@@ -22,11 +22,11 @@ set_timing_derate -late -cell_check 1.10 $sram
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
-# port delays, half the shift period
+# port delays, half the shift period; the chain ends take 500 ps more for the top wire to the scan_out ports
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set inputs [all_inputs -no_clocks]
 set_input_delay {*}$outside -max 5000 $inputs
 set_input_delay {*}$outside -min 0 $inputs
-set_output_delay {*}$outside -max 5000 [all_outputs]
+set_output_delay {*}$outside -max 5500 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

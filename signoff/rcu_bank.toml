@@ -18,13 +18,14 @@ sdc = ["constraints/rcu_bank_shift.sdc"]
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.sv"]
 
-# partition budgets: every bank input lands in a pin register and every output leaves one,
-# so the top level takes 60% of the period and the bank 40% (specification, section Partition budgets)
+# partition budgets: every bank input lands in a pin register and every output leaves one; the
+# top level takes 750 ps of an input and 850 ps of an output, from its floorplan's flat timing
+# (specification, section Partition port budgets)
 [[timing.port]]
 name = "*"
 modes = ["func"]
 input_ns = [0.0, 0.75]
-output_ns = [0.0, 0.75]
+output_ns = [0.0, 0.85]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
@@ -32,7 +33,7 @@ load_ff = 10
 name = "*"
 modes = ["shift"]
 input_ns = [0.0, 5.0]
-output_ns = [0.0, 5.0]
+output_ns = [0.0, 5.5]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
