@@ -2,11 +2,11 @@
 Knickpoint-RCU design review
 =============================
 
-The plan of Knickpoint-RCU was reviewed before any design work, from the requirements and the plan alone, by working concrete cases through it step by step. Rows 1 to 11 come from the design review and rows 12 to 16 from a second review of the plan. Every fix is part of the Knickpoint-RCU specification and interface specification. Nothing has been run yet, so every entry in the last column is planned.
+The plan of Knickpoint-RCU was reviewed before any design work, from the requirements and the plan alone, by working concrete cases through it step by step. Rows 1 to 11 come from the design review and rows 12 to 16 from a second review of the plan. Every fix is part of the Knickpoint-RCU specification and interface specification. The last column names the test, model or run that covers each fix, with its result where there is one, and marks the rest as planned. Testbench results are those of the testbench's first runs and are not final.
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 40 8 30 18
+   :widths: 4 34 8 28 26
 
    * - No.
      - Failing case
@@ -17,79 +17,79 @@ The plan of Knickpoint-RCU was reviewed before any design work, from the require
      - An update U to sector 0 of line X is in L in cycle m while X passes its age threshold. The tag unit marked X outside L, so U still hit X, the grant reached the bank at m+2 and the drain read was in A1 at m+4 while U's sum was still being registered. The beat left without U, and U was written into a freed way.
      - high
      - A line is marked only by an operation in L, and the age mark enters L like a probe. The first drain read then enters L at least three cycles after the mark and four after the line's last update. A waiting request repeats its lookup.
-     - ``age_hot``, ``hazards``, pipeline Murphi model (planned)
+     - ``age_hot`` and ``hazards``, see the run record First testbench runs. The pipeline Murphi model passes (Murphi models of the bank, section Results).
    * - 2
      - With in-order two-entry port buffers and registered ready, two ports that choose one bank in the same cycle lose a slot for good. Uniformly hashed traffic collides in one cycle of four, which caps the unit at 1.75 sectors per cycle (44.8 GB/s).
      - high
      - Four-entry port buffers, and a bank bus may take either of the two oldest entries of each port while keeping acceptance order per bank.
-     - ``workload``, ``random_banks`` (planned)
+     - In the first runs ``workload`` measured 47.74 GB/s and ``random_banks`` 43.40 GB/s against 51.2 GB/s (run record First testbench runs).
    * - 3
      - Choosing ``LANES`` by the cell estimate can give 4 to 7 lanes. Below 8 a sector takes two cycles, the banks take exactly two sectors per cycle, and each drain costs four slots, so throughput falls below 51.2 GB/s.
      - high
-     - ``LANES`` is 8. The first synthesis count is recorded and corrects the planned size.
-     - First synthesis in the run table, ``workload`` (planned)
+     - ``LANES`` is 8, and any other value stops elaboration. The first synthesis count is recorded and corrects the planned size.
+     - First synthesis gave 24,604 bank cells against 27,000 with ``LANES`` at 8 (run record Synthesis: first cell count). ``workload``, see the run record First testbench runs.
    * - 4
      - The top and the banks left reset on different edges. After ``rst_n`` low for one cycle, a credit registered before the reset raised a freshly reset counter to five for a four-entry queue, a beat in a bank output register entered an empty FIFO, and the readies stayed high for a cycle while the logic behind them was in reset.
      - high
      - Readies reset from the once-registered copy, and all other logic of both levels from the twice-registered copy, the bank registering the top's first copy at its pin. A transfer in the first reset cycle is discarded, and a line cut off by reset ends without ``drain_last``.
-     - ``resets`` (planned)
+     - ``resets`` failed in the first runs (run record First testbench runs).
    * - 5
      - The top had nine scan chains but eight port pairs, and the ``aclk`` chain had no port.
      - high
      - ``scan_in`` and ``scan_out`` are 9 bits wide, and chain 8 holds the ``aclk`` flip-flops.
-     - Scan shift simulation through every chain at both levels (planned)
+     - The floorplan check traces 8 chains in the placed bank and 9 in the placed top. Scan shift simulation through every chain at both levels is planned.
    * - 6
      - Marking the oldest line when the last free way was allocated left three usable ways. Four lines updated in turn in one set then missed on every update, and the east port held the unit to 0.25 updates per cycle.
      - medium
      - A line is marked only when a miss finds its set full with none marked, and the miss waits for the way.
-     - ``set_thrash`` (planned)
+     - ``set_thrash``, see the run record First testbench runs.
    * - 7
      - Victims chosen by age in 16-cycle units could tie, so the line drained depended on grant and ``drain_ready`` timing that the ports do not show, and where an age drain split a line's updates depended on the tick phase.
      - medium
      - Exact allocation order per set picks the victim, and reset fixes the tick phase. The testbench checks each age drain by the contiguous-run rule.
-     - ``random_banks``, ``workload``, message-level Murphi model (planned)
+     - ``random_banks`` and ``workload``, see the run record First testbench runs. The message-level Murphi model passes (Murphi models of the bank, section Results).
    * - 8
      - Under the later FP32 max, a lane with its valid bit clear gives max(-0, -2.0) = -0, and a masked-off lane passed through the operation with -0 as operand turns a negative stored value into -0. The change also needs the opcode carried from L to A3.
      - medium
      - An unwritten lane takes the request's value and a masked-off lane keeps its value, neither depending on the opcode. The change's sites are planned with spare cells.
-     - ``opcodes``, then the change's own testbench runs and sign-off (planned)
+     - ``opcodes``, see the run record First testbench runs. The change's own testbench runs and sign-off are planned.
    * - 9
      - A 40 um spine has too few M4 and M6 tracks, after the router's adjustment and the straps, for the 1,300 nets that cross its middle, so several hundred nets would run 150 to 300 um on M2 through the spine's cells.
      - medium
-     - The spine is sized so that M4 and M6 alone carry the crossing nets, and its final width comes from the congestion map of the first placement.
-     - Top global route overflow and congestion map in the run records (planned)
+     - The spine is sized so that M4 and M6 alone carry the crossing nets, and its final height of 54 um was set from global routing of the top with the real bank views.
+     - At 54 um global routing stays within the router's reserve on every edge, and detailed routing is clean (run record Top spine and clock balance).
    * - 10
      - The stated outline could not hold its own parts. 160 + 12 + 160 um exceeds 330 um, and a 63 um bank is not a whole number of 0.27 um rows.
      - medium
      - The outline is derived from its parts on the placement grid and locked at RTL freeze.
-     - Floorplan check in CI (planned)
+     - The floorplan check passes on the placed bank and the placed top.
    * - 11
      - An SRAM clock set 100 ps early at the slow corner is only about 50 ps early at the fast corner, which leaves a few picoseconds of hold at the SRAM inputs, less than flat timing can lose against block timing.
      - medium
      - The offset is specified as at least 70 ps at the fast corner, with delay cells as the fallback.
-     - Fast-corner hold at both levels and in flat timing (planned)
+     - SRAM clock leads as given in the Knickpoint-RCU specification, section Clock trees. Fast-corner hold is +9.4 ps in the bank's sign-off and +2.6 ps in the top's (run records Bank sign-off and Top sign-off), and flat timing gives the same (run record Flat timing).
    * - 12
      - A probe to a line already marked for drain finds no open line, and its not-present reply could leave before the marked line's data.
      - high
      - A probe-miss reply is a drain item placed in the bank's drain order behind every marked line, and that order is kept to the east port.
-     - ``probe``, message-level Murphi model (planned)
+     - ``probe``, see the run record First testbench runs. The message-level Murphi model passes (Murphi models of the bank, section Results).
    * - 13
      - A miss in a full set blocks its bank until the victim's entry is free. With all four banks missing on full sets at once, the grants are serial, the last bank resumes 19 cycles after its miss, and the port buffers fill.
      - medium
      - None. Blocking keeps the bank in acceptance order. Sustained two sectors per cycle assumes at least 8 updates per drained line, below which the east port limits the unit in any design, as the specification states.
-     - ``set_thrash`` (planned)
+     - ``set_thrash``, see the run record First testbench runs.
    * - 14
      - A rule that each drained sector equals the sum of some contiguous run of its updates would accept a lost or a duplicated update, because the run was not tied to the previous drain, to the other sectors or to time.
      - high
      - The run starts at the first update not yet drained, has one cut for all four sectors, is bounded in acceptance cycles and by the probes of its bank, and every update must be drained exactly once by the end of a test.
-     - ``age_hot`` and the drain check of every run (planned)
+     - ``age_hot`` and the drain check of every run, see the run record First testbench runs.
    * - 15
      - With ``rst_n`` low for one cycle, ``drain_valid`` reset from the first copy was low for one cycle only, while the east output register could still load a beat of the discarded state in that cycle and send it in the next. ``bvalid`` and ``rvalid`` had the same fault in ``aclk``.
      - high
      - ``drain_valid`` is held low while either copy of ``rst_n`` is low, and ``bvalid`` and ``rvalid`` likewise in ``aclk``.
-     - ``resets`` (planned)
+     - ``resets`` failed in the first runs (run record First testbench runs).
    * - 16
      - The top-level IR-drop analysis left out the banks' current, although the top grid carries it to the bank supply pins.
      - medium
      - The top analysis applies each bank's total power from its own run, including its 8 mW of SRAM, at that bank's supply pins.
-     - Top-level static IR drop in sign-off (planned)
+     - Top-level static IR drop in sign-off, planned. Sign-off applies each hardened block's power from its own run at the top by default. The top's power and IR-drop checks have not run yet, because the testbench did not build in the commit of the layout (run record Top sign-off).

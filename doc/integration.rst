@@ -45,7 +45,7 @@ Port budgets
      - 5 ns
      - 5 ns
 
-Inputs are driven through a ``BUFx2_ASAP7_75t_R`` and outputs see a 10 fF load. The budgets between the top and its banks are derived in the Knickpoint-RCU specification, section Partition port budgets. The figures are to be filled from the first sign-off run.
+Inputs are driven through a ``BUFx2_ASAP7_75t_R`` and outputs see a 10 fF load. The budgets between the top and its banks, and the figures that set them, are given in the Knickpoint-RCU specification, section Partition port budgets.
 
 Hand-off views
 ==============
@@ -55,9 +55,9 @@ The Makefile builds, from a clean checkout, the GDS, LEF, Liberty views for the 
 Scan
 ====
 
-The unit has nine chains. Chains 0 to 7 run on ``clk`` through the top's flip-flops and then through chain ``k`` of each bank in turn, and chain 8 holds the ``aclk`` flip-flops. Shift runs at 100 MHz with ``scan_en`` high, and ``scan_en`` must be held low in functional operation. Chain lengths are to be filled from the first sign-off run.
+The unit has nine chains. Chains 0 to 7 run on ``clk`` through the top's flip-flops and then through chain ``k`` of each bank in turn, and chain 8 holds the ``aclk`` flip-flops. Shift runs at 100 MHz with ``scan_en`` high, and ``scan_en`` must be held low in functional operation. The chain lengths are given in the Knickpoint-RCU specification, section Scan.
 
 Power
 =====
 
-The supply is taken on the M8 and M9 grid over the whole die. The unit's static IR-drop limit of 3% per rail is divided as 1% inside each bank and 2% at the top, and it is measured from the unit's M9 straps, so the drop in the chip's grid up to those straps is budgeted separately. Total power, the banks' share and the SRAM share are to be filled from the first sign-off run.
+The supply is taken on the M8 and M9 grid over the whole die. The unit's static IR-drop limit of 3% per rail is divided as 1% inside each bank and 2% at the top, and it is measured from the unit's M9 straps, so the drop in the chip's grid up to those straps is budgeted separately. Total power, the banks' share and the SRAM share have not been measured yet, because the power analysis needs the activity of the ``workload`` testbench run.

@@ -161,12 +161,15 @@ RTL must follow them.
    * - Point
      - Decision
    * - age mark in L
-     - An age mark re-checks in L that its line is valid, unmarked and at or over the threshold. If not,
-       it does nothing and its L slot is lost. See counterexamples 1 and 2.
+     - An age mark re-checks in L that its line is valid and unmarked. If not, it does nothing and its
+       L slot is lost. See counterexamples 1 and 2. The RTL registers its candidates from the age count
+       one cycle ahead and re-checks valid and unmarked in L, and a freed entry's new line can only
+       become a candidate after its allocation, so the early drain of counterexample 2 cannot occur.
    * - drain beat fields
-     - A drain read takes its sector's lane valid bits, and the line's tag and opcode, in L and carries
-       them down the pipeline. The entry can be allocated again in the cycle after the last drain read.
-       See counterexample 3.
+     - A drain read takes its sector's lane valid bits, and the line's tag and opcode, before the entry
+       can be reused, and carries them down the pipeline. The entry can be allocated again in the cycle
+       after the last drain read. See counterexample 3. The RTL reads them in R, one cycle after L, and a
+       new line clears its valid bits only when its own first update passes R, one cycle later still.
    * - distances
      - The stall and the forwarding compare pipeline stages (R and A1 for the stall, W and W1 for the
        forward). For an operation that waited in L, the distance counts from the cycle in which it

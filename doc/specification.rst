@@ -2,7 +2,7 @@
 Knickpoint-RCU specification
 ============================
 
-Knickpoint-RCU is the FP32 reduction coalescing unit of a GPU L2 slice. Reductions from the shader crossbar are merged here before they reach the L2 data array. Requests enter on the west edge and are steered by a hash of the line address to one of four identical banks, where they are added into partial sums held in SRAM. A line leaves on the east edge as four 256-bit beats when its set fills, when it ages out, or when a probe asks for it. The unit is built in ASAP7 for 800 MHz as a top level with four hardened bank partitions, about 121,000 cells and 20 SRAMs in all.
+Knickpoint-RCU is the FP32 reduction coalescing unit of a GPU L2 slice. Reductions from the shader crossbar are merged here before they reach the L2 data array. Requests enter on the west edge and are steered by a hash of the line address to one of four identical banks, where they are added into partial sums held in SRAM. A line leaves on the east edge as four 256-bit beats when its set fills, when it ages out, or when a probe asks for it. The unit is built in ASAP7 for 800 MHz as a top level with four hardened bank partitions, about 117,000 synthesized cells and 20 SRAMs in all.
 
 Everything visible at the ports and registers is specified in the Knickpoint-RCU interface specification. This document describes how the design meets it.
 
@@ -20,12 +20,12 @@ Levels and names
    * - top
      - ``rcu``
      - one
-     - 13,000 of its own
+     - about 17,900 of its own
      - ``signoff/rcu.toml``
    * - bank partition
      - ``rcu_bank``
      - ``u_bank0`` to ``u_bank3``
-     - 27,000 each
+     - about 24,700 each
      - ``signoff/rcu_bank.toml``
 
 .. list-table::
@@ -72,7 +72,9 @@ Levels and names
      - ``rcu_sram_128x64``
      - Wrapper of ``fakeregfile_128x64``, four instances
 
-The bank has one parameter, ``LANES``, the number of adder lanes, and it is instantiated without an override at 8. With 4 lanes a sector takes two cycles, and the four banks would then take exactly the two sectors per cycle that the ports deliver, so every drain read or uneven spread would push throughput below its limit. Four lanes remain legal for a slower derivative, and 5 to 7 are not used because a sector holds 8 lanes. The planned cell counts are estimates, and the first synthesis count is recorded in the run table and replaces them where it differs.
+The bank has one parameter, ``LANES``, the number of adder lanes, and only 8 is built. Any other value stops elaboration, because the bank then instantiates ``rcu_bank_lanes_must_be_8``, a module that does not exist. With 4 lanes a sector would take two cycles, and the four banks would take exactly the two sectors per cycle that the ports deliver, so every drain read or uneven spread would push throughput below its limit. Four lanes therefore remain possible only for a slower derivative, which would need a different pipeline with half-row sequencing and other hazard distances. That pipeline is not built. 5 to 7 lanes are not used because a sector holds 8 lanes.
+
+The planned cell counts were first 13,000 for the top and 27,000 for the bank. They were corrected to the figures above after the first synthesis, which gave 24,604 cells for the bank (24,669 after a later change of cell choice) and 17,852 for the top's own logic (run record Synthesis: first cell count). The top is larger than planned mainly because of the ingress's four bank-bus multiplexers, which take about 5,000 cells.
 
 Clocks, resets and modes
 ========================
@@ -324,7 +326,7 @@ Pipeline
 
 An update to a row that entered L ``d`` cycles earlier meets that update's result as follows. At ``d`` = 3 the A3 result register holds it, and at ``d`` = 4 the W1 register holds it, since the SRAM read in R coincides with the write and returns the old data. From ``d`` = 5 on the SRAM holds it. At ``d`` = 1 or 2 the result does not yet exist, so the later update waits in L and repeats its lookup every cycle. A dependent update can therefore enter every third cycle, and updates to other rows every cycle.
 
-L is given first to a granted drain read or probe-miss reply, then to the operation already waiting in L, then to an age mark, and last to the head of the input queue. A request whose opcode is not 0 passes L in its turn, changes nothing and pulses ``evt_discard``. An input queue entry that arrives in the bank input register while the queue is empty and L is free enters L in the next cycle.
+L is given first to a drain beat, then to an age mark, and last to the head of the input queue. The bank grant register supplies the first beat of a granted item, which is the drain read of sector 0 or a probe-miss reply, and the drain register supplies the reads of sectors 1 to 3 in the following cycles. A request that must wait stays at the head of the queue and repeats its lookup whenever L is free, so an age mark also goes ahead of a waiting request. The Murphi models show that this order is safe (Murphi models of the bank, section Results). A waiting request must never go ahead of drain reads, because a miss that waits for its victim's way would then keep the victim from draining. A request whose opcode is not 0 passes L in its turn, changes nothing and pulses ``evt_discard``. An input queue entry that arrives in the bank input register while the queue is empty and L is free enters L in the next cycle.
 
 A lane whose valid bit is clear takes the request's value by the first-write rule, and a lane outside the request's mask keeps its stored value. Neither rule depends on the opcode. The FP32 rules themselves are given in the interface specification, section FP32 arithmetic.
 
@@ -335,14 +337,14 @@ A line is marked for drain only by an operation in L, which is one of a miss tha
 
 A miss takes the lowest-numbered free way of its set. When every way is valid and none is marked, the oldest line of the set is marked and the miss waits in L until a way is free. When every way is valid and one is already marked, the miss waits without marking. The age of a line within its set is its exact allocation order, held as a 2-bit rank per way, so the victim never ties.
 
-A tick counter of 4 bits, whose phase is fixed by reset, makes a tick every 16 cycles. Each valid line has an 8-bit age count, cleared at allocation, incremented on each tick and saturating at 255. When ``cfg_age_enable`` is 1, the tag unit places an age mark into L for a valid, unmarked line whose count is at least ``cfg_age_threshold``, and the mark takes an L slot like a probe. A threshold of 0 marks every line at the first free L slot after its allocation.
+A tick counter of 4 bits, whose phase is fixed by reset, makes a tick every 16 cycles. Each valid line has an 8-bit age count, cleared at allocation, incremented on each tick and saturating at 255. When ``cfg_age_enable`` is 1, the tag unit registers in every cycle, as age candidates, the valid lines whose count is at least ``cfg_age_threshold``. It offers an age mark for one of them only while the drain-order FIFO has room. The mark takes an L slot like a probe, and in L it checks again that its line is valid and unmarked. A line that a probe or a full-set miss has marked in the meantime is therefore not marked twice, and a mark never reaches a line allocated after its candidate was registered, because a freed entry stays invalid for at least one cycle. The check answers counterexamples 1 and 2 of the Murphi models of the bank. A threshold of 0 marks every line at the first free L slot after its allocation.
 
 Because the mark happens in L, a line's last update has left L at least one cycle before the mark, and the first drain read enters L at least three cycles after it. Every drain read is therefore at least four cycles behind the last update of its row and takes the result from W1 or from the SRAM without waiting.
 
 Drains
 ------
 
-Marking a line, or a probe miss, creates a drain item at the tail of the bank's drain-order FIFO, which holds at least 8 items. An operation in L that would create an item while that FIFO is full waits in L. After ``drain_grant`` the bank emits its oldest item. A line leaves as four drain reads of sectors 0 to 3 in consecutive cycles with ``out_last`` on sector 3, and a probe-miss reply as a single beat without a read. A drain read is a pipeline operation without add and write, so it sees every earlier update through the same forwarding. The entry becomes free once its last drain read has left L.
+Marking a line, or a probe miss, creates a drain item at the tail of the bank's drain-order FIFO, which holds 8 items. An operation in L that would create an item while that FIFO is full waits in L. After ``drain_grant`` the bank emits its oldest item. A line leaves as four drain reads of sectors 0 to 3 in consecutive cycles with ``out_last`` on sector 3, and a probe-miss reply as a single beat without a read. A drain read is a pipeline operation without add and write, so it sees every earlier update through the same forwarding. The entry becomes free once its last drain read has left L. Each drain read takes its sector's lane valid bits and the line's tag and opcode in R, before a new line can overwrite them. A new line can be allocated to the entry while the last drain read is in R, but its tag and opcode are written at the end of that cycle and its lane valid bits are cleared one cycle later. This answers counterexample 3 of the Murphi models of the bank.
 
 Memories
 ========
@@ -368,7 +370,7 @@ Memories
 
 Both macros are 1R1W with 218 ps from clock to output and 50 ps of setup and hold, characterized at a typical corner only, so sign-off applies a 10% derate to them and every timing figure that involves them is an estimate. A read of the row being written returns the old data, and no path depends on reading a row in the cycle it is written.
 
-The macro clock pins are fed from an early branch of the clock tree, at least 70 ps ahead of the flip-flops at the fast corner, which is about 140 ps at the slow corner. This covers the derated hold of 55 ps at the macro inputs without delay cells. A flip-flop to SRAM path then keeps 1,250 - 140 - 55 - 40 = 1,015 ps at the slow corner less the launching clock-to-output, and the read data reach A1 earlier by the same offset. Delay cells at the macro inputs remain the fallback if the offset cannot be held.
+The macro clock pins are fed from an early branch of the clock tree, at least 70 ps ahead of the flip-flops at the fast corner, which was planned as about 140 ps at the slow corner. This covers the derated hold of 55 ps at the macro inputs without delay cells. A flip-flop to SRAM path then keeps the period less the slow-corner lead, the derated setup of 55 ps and the 40 ps uncertainty, less the launching clock-to-output. In the bank, whose lead is the larger (section Clock trees), that is 1,250 - 191 - 55 - 40 = 964 ps. The read data reach A1 earlier by the same lead. Delay cells at the macro inputs remain the fallback if the lead cannot be held.
 
 For the IR-drop analysis each ``fakeregfile_128x64`` is taken at 2.0 mW and each ``fakeregfile_64x64`` at 1.2 mW. These are estimates from the abstract models.
 
@@ -390,29 +392,31 @@ The banks stand in two rows with a horizontal spine of top logic between them. T
      - 3,056 sites
      - 165.024
    * - channel between banks
-     - 222 sites
-     - 11.988
+     - 216 sites
+     - 11.664
    * - outline width, 2 banks and 1 channel
-     - 6,334 sites
-     - 342.036
+     - 6,328 sites
+     - 341.712
    * - bank height
-     - 224 rows
-     - 60.480
+     - 238 rows
+     - 64.260
    * - spine height
-     - 186 rows
-     - 50.220
+     - 200 rows
+     - 54.000
    * - outline height, 2 banks and the spine
-     - 634 rows
-     - 171.180
+     - 676 rows
+     - 182.520
 
-The outline is therefore 342.036 by 171.180 um, twice as wide as tall within 0.1%. The spine has an even number of rows, so that the north banks start on a row of the same orientation and rail order as their own first row, and the mirrored south banks match by symmetry. The channels are plain and within the 12 um limit. The spine height is a first figure derived below and is set from the congestion map of the first top-level placement before the outline is locked at RTL freeze.
+The outline is therefore 341.712 by 182.52 um. The bank height follows from its utilization (section Bank interior). The channels are plain and within the 12 um limit. Each is a multiple of 0.432 um, the common grid of the 0.054 um site and the 0.048 um M5 pitch of the bank pins, so the pins of the east banks lie on their tracks. The spine has an even number of rows, so that the north banks start on a row of the same orientation and rail order as their own first row, and the mirrored south banks match by symmetry.
+
+The spine was planned at 186 rows (50.22 um) from the track count of section Spine width. With the real bank views, global routing of the top at about 50 um left 114 to 133 tracks over the adjusted capacity, in bands along both bank pin edges. At 54 um the overflow fell to 52 to 61 tracks, all within the router's 25% reserve of each edge, and detailed routing ended without a violation (run record Top spine and clock balance).
 
 The ingress sits at the west end of the spine beside the request pins, and the drain unit with its four SRAMs at the east end beside the drain pins. The register block sits at the centre of the spine and is fed from the AXI pins on the north edge through the channel between the north banks. The channel between the south banks carries the scan ports.
 
 Spine width
 -----------
 
-Top-level signal routing uses M1 to M7, and the banks use M1 to M6. M7 runs north and south and M8 and M9 carry power, so no top wire can cross a bank from west to east, and every horizontal net of the top runs in the spine on M2, M4 or M6. The busiest cut is the spine's middle.
+Top-level signal routing uses M1 to M7, and the banks use M1 to M6. M7 runs north and south and M8 and M9 carry power, so no top wire can cross a bank from west to east, and every horizontal net of the top runs in the spine on M2, M4 or M6. The table counts the nets that cross the spine's middle.
 
 .. list-table::
    :header-rows: 1
@@ -435,22 +439,24 @@ Top-level signal routing uses M1 to M7, and the banks use M1 to M6. M7 runs nort
 
    * - Layer
      - Pitch (um)
-     - Tracks in 50.22 um
+     - Tracks in 54 um
      - Use
    * - M2
      - 7 per row
-     - 1,302
+     - 1,400
      - Left to the spine's own cells
    * - M4
      - 0.048
-     - 1,046
+     - 1,125
      - Crossing nets
    * - M6
      - 0.064
-     - 784, of which the four strap pairs take about 48
+     - 843, of which the four strap pairs take about 48
      - Crossing nets
 
-M4 and M6 give 1,046 + 736 = 1,782 tracks, and the router's capacity adjustment of 0.25 leaves 1,336 for the 1,300 crossing nets. The spine is sized so that these two layers carry the crossing nets alone and M2 serves the pin access and local nets of the spine's cells. The smallest even row count that meets this is 182 rows, with 1,306 tracks, and 186 rows keep a margin of about 36 tracks. A spine of 40 um would offer about 1,056 tracks and push several hundred nets onto M2 through the spine's cells.
+The spine is sized so that M4 and M6 carry the crossing nets alone and M2 serves the pin access and local nets of the spine's cells. In 54 um these two layers give 1,125 + 795 = 1,920 tracks, and the router's capacity adjustment of 0.25 leaves 1,440 for the 1,300 crossing nets. The smallest even row count that meets this is 182 rows, with 1,306 tracks, which set the planned 186 rows. A spine of 40 um would offer about 1,056 tracks and push several hundred nets onto M2 through the spine's cells.
+
+The middle cut does not limit the spine as built. In the trial placement of the top 1,280 to 1,300 nets crossed the middle, as counted above, and global routing at 50 um filled 65% of the adjusted M4 tracks and 51% of the adjusted M6 tracks there. The measured crowding sits in bands along the two bank pin edges, where each bank's 640 signal pins fan out into the spine, and it set the final height (section Outline).
 
 Pins
 ----
@@ -465,7 +471,7 @@ Pins
    * - west
      - ``req0_*``, ``req1_*``, ``probe_*``, ``clk``, ``rst_n``
      - 660
-     - Spine section, every second M4 and M6 track (915 places)
+     - Spine section
    * - east
      - ``drain_*``
      - 311
@@ -482,9 +488,16 @@ Pins
 Bank interior
 -------------
 
-Each bank's four SRAMs stand on its edge away from the spine, one per lane pair, each beside its two adder lanes. The data pins of a lane pair lie on the spine edge below its SRAM, and the address and control pins lie at the middle of that edge beside the tag logic. The SRAMs carry a halo of 1.08 um on their three sides that face the cells. The loop from SRAM read through the adder lanes and forwarding back to the write runs beside the macros, and it must close with SLVT cells limited to 35% of the cells, as at every level.
+Each bank's four SRAMs stand on its edge away from the spine, one per lane pair, each beside its two adder lanes. The data pins of a lane pair lie on the spine edge below its SRAM, and the address and control pins lie at the middle of that edge beside the tag logic. The SRAMs carry a halo of 2 um. Each SRAM's left edge lies 0.378 um past a multiple of 0.432 um, so that an M5 track but no M3 track crosses its column of M4 pins, the placement at which detailed routing reached every pin without a violation (run record Bank SRAM pin access). The loop from SRAM read through the adder lanes and forwarding back to the write runs beside the macros, and it must close with SLVT cells limited to 35% of the cells, as at every level.
 
-The bank area is 165.024 x 60.48 = 9,981 um². The SRAMs with their halos take 4 x 10.52 x 34.68 = 1,459 um², which leaves 8,521 um² for standard cells. At the starting utilization of 54% the bank holds 4,602 um² of cells, which allows an average of 0.170 um² per cell at 27,000 cells. Utilization is measured as standard-cell area over this area. The margin left by 54% also holds the spare cells planned for the late opcode change at the opcode decode, the opcode register chain from L to A3, the adder lanes and the drain scheduling.
+Utilization is counted as sign-off counts it: the area of the standard cells after the scan swap, the tap cells and the macros, over the core area. The starting utilization is 54%. The core lies two rows and ten sites inside the outline, so a bank of 238 rows has a core of 163.944 x 63.18 = 10,358 um². The synthesized bank with its scan flip-flops, taps and SRAMs takes 5,630 um² of it at the floorplan, which is 54.4%. The 224 rows (60.48 um) first planned gave 57.8% for the same content, so the bank was made 14 rows taller at the same width (run record Bank outline and clock tree). The margin left by 54% also holds the spare cells planned for the late opcode change at the opcode decode, the opcode register chain from L to A3, the adder lanes and the drain scheduling.
+
+Clock trees
+-----------
+
+Each level builds its own ``clk`` tree. In the bank a root buffer beside the ``clk`` pin feeds a branch buffer beside each SRAM as well as the register tree. The SRAM clock pins lead the mean of the bank's registers by 77 to 81 ps at the fast corner and by 188 to 191 ps at the slow corner. The fast-corner minimum of 70 ps (section Memories) sets the lead, so at the slow corner it exceeds the planned 140 ps, and setup into the first adder stage still passes. Hold is repaired in the bank with a margin of 10 ps, which covers the 4 to 6 ps that timing across both levels can lose against the bank's own timing (run record Bank outline and clock tree). Flat timing found no such loss inside the banks (run record Flat timing).
+
+The top delivers ``clk`` to each bank's clock pin earlier than to its own registers by the bank's insertion delay, which the bank's timing view gives as 318 ps at the slow corner and 167 ps at the fast corner. The bank branches leave the root first, and trunk stages lengthen the top's register tree to match, so that the bank registers sit within 15 ps of the top's registers at both corners. The four staging SRAMs hang on an early branch of their own and lead the top's registers by 144 to 146 ps at the slow corner and 77 to 79 ps at the fast corner. The ``aclk`` tree is balanced to within 16 ps of the ``clk`` tree. These figures are from the final top layout (run record Top spine and clock balance).
 
 Power grid and IR drop
 ----------------------
@@ -496,74 +509,88 @@ The top-level analysis includes the four banks as current sources at their suppl
 Partition port budgets
 ----------------------
 
-Each bank input is captured by a flip-flop at the pin and each output leaves one, so a path between the levels has all of its logic on the top side and a wire and at most a buffer on the bank side. The budgets are set from the placed top. For every bank input pin the top-side delay is the launch clock latency relative to the bank's clock pin, plus clock-to-output of the top register, plus the wire and buffer delay to the pin. It is measured at the slow corner with OCV on the first top-level placement, and the largest value over the four instances is taken, because one hardened bank serves all four positions. The bank's input delay is that figure plus a margin of 50 ps and 10% of the figure, to cover the change from placement estimates to routed parasitics. Bank outputs are treated the same way, from the pin to the capturing top register including its setup. Minimum delays for hold are the smallest top-side delay over the four instances at the fast corner, less the same margin and not below zero. The sum of both sides is proven by flat timing across both levels on extracted parasitics.
+Each bank input is captured by a flip-flop at the pin and each output leaves one, so a path between the levels has all of its logic on the top side and a wire and at most a buffer on the bank side. The budgets are set from the placed top. For every bank input pin the top-side delay is the launch clock latency relative to the bank's clock pin, plus clock-to-output of the top register, plus the wire and buffer delay to the pin. It is measured at the slow corner with OCV on a placement of the top, and the largest value over the four instances is taken, because one hardened bank serves all four positions. The bank's input delay is that figure plus a margin of 50 ps and 10% of the figure, to cover the change from placement estimates to routed parasitics. Bank outputs are treated the same way, from the pin to the capturing top register including its setup. Minimum delays for hold are the smallest top-side delay over the four instances at the fast corner, less the same margin and not below zero. The sum of both sides is proven by flat timing across both levels on extracted parasitics.
 
-The distances below are taken from the floorplan. The delays and budgets are to be filled from the first placement.
+The first figures come from the trial placement of the top, which used the top's netlist and constraints with the bank as an abstract drawn to its outline and pin plan. It was timed at the slow corner with ideal clocks and wires estimated from global routing. Distances are Manhattan, from the top register to the farthest pin of the group, and the delays are the worst arrival at any ``in_*`` pin and the worst delay from any ``out_*`` pin to the capturing register's D input.
 
 .. list-table::
    :header-rows: 1
 
-   * - Pin group
-     - Direction
-     - Top end
-     - Longest wire (um)
-     - Top-side delay (ps)
-     - Budget (ps)
-   * - ``in_*``
-     - in
-     - Ingress, west end
-     - 345, to ``u_bank1`` and ``u_bank3``
-     - from the first placement
-     - from the first placement
-   * - ``rst_n``
-     - in
-     - Reset register, west edge
-     - 240
-     - from the first placement
-     - from the first placement
-   * - ``drain_grant``
-     - in
-     - Drain unit, east end
-     - 240, to ``u_bank0`` and ``u_bank2``
-     - from the first placement
-     - from the first placement
-   * - ``cfg_*``
-     - in
-     - Register block, centre
-     - 90
-     - from the first placement
-     - from the first placement
-   * - ``out_*``
-     - out
-     - Drain unit, east end
-     - 345, from ``u_bank0`` and ``u_bank2``
-     - from the first placement
-     - from the first placement
-   * - ``drain_req``
-     - out
-     - Drain unit, east end
-     - 240
-     - from the first placement
-     - from the first placement
-   * - ``credit_return``
-     - out
-     - Ingress, west end
-     - 240
-     - from the first placement
-     - from the first placement
-   * - ``evt_discard``
-     - out
-     - Register block, centre
-     - 90
-     - from the first placement
-     - from the first placement
+   * - Instance
+     - ``in_*``, farthest pin (um)
+     - ``in_*``, worst arrival (ps)
+     - ``out_*``, farthest register (um)
+     - ``out_*``, worst pin to D (ps)
+   * - ``u_bank0``
+     - 56
+     - 218
+     - 291
+     - 459
+   * - ``u_bank1``
+     - 223
+     - 395
+     - 114
+     - 295
+   * - ``u_bank2``
+     - 60
+     - 213
+     - 269
+     - 456
+   * - ``u_bank3``
+     - 234
+     - 359
+     - 94
+     - 318
 
-In the ``shift`` mode the same method applies to ``scan_in``, ``scan_out`` and ``scan_en`` at the 10 ns shift period. The bank's timing views carry its clock insertion delay, so the top's clock tree balances its own registers against the bank's port registers, and sign-off checks the skew between them.
+By the rule above these give 484 ps for inputs and 555 ps for outputs, and the bank was first signed off with 750 ps outside it in each direction. Ideal clocks leave out the clock latency terms, however, so the budgets are taken from flat timing of the routed levels instead (run record Flat timing). There an input uses its latest arrival at the bank's first cells less the mean clock arrival at the bank's registers, and an output uses the period, less the setup uncertainty, less its required time at the bank's last cell after that mean. The wire across the bank edge is charged to the top in both directions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Worst input, slow corner
+     - Worst output, slow corner
+   * - ``u_bank0``
+     - 523.0 ps, ``scan_in[7]``
+     - 795.9 ps, ``drain_req``
+   * - ``u_bank1``
+     - 647.3 ps, ``in_mask[6]``
+     - 706.3 ps, ``drain_req``
+   * - ``u_bank2``
+     - 649.5 ps, ``scan_in[7]``
+     - 796.8 ps, ``out_valid``
+   * - ``u_bank3``
+     - 627.0 ps, ``in_opcode[0]``
+     - 776.7 ps, ``scan_out[4]``
+
+The slowest outputs are ``drain_req`` and ``out_valid`` of the west banks, whose top paths run through the drain unit's arbitration and staging logic. Because these figures come from extracted parasitics, the budgets take them without the placement margin. The top is given 750 ps of every input and 850 ps of every output, which leaves it at least 100 ps on the inputs and 53 ps on the outputs. The bank's slowest output had 185 ps of slack in its own sign-off at 750 ps, so 85 ps remain at 850 ps. The minimum delays are 0.
+
+In the ``shift`` mode the top is given 5 ns of every input and 5.5 ns of every output at the 10 ns shift period. The extra 500 ps on outputs covers the top's wire from the last bank of each chain to the unit's ``scan_out`` port, which took ``scan_out[4]`` of ``u_bank3`` 102 to 177 ps past a 5 ns budget. The bank's timing views carry its clock insertion delay, so the top's clock tree balances its own registers against the bank's port registers (section Clock trees), and sign-off checks the skew between them.
 
 Scan
 ====
 
-Each bank has eight chains, stitched by location in its own flow. Top chain ``k``, for ``k`` from 0 to 7, runs through the top's ``clk`` flip-flops and then through chain ``k`` of ``u_bank0``, ``u_bank1``, ``u_bank2`` and ``u_bank3`` in turn. The ``aclk`` flip-flops form chain 8 with ports of their own, so no chain mixes clocks. Shift runs at 100 MHz. Chain lengths are recorded from the first stitched netlist of each level.
+Each bank has eight chains, stitched by location in its own flow. Top chain ``k``, for ``k`` from 0 to 7, runs through the top's ``clk`` flip-flops and then through chain ``k`` of ``u_bank0``, ``u_bank1``, ``u_bank2`` and ``u_bank3`` in turn. The ``aclk`` flip-flops form chain 8 with ports of their own, so no chain mixes clocks. Shift runs at 100 MHz. The chain lengths below are those that the floorplan check traces in the placed design of each level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Top flip-flops
+     - Flip-flops per bank
+     - Total
+   * - 0 to 6, each
+     - 757
+     - 841
+     - 4,121
+   * - 7
+     - 756
+     - 837
+     - 4,104
+   * - 8
+     - 67
+     - none
+     - 67
 
 Verification plan
 =================

@@ -1,0 +1,53 @@
+=============
+Bank sign-off
+=============
+
+Whole sign-off runs of ``rcu_bank`` on layouts r6 and r7 (commits b515e86 and ed3175a), about 30 minutes each on four cores.
+
+The run on r6 failed ``structure`` on one item::
+
+    FAIL structure 5/6: drivers: 1 nets with drivers that can fight: scan_out[0]
+
+Synthesis had joined the eight tied-low ``scan_out`` bits on one net. The scan stitch gave each port a net of its own but the last, which kept the shared net named after ``scan_out[0]`` together with its tie cell. The stitch now gives every port its own net and removes the tie cell, and the floorplan check traces eight chains from ``scan_in[k]`` to ``scan_out[k]``.
+
+On r7 every layout, logic and timing check passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r7
+     - Limit
+   * - Setup slack, func, slow
+     - +60.3 ps
+     - 0
+   * - Hold slack, fast
+     - +9.4 ps
+     - 0
+   * - Clock skew
+     - 39.4 ps
+     - none
+   * - Port register skew
+     - 18.5 ps
+     - 62.5 ps
+   * - Clock-pin slew, typical
+     - 26.4 ps
+     - 60 ps
+   * - Utilization (final)
+     - 59.8%
+     - none
+   * - Placed cells
+     - 29,491
+     - none
+   * - Synthesized logic cells
+     - 24,656
+     - 81,000 (1.5 x 54,000)
+   * - DRC markers beyond the stock ones
+     - 0
+     - 0
+
+The checks that run the testbench (``bench``, ``coverage``, ``mutants``, ``gatesim``, ``power`` and ``ir``) could not run, because the testbench of that commit did not build::
+
+    error  bench  run: the bench does not build: %Error: tb/rcu_tb.sv:130:3: Reference to 'line_record' before declaration
+
+So power and the bank's 1% static IR-drop limit were not checked on r7. ``record`` failed because the run table of sign-off figures had no row yet.

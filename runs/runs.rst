@@ -1,0 +1,186 @@
+====
+Runs
+====
+
+Each row is one run of the layout flow. Setup WNS is at the slow corner and hold WNS at the fast one. Placement figures use ideal clocks; later stages use the propagated tree, estimated wires up to global routing and extracted wires after detailed routing. Overflow counts global-routing tracks over the capacity left after the 0.25 layer adjustment. DRC is the detailed router's count. Area is standard-cell area without fill and taps. Commit is the first commit that holds the run's scripts; runs r1 to r6 of the bank and r1 to r4 of the top were made on scripts committed with the run that followed them. A record of each run that decided something is listed below the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage
+     - WNS (ps)
+     - TNS
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Cells
+   * - bank r0
+     - ``rcu_bank``
+     - ec319ea
+     - placement
+     - +83.6
+     - 0
+     - -10.5 (before repair)
+     - n/a
+     - n/a
+     - 5,044 (synthesis)
+     - 26,562
+   * - bank r1
+     - ``rcu_bank``
+     - b515e86
+     - placement
+     - +110.1
+     - 0
+     - -6.1 (before repair)
+     - n/a
+     - n/a
+     - 5,767 (with macros)
+     - 26,524
+   * - bank r2
+     - ``rcu_bank``
+     - b515e86
+     - clock tree
+     - +30.2
+     - 0
+     - +20.0
+     - n/a
+     - n/a
+     - n/a
+     - 31,992
+   * - bank r3
+     - ``rcu_bank``
+     - b515e86
+     - detailed route
+     - +28.6 (global route)
+     - 0
+     - +10.1
+     - 0
+     - 488
+     - n/a
+     - 29,750
+   * - bank r4
+     - ``rcu_bank``
+     - b515e86
+     - detailed route
+     - +89.7 (global route)
+     - 0
+     - +10.3
+     - 0
+     - 1,308
+     - n/a
+     - n/a
+   * - bank r5
+     - ``rcu_bank``
+     - b515e86
+     - ECO
+     - +55.8
+     - 0
+     - +9.4
+     - 0
+     - 3
+     - n/a
+     - n/a
+   * - bank r6
+     - ``rcu_bank``
+     - b515e86
+     - final
+     - +60.3 (sign-off)
+     - 0
+     - +7.9 (sign-off)
+     - 0
+     - 0
+     - 5,010
+     - 29,491
+   * - bank r7
+     - ``rcu_bank``
+     - ed3175a
+     - final
+     - +60.3 (sign-off)
+     - 0
+     - +9.4 (sign-off)
+     - 0
+     - 0
+     - 5,010
+     - 29,491
+   * - top trial
+     - ``rcu``
+     - 459d721
+     - placement
+     - +145.6
+     - 0
+     - n/a
+     - 25 edges, one track each
+     - n/a
+     - n/a
+     - 17,852 (synthesis)
+   * - top r1
+     - ``rcu``
+     - 1780d07
+     - global route
+     - +76.6
+     - 0
+     - +7.7
+     - 133 on 124 edges
+     - n/a
+     - 5,255
+     - 33,829
+   * - top r2
+     - ``rcu``
+     - 1780d07
+     - global route
+     - +100.6
+     - 0
+     - +8.5
+     - 114 on 110 edges
+     - n/a
+     - 5,367
+     - 34,921
+   * - top r3
+     - ``rcu``
+     - 1780d07
+     - global route
+     - +113.5
+     - 0
+     - +9.6
+     - 117 on 113 edges
+     - n/a
+     - 5,303
+     - 34,112
+   * - top r4
+     - ``rcu``
+     - 1780d07
+     - final
+     - +142.5
+     - 0
+     - +6.4
+     - 52 on 51 edges
+     - 0
+     - 5,221
+     - 32,556
+   * - top r5
+     - ``rcu``
+     - 1780d07
+     - final
+     - +119.9 (sign-off)
+     - 0
+     - +0.2 (sign-off, slow)
+     - 61 on 60 edges
+     - 0
+     - 5,238
+     - 33,038
+
+Records
+=======
+
+- First synthesis count (section Synthesis in the record on synthesis)
+- Bank outline and clock tree
+- Bank SRAM pin access
+- Bank sign-off
+- Top spine and clock balance
+- Top sign-off
+- First testbench runs
+- Flat timing
