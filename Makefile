@@ -17,6 +17,7 @@ help:
 	@echo "make ci          checks run on every landing"
 	@echo "make model       Murphi models of the ordering rules"
 	@echo "make bank-place  bank partition through placement"
+	@echo "make signoff     every level to GDS, sign-off and the own checks"
 
 # checks on every landing
 ci: test-model bench-rtl bench-bank bank-place bank-equiv early-bank early-top floorplan-check xcheck
@@ -42,3 +43,28 @@ floorplan-check: $(BANK)/place.def
 # ordering models, outside CI
 model:
 	bash model/murphi/run.sh
+
+# every level from a clean checkout to GDS, then the sign-off command and the project's own checks;
+# outside CI, about two hours
+.PHONY: layouts signoff signoff-bank signoff-top own-checks
+
+layouts:
+	$(MAKE) bank-final bank-views
+	$(MAKE) top-final
+
+signoff: layouts
+	$(MAKE) signoff-bank
+	$(MAKE) signoff-top
+	$(MAKE) own-checks
+
+signoff-bank:
+	$(SIGNOFF) signoff/rcu_bank.toml
+
+signoff-top:
+	$(SIGNOFF) signoff/rcu.toml
+
+own-checks:
+	python3 scripts/check_floorplan.py --level rcu_bank --def $(BANK)/final/rcu_bank.def --config flow/rcu_bank/config.mk
+	python3 scripts/check_floorplan.py --level rcu --def build/rcu/final/rcu.def --config flow/rcu/config.mk
+	python3 scripts/vt_share.py $(BANK)/final/rcu_bank.def build/rcu/final/rcu.def
+	$(MAKE) flat-timing xcheck xcheck-netlist scan-shift

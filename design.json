@@ -41,6 +41,7 @@
  "bench": {
   "top": "rcu_tb",
   "files": [
+   "tb/rcu_tb_pkg.sv",
    "tb/rcu_tb.sv"
   ],
   "inc": [],
@@ -49,7 +50,18 @@
   ],
   "seconds": 40,
   "plusargs": [
-   "+test=workload"
+   "+test=workload +seed=1",
+   "+test=random_banks +seed=2",
+   "+test=probe +seed=3",
+   "+test=hazards +seed=4",
+   "+test=set_thrash +seed=5",
+   "+test=age_hot +seed=6",
+   "+test=backpressure +seed=7",
+   "+test=opcodes +seed=8",
+   "+test=axi +seed=9",
+   "+test=resets +seed=10",
+   "+test=fp_special +seed=11",
+   "+test=model_cases +seed=12"
   ]
  },
  "spec": "doc/interface.rst",
