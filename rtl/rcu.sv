@@ -8,19 +8,28 @@ module rcu (
   output logic         req0_ready,
   input  logic [255:0] req0_data,
   input  logic [7:0]   req0_mask,
+  // verilator lint_off UNUSEDSIGNAL
+  // byte offset bits [4:0] are not read
   input  logic [39:0]  req0_addr,
+  // verilator lint_on UNUSEDSIGNAL
   input  logic [1:0]   req0_opcode,
 
   input  logic         req1_valid,
   output logic         req1_ready,
   input  logic [255:0] req1_data,
   input  logic [7:0]   req1_mask,
+  // verilator lint_off UNUSEDSIGNAL
+  // byte offset bits [4:0] are not read
   input  logic [39:0]  req1_addr,
+  // verilator lint_on UNUSEDSIGNAL
   input  logic [1:0]   req1_opcode,
 
   input  logic         probe_valid,
   output logic         probe_ready,
+  // verilator lint_off UNUSEDSIGNAL
+  // a probe names a line, so bits [6:0] are not read
   input  logic [39:0]  probe_addr,
+  // verilator lint_on UNUSEDSIGNAL
 
   output logic         drain_valid,
   input  logic         drain_ready,
@@ -37,8 +46,11 @@ module rcu (
   input  logic [7:0]   s_axi_awaddr,
   input  logic         s_axi_wvalid,
   output logic         s_axi_wready,
+  // verilator lint_off UNUSEDSIGNAL
+  // every writable register field lies in byte 0
   input  logic [31:0]  s_axi_wdata,
   input  logic [3:0]   s_axi_wstrb,
+  // verilator lint_on UNUSEDSIGNAL
   output logic         s_axi_bvalid,
   input  logic         s_axi_bready,
   output logic [1:0]   s_axi_bresp,
@@ -51,7 +63,10 @@ module rcu (
   output logic [1:0]   s_axi_rresp,
 
   input  logic         scan_en,
+  // verilator lint_off UNUSEDSIGNAL
+  // the aclk chain is connected when the chains are stitched
   input  logic [8:0]   scan_in,
+  // verilator lint_on UNUSEDSIGNAL
   output logic [8:0]   scan_out
 );
 
@@ -75,7 +90,10 @@ module rcu (
   logic [3:0][7:0]    bank_out_mask;
   logic [3:0][34:0]   bank_out_addr;
   logic [3:0][1:0]    bank_out_opcode;
+  // verilator lint_off UNUSEDSIGNAL
+  // the drain unit takes the end of a line from the beat's sector and present flag
   logic [3:0]         bank_out_last;
+  // verilator lint_on UNUSEDSIGNAL
   logic [3:0]         bank_out_probe;
   logic [3:0]         bank_out_present;
   logic [3:0]         evt_discard;
@@ -87,7 +105,10 @@ module rcu (
   logic               probe_accepted;
   logic               line_sent;
 
+  // verilator lint_off UNUSEDSIGNAL
+  // chain outputs of u_bank3 reach scan_out once the chains are stitched
   logic [3:0][7:0]    bank_scan_out;
+  // verilator lint_on UNUSEDSIGNAL
 
   // reset registers
   always_ff @(posedge clk) begin
@@ -164,7 +185,7 @@ module rcu (
     .arst_q2           (arst_q2),
     .s_axi_awvalid     (s_axi_awvalid),
     .s_axi_awready     (s_axi_awready),
-    .s_axi_awaddr      (s_axi_awaddr[7:2]),
+    .s_axi_awaddr      (s_axi_awaddr),
     .s_axi_wvalid      (s_axi_wvalid),
     .s_axi_wready      (s_axi_wready),
     .s_axi_wdata       (s_axi_wdata[7:0]),
@@ -174,7 +195,7 @@ module rcu (
     .s_axi_bresp       (s_axi_bresp),
     .s_axi_arvalid     (s_axi_arvalid),
     .s_axi_arready     (s_axi_arready),
-    .s_axi_araddr      (s_axi_araddr[7:2]),
+    .s_axi_araddr      (s_axi_araddr),
     .s_axi_rvalid      (s_axi_rvalid),
     .s_axi_rready      (s_axi_rready),
     .s_axi_rdata       (s_axi_rdata),

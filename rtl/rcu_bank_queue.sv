@@ -20,43 +20,57 @@ module rcu_bank_queue (
   output logic         credit_return
 );
 
-  logic [2:0]   count;
-  logic [1:0]   read_pointer;
-  logic [1:0]   write_pointer;
+  logic [3:0]   count;
+  logic [2:0]   read_pointer;
+  logic [2:0]   write_pointer;
+  logic [2:0]   next_pointer;
   logic         empty;
   logic         bypass;
   logic         store;
-  logic         probe_store [4];
-  logic [1:0]   opcode_store [4];
-  logic [34:0]  addr_store [4];
-  logic [7:0]   mask_store [4];
-  logic [255:0] data_store [4];
+  logic         advance;
+  logic         probe_store [8];
+  logic [1:0]   opcode_store [8];
+  logic [34:0]  addr_store [8];
+  logic [7:0]   mask_store [8];
+  logic [255:0] data_store [8];
+
+  // copy of the stored head's lookup fields
+  logic         front_empty;
+  logic         front_probe;
+  logic [1:0]   front_opcode;
+  logic [34:0]  front_addr;
 
   // head: the input register itself while the queue is empty
-  assign empty = count == 3'd0;
+  // the fields that the tag lookup reads come from the front copy and its own empty flag, which keeps the entry
+  // select and the count off that path
+  assign empty = count == 4'd0;
   assign head_valid = empty ? in_valid : 1'b1;
-  assign head_probe = empty ? in_probe : probe_store[read_pointer];
-  assign head_opcode = empty ? in_opcode : opcode_store[read_pointer];
-  assign head_addr = empty ? in_addr : addr_store[read_pointer];
+  assign head_probe = front_empty ? in_probe : front_probe;
+  assign head_opcode = front_empty ? in_opcode : front_opcode;
+  assign head_addr = front_empty ? in_addr : front_addr;
   assign head_mask = empty ? in_mask : mask_store[read_pointer];
   assign head_data = empty ? in_data : data_store[read_pointer];
 
   assign bypass = empty & pop;
   assign store = in_valid & ~bypass;
+  assign advance = pop & ~empty;
+  assign next_pointer = read_pointer + 3'd1;
 
   // pointers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      count <= 3'd0;
-      read_pointer <= 2'd0;
-      write_pointer <= 2'd0;
+      count <= 4'd0;
+      front_empty <= 1'b1;
+      read_pointer <= 3'd0;
+      write_pointer <= 3'd0;
     end else begin
-      count <= count + {2'd0, store} - {2'd0, pop & ~empty};
-      if (pop & ~empty) begin
-        read_pointer <= read_pointer + 2'd1;
+      count <= count + {3'd0, store} - {3'd0, advance};
+      front_empty <= (empty & ~store) | (advance & (count == 4'd1) & ~store);
+      if (advance) begin
+        read_pointer <= next_pointer;
       end
       if (store) begin
-        write_pointer <= write_pointer + 2'd1;
+        write_pointer <= write_pointer + 3'd1;
       end
     end
   end
@@ -70,6 +84,21 @@ module rcu_bank_queue (
       addr_store[write_pointer] <= in_addr;
       mask_store[write_pointer] <= in_mask;
       data_store[write_pointer] <= in_data;
+    end
+  end
+
+  // front copy
+  // an arrival into an empty queue becomes the front, and a pop moves it on to the next entry, which may be
+  // arriving in the same cycle
+  always_ff @(posedge clk) begin
+    if (empty | (advance & (count == 4'd1))) begin
+      front_probe <= in_probe;
+      front_opcode <= in_opcode;
+      front_addr <= in_addr;
+    end else if (advance) begin
+      front_probe <= probe_store[next_pointer];
+      front_opcode <= opcode_store[next_pointer];
+      front_addr <= addr_store[next_pointer];
     end
   end
 

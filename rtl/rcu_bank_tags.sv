@@ -143,7 +143,38 @@ module rcu_bank_tags (
     end
   end
 
-  assign age_go = ~drain_active & age_any & ~fifo_full;
+  // age mark pacing
+  // lines that pass their threshold on one tick would otherwise take L and the drain unit in one burst, so while
+  // requests arrive a mark waits 16 cycles after the previous one and then for a free slot, or 48 cycles for any
+  // slot, and a bank whose queue has been empty for 16 cycles marks at every free slot
+  logic [5:0] age_spacing;
+  logic [3:0] quiet_count;
+  logic       age_allowed;
+  logic       age_urgent;
+  logic       bank_quiet;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      age_spacing <= 6'd0;
+    end else if (age_go) begin
+      age_spacing <= 6'd0;
+    end else if (!age_urgent) begin
+      age_spacing <= age_spacing + 6'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || head_valid) begin
+      quiet_count <= 4'd0;
+    end else if (!bank_quiet) begin
+      quiet_count <= quiet_count + 4'd1;
+    end
+  end
+
+  assign bank_quiet = &quiet_count;
+  assign age_allowed = bank_quiet | (age_spacing >= 6'd16);
+  assign age_urgent = age_spacing >= 6'd48;
+  assign age_go = ~drain_active & age_any & ~fifo_full & age_allowed & (~head_valid | age_urgent);
 
   // lookup of the queue head
   logic [2:0]  head_set;

@@ -68,7 +68,7 @@ module rcu_ingress (
   logic [SLOTS-1:0][1:0]   slot_opcode_q;
   logic [1:0][32:0]        probe_line_q;
 
-  logic [3:0][2:0]         credit_count_q;
+  logic [3:0][3:0]         credit_count_q;
   logic [3:0]              credit_return_q;
 
   logic [1:0]              request_push;
@@ -76,8 +76,6 @@ module rcu_ingress (
   logic [ENTRIES-1:0]      entry_push;
   logic [ENTRIES-1:0][ENTRIES-1:0] older;
   logic [ENTRIES-1:0]      blocked;
-  logic [ENTRIES-1:0]      head;
-  logic [3:0]              port_older;
   logic [3:0]              credit_ok;
   logic [3:0][ENTRIES-1:0] select;
   logic [3:0]              bank_send;
@@ -135,7 +133,9 @@ module rcu_ingress (
     end
   end
 
-  // oldest entry per bank, two oldest per request port
+  // oldest entry per bank
+  // any buffered entry may leave once no older entry waits for its bank, so a port keeps feeding the other banks
+  // while one bank is busy
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
       blocked[i] = 1'b0;
@@ -143,23 +143,14 @@ module rcu_ingress (
         blocked[i] = blocked[i] | (entry_valid_q[j] & older[j][i] & |(entry_bank_q[j] & entry_bank_q[i]));
       end
     end
-    port_older = '0;
-    for (int i = 0; i < SLOTS; i++) begin
-      for (int k = 0; k < 4; k++) begin
-        port_older[k] = entry_valid_q[(i / 4) * 4 + k] & older[(i / 4) * 4 + k][i];
-      end
-      head[i] = (port_older & (port_older - 4'd1)) == 4'd0;
-    end
-    head[SLOTS] = ~(entry_valid_q[SLOTS + 1] & older[SLOTS + 1][SLOTS]);
-    head[SLOTS + 1] = ~(entry_valid_q[SLOTS] & older[SLOTS][SLOTS + 1]);
   end
 
   // bank bus selection
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      credit_ok[b] = (credit_count_q[b] != 3'd0) | credit_return_q[b];
+      credit_ok[b] = (credit_count_q[b] != 4'd0) | credit_return_q[b];
       for (int i = 0; i < ENTRIES; i++) begin
-        select[b][i] = entry_valid_q[i] & entry_bank_q[i][b] & ~blocked[i] & head[i] & credit_ok[b];
+        select[b][i] = entry_valid_q[i] & entry_bank_q[i][b] & ~blocked[i] & credit_ok[b];
       end
       bank_send[b] = |select[b];
     end
@@ -219,8 +210,9 @@ module rcu_ingress (
       request_ready_q <= '0;
       probe_ready_q <= 1'b0;
     end else begin
-      request_ready_q <= request_ready_next;
-      probe_ready_q <= probe_ready_next;
+      // the buffers count as empty while rst_q2 clears them, so the readies rise with the rest of the logic
+      request_ready_q <= request_ready_next | {2{~rst_q2}};
+      probe_ready_q <= probe_ready_next | ~rst_q2;
     end
   end
 
@@ -268,14 +260,14 @@ module rcu_ingress (
   always_ff @(posedge clk) begin
     if (!rst_q2) begin
       credit_return_q <= '0;
-      credit_count_q <= {4{3'd4}};
+      credit_count_q <= {4{4'd8}};
     end else begin
       credit_return_q <= credit_return;
       for (int b = 0; b < 4; b++) begin
         if (bank_send[b])
-          credit_count_q[b] <= credit_count_q[b] + 3'(credit_return_q[b]) - 3'd1;
+          credit_count_q[b] <= credit_count_q[b] + 4'(credit_return_q[b]) - 4'd1;
         else
-          credit_count_q[b] <= credit_count_q[b] + 3'(credit_return_q[b]);
+          credit_count_q[b] <= credit_count_q[b] + 4'(credit_return_q[b]);
       end
     end
   end

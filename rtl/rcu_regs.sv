@@ -7,7 +7,7 @@ module rcu_regs (
 
   input  logic        s_axi_awvalid,
   output logic        s_axi_awready,
-  input  logic [7:2]  s_axi_awaddr,
+  input  logic [7:0]  s_axi_awaddr,
   input  logic        s_axi_wvalid,
   output logic        s_axi_wready,
   input  logic [7:0]  s_axi_wdata,
@@ -17,7 +17,7 @@ module rcu_regs (
   output logic [1:0]  s_axi_bresp,
   input  logic        s_axi_arvalid,
   output logic        s_axi_arready,
-  input  logic [7:2]  s_axi_araddr,
+  input  logic [7:0]  s_axi_araddr,
   output logic        s_axi_rvalid,
   input  logic        s_axi_rready,
   output logic [31:0] s_axi_rdata,
@@ -33,13 +33,13 @@ module rcu_regs (
   input  logic [3:0]  discard
 );
 
-  // word offsets
-  localparam logic [7:2] CTRL = 6'h00;
-  localparam logic [7:2] AGE_THRESHOLD = 6'h01;
-  localparam logic [7:2] REQUESTS = 6'h04;
-  localparam logic [7:2] PROBES = 6'h05;
-  localparam logic [7:2] LINES = 6'h06;
-  localparam logic [7:2] DISCARDS = 6'h07;
+  // byte offsets
+  localparam logic [7:0] CTRL = 8'h00;
+  localparam logic [7:0] AGE_THRESHOLD = 8'h04;
+  localparam logic [7:0] REQUESTS = 8'h10;
+  localparam logic [7:0] PROBES = 8'h14;
+  localparam logic [7:0] LINES = 8'h18;
+  localparam logic [7:0] DISCARDS = 8'h1C;
 
   logic [31:0] requests_q;
   logic [31:0] probes_q;
@@ -52,7 +52,7 @@ module rcu_regs (
   logic [2:0]  discard_count;
 
   logic        write_address_held_q;
-  logic [7:2]  write_address_q;
+  logic [7:0]  write_address_q;
   logic        write_data_held_q;
   logic [7:0]  write_data_q;
   logic        write_strobe_q;
@@ -115,8 +115,9 @@ module rcu_regs (
       s_axi_awready <= 1'b0;
       s_axi_wready <= 1'b0;
     end else begin
-      s_axi_awready <= ~write_address_held_next & ~write_response_next;
-      s_axi_wready <= ~write_data_held_next & ~write_response_next;
+      // the write state counts as idle while arst_q2 clears it
+      s_axi_awready <= ~arst_q2 | (~write_address_held_next & ~write_response_next);
+      s_axi_wready <= ~arst_q2 | (~write_data_held_next & ~write_response_next);
     end
   end
 
