@@ -54,7 +54,7 @@ Levels and names
    * - bank
      - input queue
      - ``rcu_bank_queue``
-     - Four entries of request or probe, credit return
+     - Eight entries of request or probe, credit return
    * - bank
      - tags
      - ``rcu_bank_tags``
@@ -122,9 +122,9 @@ Top level
 Ingress
 -------
 
-Each request port has a four-entry buffer and the probe port a two-entry buffer. Each ready comes from a flip-flop and is high when the buffer will have a free entry in the next cycle, because the west budget leaves about 600 ps inside the unit. The ingress computes the bank of every buffered entry and drives one bus per bank, which carries one request or probe per cycle. It sends on a bank bus only against a credit. A bank has four credits, one per entry of its input queue, which are spent when an entry is put on the bus and returned by the bank's ``credit_return`` pulse.
+Each request port has a four-entry buffer and the probe port a two-entry buffer. Each ready comes from a flip-flop and is high when the buffer will have a free entry in the next cycle, because the west budget leaves about 600 ps inside the unit. The ingress computes the bank of every buffered entry and drives one bus per bank, which carries one request or probe per cycle. It sends on a bank bus only against a credit. A bank has eight credits, one per entry of its input queue, which are spent when an entry is put on the bus and returned by the bank's ``credit_return`` pulse.
 
-A bank bus may take either of the two oldest entries of each request port and the oldest entry of the probe buffer, but only an entry that is the oldest buffered entry for that bank in acceptance order (by cycle, and within a cycle ``req0``, ``req1``, ``probe``). A port whose oldest entry waits for a busy bank therefore keeps sending to the others, and one port can send two entries in one cycle to two banks. With strictly in-order buffers two ports that choose one bank in the same cycle lose a slot that is never recovered, which limits uniformly hashed traffic to 1.75 sectors per cycle. The per-bank order is the acceptance order on which every FP32 result depends.
+A bank bus may take any buffered entry of either request port or of the probe buffer, but only an entry that is the oldest buffered entry for that bank in acceptance order (by cycle, and within a cycle ``req0``, ``req1``, ``probe``). A port whose oldest entries wait for a busy bank therefore keeps sending to the others, and one port can send several entries in one cycle to different banks. The plan first allowed only the two oldest entries of each port; with that window the first workload run lost slots whenever both of a port's oldest entries waited for one bank, so the window was widened to the whole buffer (run record First testbench runs). With strictly in-order buffers two ports that choose one bank in the same cycle lose a slot that is never recovered, which limits uniformly hashed traffic to 1.75 sectors per cycle. The per-bank order is the acceptance order on which every FP32 result depends.
 
 Drain unit
 ----------
@@ -339,6 +339,8 @@ A miss takes the lowest-numbered free way of its set. When every way is valid an
 
 A tick counter of 4 bits, whose phase is fixed by reset, makes a tick every 16 cycles. Each valid line has an 8-bit age count, cleared at allocation, incremented on each tick and saturating at 255. When ``cfg_age_enable`` is 1, the tag unit registers in every cycle, as age candidates, the valid lines whose count is at least ``cfg_age_threshold``. It offers an age mark for one of them only while the drain-order FIFO has room. The mark takes an L slot like a probe, and in L it checks again that its line is valid and unmarked. A line that a probe or a full-set miss has marked in the meantime is therefore not marked twice, and a mark never reaches a line allocated after its candidate was registered, because a freed entry stays invalid for at least one cycle. The check answers counterexamples 1 and 2 of the Murphi models of the bank. A threshold of 0 marks every line at the first free L slot after its allocation.
 
+Age marks are paced so that lines which pass their threshold on one tick do not take L and the drain unit in one burst. While requests arrive, a bank issues an age mark at most once in 16 cycles and only in a slot that the queue leaves free, or in any slot once 48 cycles have passed since its previous mark, so that a busy bank still ages its lines out. Once its queue has been empty for 16 cycles, a bank issues a mark in every free slot. The pacing moves when a line drains, never what it contains.
+
 Because the mark happens in L, a line's last update has left L at least one cycle before the mark, and the first drain read enters L at least three cycles after it. Every drain read is therefore at least four cycles behind the last update of its row and takes the result from W1 or from the SRAM without waiting.
 
 Drains
@@ -389,14 +391,14 @@ The banks stand in two rows with a horizontal spine of top logic between them. T
      - Grid
      - Size (um)
    * - bank width
-     - 3,056 sites
-     - 165.024
+     - 3,400 sites
+     - 183.600
    * - channel between banks
      - 216 sites
      - 11.664
    * - outline width, 2 banks and 1 channel
-     - 6,328 sites
-     - 341.712
+     - 7,016 sites
+     - 378.864
    * - bank height
      - 238 rows
      - 64.260
@@ -407,7 +409,7 @@ The banks stand in two rows with a horizontal spine of top logic between them. T
      - 676 rows
      - 182.520
 
-The outline is therefore 341.712 by 182.52 um. The bank height follows from its utilization (section Bank interior). The channels are plain and within the 12 um limit. Each is a multiple of 0.432 um, the common grid of the 0.054 um site and the 0.048 um M5 pitch of the bank pins, so the pins of the east banks lie on their tracks. The spine has an even number of rows, so that the north banks start on a row of the same orientation and rail order as their own first row, and the mirrored south banks match by symmetry.
+The outline is therefore 378.864 by 182.52 um, 2.08 times as wide as tall. The bank width follows from its utilization (section Bank interior). The channels are plain and within the 12 um limit. Each is a multiple of 0.432 um, the common grid of the 0.054 um site and the 0.048 um M5 pitch of the bank pins, so the pins of the east banks lie on their tracks. The spine has an even number of rows, so that the north banks start on a row of the same orientation and rail order as their own first row, and the mirrored south banks match by symmetry.
 
 The spine was planned at 186 rows (50.22 um) from the track count of section Spine width. With the real bank views, global routing of the top at about 50 um left 114 to 133 tracks over the adjusted capacity, in bands along both bank pin edges. At 54 um the overflow fell to 52 to 61 tracks, all within the router's 25% reserve of each edge, and detailed routing ended without a violation (run record Top spine and clock balance).
 
@@ -490,7 +492,7 @@ Bank interior
 
 Each bank's four SRAMs stand on its edge away from the spine, one per lane pair, each beside its two adder lanes. The data pins of a lane pair lie on the spine edge below its SRAM, and the address and control pins lie at the middle of that edge beside the tag logic. The SRAMs carry a halo of 2 um. Each SRAM's left edge lies 0.378 um past a multiple of 0.432 um, so that an M5 track but no M3 track crosses its column of M4 pins, the placement at which detailed routing reached every pin without a violation (run record Bank SRAM pin access). The loop from SRAM read through the adder lanes and forwarding back to the write runs beside the macros, and it must close with SLVT cells limited to 35% of the cells, as at every level.
 
-Utilization is counted as sign-off counts it: the area of the standard cells after the scan swap, the tap cells and the macros, over the core area. The starting utilization is 54%. The core lies two rows and ten sites inside the outline, so a bank of 238 rows has a core of 163.944 x 63.18 = 10,358 um². The synthesized bank with its scan flip-flops, taps and SRAMs takes 5,630 um² of it at the floorplan, which is 54.4%. The 224 rows (60.48 um) first planned gave 57.8% for the same content, so the bank was made 14 rows taller at the same width (run record Bank outline and clock tree). The margin left by 54% also holds the spare cells planned for the late opcode change at the opcode decode, the opcode register chain from L to A3, the adder lanes and the drain scheduling.
+Utilization is counted as sign-off counts it: the area of the standard cells after the scan swap, the tap cells and the macros, over the core area. The starting utilization is 54%. The core lies two rows and ten sites inside the outline, so a bank of 238 rows and 3,400 sites has a core of 182.52 x 63.18 = 11,532 um². The synthesized bank with its scan flip-flops, taps and SRAMs takes 6,227 um² of it at the floorplan, which is 54.0%. The 224 rows (60.48 um) first planned gave 57.8% for the first RTL, so the bank was first made 14 rows taller (run record Bank outline and clock tree). The eight-entry input queue and the changes for throughput then raised the content to 60.1% of that core, and the bank was widened from 3,056 to 3,400 sites at the same height, which also keeps the top outline about twice as wide as tall. The margin left by 54% also holds the spare cells planned for the late opcode change at the opcode decode, the opcode register chain from L to A3, the adder lanes and the drain scheduling.
 
 Clock trees
 -----------

@@ -18,6 +18,11 @@ sdc = ["constraints/rcu_bank_shift.sdc"]
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.sv"]
 
+# the staging SRAM of the top level, which the bench simulates around the bank
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.sv"]
+
 # partition budgets: every bank input lands in a pin register and every output leaves one; the
 # top level takes 750 ps of an input and 850 ps of an output, from its floorplan's flat timing
 # (specification, section Partition port budgets)

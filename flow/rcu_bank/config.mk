@@ -32,9 +32,9 @@ export OR_SEED = 1
 export SKIP_REPORT_METRICS = 1
 export LAYER_PARASITICS_FILE = $(BANK_FLOW)/parasitics.tcl
 
-# floorplan: 238 rows of 0.27 um for 54% utilization, core two rows in from the die edge
-export DIE_AREA = 0 0 165.024 64.26
-export CORE_AREA = 0.54 0.54 164.484 63.72
+# floorplan: 238 rows of 0.27 um and 3,400 sites, for 54% utilization at the floorplan, core two rows and ten sites in from the die edge
+export DIE_AREA = 0 0 183.6 64.26
+export CORE_AREA = 0.54 0.54 183.06 63.72
 export FOOTPRINT_TCL = $(BANK_FLOW)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(BANK_FLOW)/macros.tcl
 export MACRO_ROWS_HALO_X = 2

@@ -1,0 +1,69 @@
+=====================
+First testbench runs
+=====================
+
+The twelve runs of the top-level testbench, run through the sign-off command's bench check (Verilator) and in the simulator, first on the RTL of commits 6e791e9 and 5bc15c4, then on the RTL changed to answer them.
+
+First results
+=============
+
+Ten runs passed on the first RTL. Every drain beat, including every FP32 result bit, matched the bench's own prediction from the acceptance order.
+
+::
+
+    FIGURE throughput_gbps 47.74
+    FIGURE random_throughput_gbps 43.40
+    ERROR cycle 433: west ready not high in the first cycle after reset (ready 10 probe_ready 1)
+    ERROR cycle 411: read of 01 gave 00000001 response 00, expected 00000000 response 10
+
+The resets run failed because after a one-cycle core reset the ready flip-flops computed their next value from buffer contents that ``rst_q2`` was only clearing in that cycle. The readies now count the buffers as empty while ``rst_q2`` is low, so they rise with the rest of the logic, as the interface specification's section Reset requires. The axi run failed because the register block ignored address bits [1:0], where the interface specification's section Registers answers SLVERR at an offset that is not a multiple of 4. The block now decodes the whole 8-bit offset.
+
+Throughput
+==========
+
+Both throughput figures were below the limit of 51.2 GB/s, which is exactly two sectors accepted in every cycle, so every lost slot counts. A model of the ingress alone with ideal banks sustains 2.0 sectors per cycle, so the loss lay behind it. Three changes were made:
+
+- Each bank's input queue has eight entries and the ingress eight credits per bank, so a bank that spends four L slots on a drain keeps taking requests.
+- A bank bus may take any buffered entry of a port, not only the two oldest, while keeping the acceptance order per bank.
+- Age marks are paced, at most one in 16 cycles while requests arrive, so that the lines that pass their threshold on one tick do not take L and the drain unit in one burst.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - First RTL
+     - Changed RTL
+     - Limit
+   * - workload, ``throughput_gbps``
+     - 47.74
+     - 51.18
+     - 51.2 or more
+   * - random_banks, ``random_throughput_gbps``
+     - 43.40
+     - 50.47
+     - 51.2 (recorded)
+   * - probe latency, cycles
+     - 11
+     - 11
+     - 12 or fewer
+   * - resets
+     - fail
+     - fail (see below)
+     -
+   * - axi
+     - fail
+     - pass
+     -
+
+The workload figure is still 0.02 GB/s short of the limit, which is about one lost slot in 2,500 cycles of the measured window, and the goal stays open. The bank grew from 24,669 to 26,725 cells and 7,984 registers.
+
+On the changed RTL the resets run fails on a counter::
+
+    ERROR cycle 1417: read of 18 gave 00000061 response 00, expected 00000062 response 00
+
+After a 20-cycle core reset in mid-traffic the LINES counter reads one line fewer than the bench expects. The cause has not been found, and the run stands as an open item.
+
+Run time
+========
+
+The first version of the bench compiled to a 33 MB C++ file that took about ten minutes to build. The bench now builds and runs all twelve runs through the sign-off command in about 2.5 minutes.
