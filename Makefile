@@ -49,8 +49,8 @@ model:
 .PHONY: layouts signoff signoff-bank signoff-top own-checks
 
 layouts:
-	$(MAKE) bank-final bank-views
-	$(MAKE) top-final
+	$(MAKE) bank-final bank-views bank-place
+	$(MAKE) top-final top-place
 
 signoff: layouts
 	$(MAKE) signoff-bank
@@ -64,7 +64,7 @@ signoff-top:
 	$(SIGNOFF) signoff/rcu.toml
 
 own-checks:
-	python3 scripts/check_floorplan.py --level rcu_bank --def $(BANK)/final/rcu_bank.def --config flow/rcu_bank/config.mk
-	python3 scripts/check_floorplan.py --level rcu --def build/rcu/final/rcu.def --config flow/rcu/config.mk
+	python3 scripts/check_floorplan.py --level rcu_bank --def $(BANK)/place.def --config flow/rcu_bank/config.mk
+	python3 scripts/check_floorplan.py --level rcu --def build/rcu/place.def --config flow/rcu/config.mk
 	python3 scripts/vt_share.py $(BANK)/final/rcu_bank.def build/rcu/final/rcu.def
 	$(MAKE) flat-timing xcheck xcheck-netlist scan-shift
