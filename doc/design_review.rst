@@ -2,7 +2,7 @@
 Knickpoint-RCU design review
 =============================
 
-The plan of Knickpoint-RCU was reviewed before any design work, from the requirements and the plan alone, by working concrete cases through it step by step. Rows 1 to 11 come from the design review and rows 12 to 16 from a second review of the plan. Every fix is part of the Knickpoint-RCU specification and interface specification. The last column names the test, model or run that covers each fix, with its result where there is one, and marks the rest as planned. Testbench results are those of the testbench's first runs and are not final.
+The plan of Knickpoint-RCU was reviewed before any design work, from the requirements and the plan alone, by working concrete cases through it step by step. Rows 1 to 11 come from the design review and rows 12 to 16 from a second review of the plan. Rows 17 to 19 are the cases worked through the three changes made for throughput after the first testbench runs; these changes have not yet had a review by someone who had no part in them. Every fix is part of the Knickpoint-RCU specification and interface specification. The last column names the test, model or run that covers each fix, with its result where there is one, and marks the rest as planned. Testbench results are those of the testbench's first runs and are not final.
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +32,7 @@ The plan of Knickpoint-RCU was reviewed before any design work, from the require
      - The top and the banks left reset on different edges. After ``rst_n`` low for one cycle, a credit registered before the reset raised a freshly reset counter to five for a four-entry queue, a beat in a bank output register entered an empty FIFO, and the readies stayed high for a cycle while the logic behind them was in reset.
      - high
      - Readies reset from the once-registered copy, and all other logic of both levels from the twice-registered copy, the bank registering the top's first copy at its pin. A transfer in the first reset cycle is discarded, and a line cut off by reset ends without ``drain_last``.
-     - ``resets`` failed in the first runs (run record First testbench runs).
+     - ``resets`` passes, with one-cycle and long resets of each clock in mid-traffic (run record First testbench runs).
    * - 5
      - The top had nine scan chains but eight port pairs, and the ``aclk`` chain had no port.
      - high
@@ -76,8 +76,8 @@ The plan of Knickpoint-RCU was reviewed before any design work, from the require
    * - 13
      - A miss in a full set blocks its bank until the victim's entry is free. With all four banks missing on full sets at once, the grants are serial, the last bank resumes 19 cycles after its miss, and the port buffers fill.
      - medium
-     - None. Blocking keeps the bank in acceptance order. Sustained two sectors per cycle assumes at least 8 updates per drained line, below which the east port limits the unit in any design, as the specification states.
-     - ``set_thrash``, see the run record First testbench runs.
+     - Blocking is kept, because it keeps the bank in acceptance order, and sustained two sectors per cycle assumes at least 8 updates per drained line, below which the east port limits the unit in any design. The stall is absorbed instead: bank queues of eight entries with eight credits, any buffered entry free to leave for its bank, and paced age marks (rows 17 to 19).
+     - ``model_cases`` (four banks missing on full sets while both ports stream) passes. ``workload`` measures 51.18 GB/s against 51.2, an open item (run record First testbench runs).
    * - 14
      - A rule that each drained sector equals the sum of some contiguous run of its updates would accept a lost or a duplicated update, because the run was not tied to the previous drain, to the other sectors or to time.
      - high
@@ -87,9 +87,24 @@ The plan of Knickpoint-RCU was reviewed before any design work, from the require
      - With ``rst_n`` low for one cycle, ``drain_valid`` reset from the first copy was low for one cycle only, while the east output register could still load a beat of the discarded state in that cycle and send it in the next. ``bvalid`` and ``rvalid`` had the same fault in ``aclk``.
      - high
      - ``drain_valid`` is held low while either copy of ``rst_n`` is low, and ``bvalid`` and ``rvalid`` likewise in ``aclk``.
-     - ``resets`` failed in the first runs (run record First testbench runs).
+     - ``resets`` passes, with one-cycle and long resets of each clock in mid-traffic (run record First testbench runs).
    * - 16
      - The top-level IR-drop analysis left out the banks' current, although the top grid carries it to the bank supply pins.
      - medium
      - The top analysis applies each bank's total power from its own run, including its 8 mW of SRAM, at that bank's supply pins.
      - Top-level static IR drop in sign-off, planned. Sign-off applies each hardened block's power from its own run at the top by default. The top's power and IR-drop checks have not run yet, because the testbench did not build in the commit of the layout (run record Top sign-off).
+   * - 17
+     - With any buffered entry free to leave, an entry of ``req1`` for bank 2 could pass an older entry of ``req0`` for bank 2 that waits behind entries for a busy bank.
+     - high
+     - An entry leaves only when no older buffered entry of any port waits for its bank, compared by acceptance order over all buffered entries, so the order per bank is unchanged.
+     - The drain check of every run, which predicts each FP32 result bit from the acceptance order, passes in all twelve runs (run record First testbench runs).
+   * - 18
+     - With eight credits a credit counter of three bits wraps, and a one-cycle reset between a send and its credit return could leave the counter one high.
+     - high
+     - The counters are four bits wide and reset to eight, and queue and counters leave reset on the same edge as before.
+     - ``resets`` (one-cycle and long core resets in mid-traffic) passes.
+   * - 19
+     - Paced age marks could starve a bank under continuous requests, so that its lines never age out and its sets fill.
+     - medium
+     - After 48 cycles without a mark a bank issues its next age mark in any L slot, and a bank whose queue has been empty for 16 cycles marks in every free slot.
+     - ``age_hot`` (threshold 1 on a hot line under continuous updates) passes.

@@ -48,7 +48,7 @@ Both throughput figures were below the limit of 51.2 GB/s, which is exactly two 
      - 12 or fewer
    * - resets
      - fail
-     - fail (see below)
+     - pass (after a bench fix, see below)
      -
    * - axi
      - fail
@@ -57,11 +57,11 @@ Both throughput figures were below the limit of 51.2 GB/s, which is exactly two 
 
 The workload figure is still 0.02 GB/s short of the limit, which is about one lost slot in 2,500 cycles of the measured window, and the goal stays open. The bank grew from 24,669 to 26,725 cells and 7,984 registers.
 
-On the changed RTL the resets run fails on a counter::
+On the changed RTL the resets run first failed on a counter::
 
     ERROR cycle 1417: read of 18 gave 00000061 response 00, expected 00000062 response 00
 
-After a 20-cycle core reset in mid-traffic the LINES counter reads one line fewer than the bench expects. The cause has not been found, and the run stands as an open item.
+The read raced a line that was still leaving the east port, whose ready the run held high only 70% of the time: the last beats left in cycles 1410 and 1414 and the read came about cycle 1415. The bench now waits until ``drain_valid`` has been low for 40 cycles before it compares a counter exactly, and all twelve runs pass through the sign-off command's bench check at both levels.
 
 Run time
 ========

@@ -2,7 +2,7 @@
 Runs
 ====
 
-Each row is one run of the layout flow. Setup WNS is at the slow corner and hold WNS at the fast one. Placement figures use ideal clocks; later stages use the propagated tree, estimated wires up to global routing and extracted wires after detailed routing. Overflow counts global-routing tracks over the capacity left after the 0.25 layer adjustment. DRC is the detailed router's count. Area is standard-cell area without fill and taps. Commit is the first commit that holds the run's scripts; runs r1 to r6 of the bank and r1 to r4 of the top were made on scripts committed with the run that followed them. A record of each run that decided something is listed below the table.
+Each row is one run of the layout flow. Setup WNS is at the slow corner and hold WNS at the fast one. Bank r8 and top r6 are the layouts of the RTL changed for throughput, with the bank widened to 3,400 sites; their figures are the flow's own on extracted wires until the sign-off runs give theirs. Placement figures use ideal clocks; later stages use the propagated tree, estimated wires up to global routing and extracted wires after detailed routing. Overflow counts global-routing tracks over the capacity left after the 0.25 layer adjustment. DRC is the detailed router's count. Area is standard-cell area without fill and taps. Commit is the first commit that holds the run's scripts; runs r1 to r6 of the bank and r1 to r4 of the top were made on scripts committed with the run that followed them. A record of each run that decided something is listed below the table.
 
 .. list-table::
    :header-rows: 1
@@ -106,6 +106,17 @@ Each row is one run of the layout flow. Setup WNS is at the slow corner and hold
      - 0
      - 5,010
      - 29,491
+   * - bank r8
+     - ``rcu_bank``
+     - 33b6c47
+     - final
+     - +69.5
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 6,912 (with macros)
+     - n/a
    * - top trial
      - ``rcu``
      - 459d721
@@ -172,11 +183,22 @@ Each row is one run of the layout flow. Setup WNS is at the slow corner and hold
      - 0
      - 5,238
      - 33,038
+   * - top r6
+     - ``rcu``
+     - 33b6c47
+     - final
+     - +163.1
+     - 0
+     - +2.5 (slow)
+     - 30 on 30 edges
+     - 0
+     - 5,349
+     - 33,869
 
 Records
 =======
 
-- First synthesis count (section Synthesis in the record on synthesis)
+- Synthesis: first cell count
 - Bank outline and clock tree
 - Bank SRAM pin access
 - Bank sign-off
