@@ -29,7 +29,7 @@ bench-rtl:
 	$(SIGNOFF) signoff/rcu.toml --only lock,design,bench --out build/signoff/ci_rcu
 
 bench-bank:
-	$(SIGNOFF) signoff/rcu_bank.toml --only lock,design,bench --out build/signoff/ci_rcu_bank
+	$(SIGNOFF) signoff/rcu_bank.toml --only lock,design,bench,mutants --out build/signoff/ci_rcu_bank
 
 early-bank: $(BANK)/place.def
 	$(SIGNOFF) signoff/rcu_bank.toml --early $(BANK)/place.def --out build/signoff/early_rcu_bank
