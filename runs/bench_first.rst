@@ -90,3 +90,23 @@ Once every run passed, coverage and mutants were run on the bank's configuration
      - as for the cleared count, ages that advance every cycle still give legal drains
 
 The age mutants show that the testbench does not bound how early an age drain may come. The interface specification allows an age drain only some time after the threshold has passed, which a run with a large threshold and an idle line can check.
+
+The top's configuration draws its mutants over all modules of the design (``--only mutants``, 12 minutes on four cores): 28 of 30 caught over all modules and 17 of 20 in control logic. Its survivors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no run catches it
+   * - ``rcu_fp32_add``: the overflow of a rounding carry at exponent 254 lost (lane 1 of ``u_bank3``)
+     - no vector of that lane rounds up into infinity
+   * - ``rcu_fp32_add``: infinity of operand A not recognised (lane 6 of ``u_bank3``)
+     - no infinity reaches that lane
+   * - ``rcu_bank_pipe``: the A3 update flag's reset lost
+     - the flag is loaded in the first cycle after reset before it can be read
+   * - ``rcu_bank_tags``: bit 0 of the tick counter stuck at 0
+     - ticks every 8 cycles still give legal age drains, as above
+   * - ``rcu_fp32_add``: the result register of lane 7 in ``u_bank3`` loaded in every cycle
+     - the register is read only when its stage is valid
+
+The FP32 survivors show that special values reach only some lanes of some banks: the fp_special run should place every special case in every lane of every bank.
