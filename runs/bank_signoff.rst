@@ -51,3 +51,16 @@ The checks that run the testbench (``bench``, ``coverage``, ``mutants``, ``gates
     error  bench  run: the bench does not build: %Error: tb/rcu_tb.sv:130:3: Reference to 'line_record' before declaration
 
 So power and the bank's 1% static IR-drop limit were not checked on r7. ``record`` failed because the run table of sign-off figures had no row yet.
+
+Layout r8
+=========
+
+The whole run on layout r8 (commit 33b6c47, banks of 3,400 sites, RTL changed for throughput) was made with ``--record``, which wrote the run table of sign-off figures. It passed 23 checks, among them placement, grid, macros, routing, structure, equivalence, rtl, crossings, DRC (on 36 of the die's 133 windows of 10 um, as the command samples a die of this size), LVS, every timing check, power (35.2 mW on the workload) and static IR drop within 1%::
+
+    setup_slack_ns=0.069394 hold_slack_ns=0.00832 cell_area_um2=5727.8 power_mw=35.196
+
+``bench`` was open, and ``coverage``, ``mutants`` and ``gatesim`` failed, all on one run of the testbench of that time::
+
+    fail final/test=resets,seed=10: fails from seed1, seed2, seed3, ones: BENCH FAIL, after: ERROR cycle 1417: read of 18 gave 00000061 response 00, expected 00000062 response 00
+
+The testbench was then corrected to wait for the east port before an exact counter read (run record First testbench runs). With it, coverage and mutants pass when run alone on the bank's configuration. ``gatesim`` has not been run again.
