@@ -195,3 +195,13 @@ Not checked
 -----------
 
 The figures rest on the SRAMs' typical-only views with the doubled derate of the constraints, so paths through the SRAMs are estimates. Sign-off removes the condition on the clock gate's clock arc in its run-time copy of the kit's Liberty. The script reads the kit's files as they are, and a run with that condition removed gave the same slack and no unconstrained endpoint. OpenROAD itself needs the kit's LEF before it links, which the script does not read, so it was not tried. OpenSTA was run only at func and fast. Crosstalk and the ECO'd bank were not timed.
+
+Final layouts
+-------------
+
+The check was run again on the layouts of the RTL changed for throughput, bank r8 and top r6 (commit 33b6c47), from the bank's whole sign-off run and the top's sign-off run of the logic, timing and layout groups. Every mode and corner passes. The wider banks lengthen the top's wires to the far bank pins, and the tightest output budget now keeps 20.6 ps::
+
+    flat timing func slow: setup WNS +73.51 TNS 0.00, hold WNS +1.84 TNS 0.00, budget margin in +109.45 out +20.63 ps, unannotated 0: PASS
+    flat timing func fast: setup WNS +376.38 TNS 0.00, hold WNS +4.40 TNS 0.00, budget margin in +441.11 out +143.36 ps, unannotated 0: PASS
+    flat timing shift slow: setup WNS +4341.47 TNS 0.00, hold WNS +1.84 TNS 0.00, budget margin in +4359.45 out +313.04 ps, unannotated 0: PASS
+    flat timing shift fast: setup WNS +4635.84 TNS 0.00, hold WNS +4.40 TNS 0.00, budget margin in +4691.11 out +393.36 ps, unannotated 0: PASS
