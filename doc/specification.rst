@@ -572,7 +572,9 @@ In the ``shift`` mode the top is given 5 ns of every input and 5.5 ns of every o
 Scan
 ====
 
-Each bank has eight chains, stitched by location in its own flow. Top chain ``k``, for ``k`` from 0 to 7, runs through the top's ``clk`` flip-flops and then through chain ``k`` of ``u_bank0``, ``u_bank1``, ``u_bank2`` and ``u_bank3`` in turn. The ``aclk`` flip-flops form chain 8 with ports of their own, so no chain mixes clocks. Shift runs at 100 MHz. The chain lengths below are those that the floorplan check traces in the placed design of each level.
+Each bank has eight chains, stitched by location in its own flow. Top chain ``k``, for ``k`` from 0 to 7, runs through the top's ``clk`` flip-flops and then through chain ``k`` of ``u_bank0``, ``u_bank1``, ``u_bank2`` and ``u_bank3`` in turn. The ``aclk`` flip-flops form chain 8 with ports of their own, so no chain mixes clocks. Shift runs at 100 MHz.
+
+Each chain enters ``u_bank0`` through an AND gate with ``scan_en``, which the RTL already holds (``scan_in[k] & scan_en``). The bank's chain inputs are therefore low in functional operation both in the RTL and after stitching, where the chain's last top flip-flop drives the gate in place of the ``scan_in`` port. Equivalence of the stitched top with its RTL then holds at ``u_bank0``'s inputs with ``scan_en`` low. The chain lengths below are those that the floorplan check traces in the placed design of each level.
 
 .. list-table::
    :header-rows: 1
@@ -582,17 +584,17 @@ Each bank has eight chains, stitched by location in its own flow. Top chain ``k`
      - Flip-flops per bank
      - Total
    * - 0 to 6, each
-     - 757
+     - 758
      - 841
-     - 4,121
+     - 4,122
    * - 7
-     - 756
+     - 753
      - 837
-     - 4,104
+     - 4,101
    * - 8
-     - 67
+     - 69
      - none
-     - 67
+     - 69
 
 Verification plan
 =================

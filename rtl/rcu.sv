@@ -211,11 +211,17 @@ module rcu (
 
   // banks, with scan chain k running through u_bank0 to u_bank3 in turn
   // the top's own flip-flops are put in front of each chain when it is stitched
+  // u_bank0 takes its chain inputs through a gate that holds them low outside shift, so that
+  // the bank's inputs are the same in functional mode before and after the stitch puts the
+  // top's flip-flops in front of them, and stay quiet in mission mode
+  logic [7:0] bank0_scan_in;
+  assign bank0_scan_in = scan_in[7:0] & {8{scan_en}};
+
   rcu_bank u_bank0 (
     .clk               (clk),
     .rst_n             (rst_q1),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[7:0]),
+    .scan_in           (bank0_scan_in),
     .scan_out          (bank_scan_out[0]),
     .in_valid          (bus_valid[0]),
     .in_probe          (bus_probe[0]),

@@ -499,6 +499,22 @@ class Check:
             net = self.connections.get((source[0], step))
         return "no clock"
 
+    def source_port(self, net):
+        """The input port behind a net through single-input buffers, or None."""
+        seen = set()
+        while net and net not in seen:
+            seen.add(net)
+            source = self.driver(net)
+            if source is None:
+                return None
+            if source[0] == "PIN":
+                return source[1]
+            master = self.master_of(source[0])
+            if not re.match(r"^BUF", master["name"]):
+                return None
+            net = self.connections.get((source[0], "A"))
+        return None
+
     def trace(self, k):
         flops, parity, banks, seen = [], 0, [], set()
         net = self.design["pins"].get(f"scan_out[{k}]", {}).get("net")
@@ -521,6 +537,11 @@ class Check:
             elif master["name"] == PARTITION and pin == f"scan_out[{k}]":
                 banks.append(instance)
                 net = self.connections.get((instance, f"scan_in[{k}]"))
+            elif (self.level == "rcu" and re.match(r"^AND2x", master["name"]) and len(inputs) == 2
+                  and [self.source_port(self.connections.get((instance, p))) for p in inputs].count("scan_en") == 1):
+                # the gate that holds u_bank0's chain inputs low outside shift
+                net = [self.connections.get((instance, p)) for p in inputs
+                       if self.source_port(self.connections.get((instance, p))) != "scan_en"][0]
             elif len(inputs) == 1 and master["class"].split()[:1] == ["CORE"]:
                 parity ^= bool(re.match(r"^(INV|CKINV)", master["name"]))
                 net = self.connections.get((instance, inputs[0]))
@@ -561,7 +582,7 @@ class Check:
             self.miss(f"{len(scan - on_chain)} scan flops are on no chain ({sorted(scan - on_chain)[0]})")
         if plain:
             self.miss(f"{len(plain)} flip-flops have no scan input ({plain[0]})")
-        if table and self.level == "rcu_bank" and len(rows) == expected["chains"]:
+        if table and len(rows) == expected["chains"]:
             with open(table, "w") as out:
                 for row in rows:
                     out.write("%d %d %d\n" % row)
@@ -598,7 +619,8 @@ def main():
     parser.add_argument("--level", choices=sorted(LEVELS), required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True)
-    parser.add_argument("--chains", help="write 'chain flops inverted' lines here (bank only)")
+    parser.add_argument("--chains", help="write 'chain flops inverted' lines here; at the top, its own flops "
+                        "and the inversion outside the banks")
     arguments = parser.parse_args()
 
     try:

@@ -38,6 +38,7 @@ def test_good_floorplan_passes(level, def_file, config):
     ("rcu", "top_channel_open.def", "rcu.mk", "channel between u_bank0 and u_bank1 is not covered"),
     ("rcu", "top_chain_skip.def", "rcu.mk", "chain 2 runs through u_bank0, u_bank2, u_bank3, not"),
     ("rcu", "top_chain_clocks.def", "rcu.mk", "chain 8 is clocked by aclk, clk, not aclk alone"),
+    ("rcu", "top_chain_gate.def", "rcu.mk", "chain 0: chain_0_gate (AND2x2_ASAP7_75t_R) pin Y is on the chain"),
     ("rcu", "top_supply.def", "rcu.mk", "the top's supply uses M8, not M8 and M9"),
 ])
 def test_bad_floorplan_fails(level, def_file, config, message):
@@ -53,3 +54,22 @@ def test_unreadable_def_fails(tmp_path):
                              "--config", str(CASES / "rcu_bank.mk")], capture_output=True, text=True)
     assert result.returncode == 1
     assert "FAIL: " in result.stdout
+
+
+@pytest.mark.parametrize("level, def_file, config, rows", [
+    ("rcu_bank", "bank_good.def", "rcu_bank.mk", ["0 2 1"] + ["%d 1 1" % k for k in range(1, 8)]),
+    ("rcu", "top_good.def", "rcu.mk", ["%d 1 1" % k for k in range(8)] + ["8 2 0"]),
+])
+def test_chain_table(tmp_path, level, def_file, config, rows):
+    table = tmp_path / "chains.txt"
+    result = subprocess.run([sys.executable, str(SCRIPT), "--level", level, "--def", str(CASES / def_file),
+                             "--config", str(CASES / config), "--chains", str(table)], capture_output=True, text=True)
+    assert result.returncode == 0, result.stdout
+    assert table.read_text().splitlines() == rows
+
+
+def test_no_chain_table_for_an_open_chain(tmp_path):
+    table = tmp_path / "chains.txt"
+    subprocess.run([sys.executable, str(SCRIPT), "--level", "rcu", "--def", str(CASES / "top_chain_gate.def"),
+                    "--config", str(CASES / "rcu.mk"), "--chains", str(table)], capture_output=True, text=True)
+    assert not table.exists()

@@ -13,8 +13,11 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offse
 # The M7 offset keeps every strap clear of the bank edges, where a strap half over a bank
 # would get no vias to its M6 straps.
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.64 -pitch 10.8 -offset 1.2
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+# M8 and M9 carry no signals at this level. At a pitch of 10.8 um the M9 pins, where the supply
+# enters, lie at most 5.4 um from any M7 strap, which keeps the spine's static drop under its share
+# with the staging SRAMs drawing at one end.
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0
 
 # The default via arrays above M6 break the cut spacing rules, so V6 and V8
 # get explicit cut pitches.
@@ -29,6 +32,10 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name bank -macro -cells rcu_bank -voltage_domains CORE -halo {0 0 0 0}
 add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch {0.34 0.08}
 
-# staging FIFO SRAMs: their M4 rails meet the M5 straps of the spine
+# staging FIFO SRAMs: M5 straps of their own, 1.08 um apart, take each M4 rail of the SRAM up to
+# the M6 straps of the spine. With only the spine's M5 straps, 5.4 um apart, an 8.36 um wide SRAM
+# met one strap, and all of its current passed through one via on each rail.
 define_pdn_grid -name sram -macro -cells fakeregfile_64x64 -voltage_domains CORE -halo {1 1 1 1}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}

@@ -125,6 +125,48 @@ proc chain_tail {k from} {
   port_buffer $port "scan_out_buffer_$k" $from $net
 }
 
+# the input port behind a net, through buffers, or "" if there is none
+proc source_port {net} {
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set source [driver $net]
+    if {$source eq "NULL" || ![is_buffer [$source getInst]]} break
+    set net [[[$source getInst] findITerm A] getNet]
+  }
+  return ""
+}
+
+# The RTL passes scan_in[k] to u_bank0 through a two-input gate with scan_en. Returns the gate's
+# input that scan_in[k] reaches, where the chain's last top flop takes the port's place.
+proc bank_gate_input {bank_input k} {
+  set source [driver [$bank_input getNet]]
+  while {$source ne "NULL" && [is_buffer [$source getInst]]} {
+    set source [driver [[[$source getInst] findITerm A] getNet]]
+  }
+  if {$source eq "NULL"} {
+    utl::error FLW 918 "u_bank0/scan_in\[$k\] is driven by no gate."
+  }
+  set gate [$source getInst]
+  set chain {}
+  set enable {}
+  set others {}
+  foreach term [$gate getITerms] {
+    if {![$term isInputSignal]} continue
+    set port [source_port [$term getNet]]
+    if {$port eq "scan_in\[$k\]"} {
+      lappend chain $term
+    } elseif {$port eq "scan_en"} {
+      lappend enable $term
+    } else {
+      lappend others $term
+    }
+  }
+  if {[llength $chain] != 1 || [llength $enable] != 1 || [llength $others] != 0} {
+    utl::error FLW 919 "u_bank0/scan_in\[$k\] comes from [$gate getName] ([[$gate getMaster] getName]), not from a gate of scan_in\[$k\] and scan_en."
+  }
+  return [lindex $chain 0]
+}
+
 # connect flops in order from a net and return the net after the last one
 proc thread {order previous} {
   set block [ord::get_db_block]
@@ -152,7 +194,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# chains 0 to 7: top flops, then u_bank0 to u_bank3, whose joints the RTL already makes
+# chains 0 to 7: top flops, then the scan_en gate before u_bank0, then u_bank0 to u_bank3,
+# whose joints the RTL already makes
 set core [lsort -integer -index 0 $core]
 set per_chain [expr {int(ceil([llength $core] / double($chains)))}]
 set first_bank [$block findInst u_bank0]
@@ -171,10 +214,10 @@ for {set k 0} {$k < $chains} {incr k} {
   set order [lmap entry $keyed { lindex $entry 2 }]
 
   set head [chain_head $k]
-  set bank_input [$first_bank findITerm "scan_in\[$k\]"]
-  $bank_input disconnect
+  set gate_input [bank_gate_input [$first_bank findITerm "scan_in\[$k\]"] $k]
+  $gate_input disconnect
   set last [thread $order $head]
-  $bank_input connect $last
+  $gate_input connect $last
 
   set bank_output [$last_bank findITerm "scan_out\[$k\]"]
   set tail [$bank_output getNet]

@@ -5,7 +5,7 @@ DESIGN rcu ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 341712 170910 ) ;
 ROW ROW_0 asap7sc7p5t 0 61560 N DO 4800 BY 177 STEP 54 270 ;
-COMPONENTS 20 ;
+COMPONENTS 21 ;
     - u_bank0 rcu_bank + FIXED ( 0 110430 ) N ;
     - u_bank1 rcu_bank + FIXED ( 176688 110430 ) N ;
     - u_bank2 rcu_bank + FIXED ( 0 0 ) FS ;
@@ -26,6 +26,7 @@ COMPONENTS 20 ;
     - flop_7 SDFHx1_ASAP7_75t_R + PLACED ( 157560 85050 ) N ;
     - aclk_flop_0 SDFHx1_ASAP7_75t_R + PLACED ( 170000 100440 ) N ;
     - aclk_flop_1 SDFHx1_ASAP7_75t_R + PLACED ( 171080 100440 ) N ;
+    - chain_0_gate AND2x2_ASAP7_75t_R + PLACED ( 158640 85050 ) N ;
 END COMPONENTS
 PINS 28 ;
     - clk + NET clk + DIRECTION INPUT + USE SIGNAL
@@ -153,14 +154,15 @@ SPECIALNETS 2 ;
       + ROUTED M9 1600 + SHAPE STRIPE ( 40000 0 ) ( 40000 170910 )
       NEW M8 1600 + SHAPE STRIPE ( 0 50000 ) ( 341712 50000 ) ;
 END SPECIALNETS
-NETS 56 ;
+NETS 57 ;
     - clk ( PIN clk ) ( clock_buffer A ) + USE SIGNAL ;
     - clock_root ( clock_buffer Y ) ( flop_0 CLK ) ( flop_1 CLK ) ( flop_2 CLK ) ( flop_3 CLK ) ( flop_4 CLK ) ( flop_5 CLK ) ( flop_6 CLK ) ( flop_7 CLK ) ( u_bank0 clk ) ( u_bank1 clk ) ( u_bank2 clk ) ( u_bank3 clk ) + USE SIGNAL ;
     - aclk ( PIN aclk ) ( aclk_gate CLK ) + USE SIGNAL ;
     - aclk_gated ( aclk_gate GCLK ) ( aclk_flop_0 CLK ) ( aclk_flop_1 CLK ) + USE SIGNAL ;
-    - scan_en ( PIN scan_en ) ( aclk_gate SE ) + USE SIGNAL ;
+    - scan_en ( PIN scan_en ) ( aclk_gate SE ) ( chain_0_gate B ) + USE SIGNAL ;
     - scan_in[0] ( PIN scan_in[0] ) ( flop_0 SI ) + USE SIGNAL ;
-    - chain_0_top ( flop_0 QN ) ( u_bank0 scan_in[0] ) + USE SIGNAL ;
+    - chain_0_top ( flop_0 QN ) ( chain_0_gate A ) + USE SIGNAL ;
+    - chain_0_gated ( chain_0_gate Y ) ( u_bank0 scan_in[0] ) + USE SIGNAL ;
     - chain_0_u_bank0 ( u_bank0 scan_out[0] ) ( u_bank1 scan_in[0] ) + USE SIGNAL ;
     - chain_0_u_bank1 ( u_bank1 scan_out[0] ) ( u_bank2 scan_in[0] ) + USE SIGNAL ;
     - chain_0_u_bank2 ( u_bank2 scan_out[0] ) ( u_bank3 scan_in[0] ) + USE SIGNAL ;
