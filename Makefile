@@ -57,11 +57,14 @@ signoff: layouts
 	$(MAKE) signoff-top
 	$(MAKE) own-checks
 
+# RECORD=--record renews runs/signoff.csv from the run
+RECORD ?=
+
 signoff-bank:
-	$(SIGNOFF) signoff/rcu_bank.toml
+	$(SIGNOFF) signoff/rcu_bank.toml $(RECORD)
 
 signoff-top:
-	$(SIGNOFF) signoff/rcu.toml
+	$(SIGNOFF) signoff/rcu.toml $(RECORD)
 
 own-checks:
 	python3 scripts/check_floorplan.py --level rcu_bank --def $(BANK)/place.def --config flow/rcu_bank/config.mk
