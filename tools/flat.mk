@@ -6,7 +6,7 @@ FLAT_CORNERS ?= slow fast
 FLAT_THREADS ?= 4
 
 # final netlists and extracted parasitics, as each level's sign-off run wrote them
-FLAT_TOP_SIGNOFF ?= build/signoff/top_timing
+FLAT_TOP_SIGNOFF ?= build/signoff/rcu
 FLAT_BANK_SIGNOFF ?= build/signoff/rcu_bank
 
 .PHONY: flat-timing
