@@ -56,6 +56,52 @@ $(SIM)/rcu_bank_chains.txt: $(SCAN_BANK_DEF) scripts/check_floorplan.py
 	@grep -E '^(chain|MISS: chain|MISS: .*scan)' $(SIM)/rcu_bank_chains.log || true
 	@test -s $@ || { echo "FAIL: the chains of $< could not be traced"; exit 1; }
 
-scan-shift: $(SIM)/rcu_bank_place.v $(SIM)/rcu_bank_chains.txt $(SIM_CELLS)
-	@$(call simulate,$(SIM)/scan_shift_bank.log,-nospecify -G TOP=0 $< $(sort $(wildcard macros/*.sv)) $(SIM_CELLS) \
-	  tb/rcu_scan_tb.sv $$(awk '{ printf "+length%d=%d +invert%d=%d ", $$1, $$2, $$1, $$3 }' $(SIM)/rcu_bank_chains.txt),rcu_scan_tb)
+# the top's stitched netlist after global placement, and its own part of each chain
+SCAN_TOP_PLACED ?= build/rcu/orfs/results/asap7/rcu/base/3_place.odb
+SCAN_TOP_DEF ?= build/rcu/place.def
+SCAN_TOP_CONFIG ?= flow/rcu/config.mk
+
+$(SIM)/rcu_place.v: $(SCAN_TOP_PLACED) tools/equiv/write_netlist.tcl
+	@mkdir -p $(@D)
+	ODB_FILE=$(abspath $<) NETLIST_FILE=$(abspath $@) $(PLACER) -threads 4 -exit tools/equiv/write_netlist.tcl \
+	  > $(SIM)/rcu_place.log 2>&1 || { tail -20 $(SIM)/rcu_place.log; exit 1; }
+
+$(SIM)/rcu_chains.txt: $(SCAN_TOP_DEF) scripts/check_floorplan.py
+	@mkdir -p $(@D)
+	@rm -f $@
+	-@python3 scripts/check_floorplan.py --level rcu --def $< --config $(SCAN_TOP_CONFIG) --chains $@ \
+	  > $(SIM)/rcu_chains.log 2>&1
+	@grep -E '^(chain|MISS: chain|MISS: .*scan)' $(SIM)/rcu_chains.log || true
+	@test -s $@ || { echo "FAIL: the chains of $< could not be traced"; exit 1; }
+
+# Expected length and inversion of each chain as plusargs. Chains 0 to 7 of the top cross four
+# banks after its own flops, chain 8 none. In the top's own run the stand-in bank holds k + 1
+# flops on chain k and does not invert.
+scan_bank_args = awk '{ printf "+length%d=%d +invert%d=%d ", $$1, $$2, $$1, $$3 }' $(SIM)/rcu_bank_chains.txt
+scan_top_args = awk '{ banks = $$1 < 8 ? 4 : 0; \
+  printf "+length%d=%d +invert%d=%d ", $$1, $$2 + banks * ($$1 + 1), $$1, $$3 }' $(SIM)/rcu_chains.txt
+scan_assembled_args = awk 'FNR == NR { length_of[$$1] = $$2; invert_of[$$1] = $$3; next } \
+  { banks = $$1 < 8 ? 4 : 0; \
+    printf "+length%d=%d +invert%d=%d ", $$1, $$2 + banks * length_of[$$1], $$1, ($$3 + banks * invert_of[$$1]) % 2 }' \
+  $(SIM)/rcu_bank_chains.txt $(SIM)/rcu_chains.txt
+
+SCAN_MACROS = $(sort $(wildcard macros/*.sv))
+SCAN_MISSES = ^MISS: (chain [0-9]|[0-9]+ (scan flops|flip-flops have no scan|scan_in ports))
+
+# The bank alone, the top with stand-in banks, and the top with the placed banks. Every run goes
+# ahead, and the target fails if any of them failed or the trace left a flop off the chains.
+scan-shift: $(SIM)/rcu_bank_place.v $(SIM)/rcu_bank_chains.txt $(SIM)/rcu_place.v $(SIM)/rcu_chains.txt $(SIM_CELLS)
+	@status=0; \
+	echo "scan shift, bank"; \
+	( $(call simulate,$(SIM)/scan_shift_bank.log,-nospecify -G TOP=0 $(SIM)/rcu_bank_place.v $(SCAN_MACROS) \
+	  $(SIM_CELLS) tb/rcu_scan_tb.sv $$($(scan_bank_args)),rcu_scan_tb) ) || status=1; \
+	echo "scan shift, top with stand-in banks"; \
+	( $(call simulate,$(SIM)/scan_shift_top.log,-nospecify -G TOP=1 +define+SCAN_BANK_STANDIN $(SIM)/rcu_place.v \
+	  $(SCAN_MACROS) $(SIM_CELLS) tb/rcu_scan_tb.sv $$($(scan_top_args)),rcu_scan_tb) ) || status=1; \
+	echo "scan shift, top with placed banks"; \
+	( $(call simulate,$(SIM)/scan_shift_assembled.log,-nospecify -G TOP=1 $(SIM)/rcu_place.v $(SIM)/rcu_bank_place.v \
+	  $(SCAN_MACROS) $(SIM_CELLS) tb/rcu_scan_tb.sv $$($(scan_assembled_args)),rcu_scan_tb) ) || status=1; \
+	if grep -qE '$(SCAN_MISSES)' $(SIM)/rcu_bank_chains.log $(SIM)/rcu_chains.log; then \
+	  echo "FAIL: the chain trace has misses, see $(SIM)/rcu_bank_chains.log and $(SIM)/rcu_chains.log"; status=1; \
+	fi; \
+	exit $$status
