@@ -585,12 +585,12 @@ Each chain enters ``u_bank0`` through an AND gate with ``scan_en``, which the RT
      - Total
    * - 0 to 6, each
      - 758
-     - 841
-     - 4,122
+     - 998
+     - 4,750
    * - 7
      - 753
-     - 837
-     - 4,101
+     - 998
+     - 4,745
    * - 8
      - 69
      - none
