@@ -26,10 +26,10 @@ test-model:
 	python3 -m pytest -q model scripts
 
 bench-rtl:
-	$(SIGNOFF) signoff/rcu.toml --only lock,design,bench --out build/signoff/ci_rcu
+	$(SIGNOFF) signoff/rcu.toml --only lock,design,bench,coverage --out build/signoff/ci_rcu
 
 bench-bank:
-	$(SIGNOFF) signoff/rcu_bank.toml --only lock,design,bench,mutants --out build/signoff/ci_rcu_bank
+	$(SIGNOFF) signoff/rcu_bank.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_rcu_bank
 
 early-bank: $(BANK)/place.def
 	$(SIGNOFF) signoff/rcu_bank.toml --early $(BANK)/place.def --out build/signoff/early_rcu_bank
