@@ -2,7 +2,7 @@
 Knickpoint-RCU design review
 =============================
 
-The plan of Knickpoint-RCU was reviewed before any design work, from the requirements and the plan alone, by working concrete cases through it step by step. Rows 1 to 11 come from the design review and rows 12 to 16 from a second review of the plan. Rows 17 to 19 are the cases worked through the three changes made for throughput after the first testbench runs; these changes have not yet had a review by someone who had no part in them. Every fix is part of the Knickpoint-RCU specification and interface specification. The last column names the test, model or run that covers each fix, with its result where there is one, and marks the rest as planned. Testbench results are those of the testbench's first runs and are not final.
+The plan of Knickpoint-RCU was reviewed before any design work, from the requirements and the plan alone, by working concrete cases through it step by step. Rows 1 to 11 come from the design review and rows 12 to 16 from a second review of the plan. Rows 17 to 19 are the cases worked through the three changes made for throughput after the first testbench runs; these changes have not yet had a review by someone who had no part in them. Every fix is part of the Knickpoint-RCU specification and interface specification. The last column names the test, model or run that covers each fix and its result. Testbench results are those of the whole sign-off runs of both levels on commit 920d8f7, in which every testbench run passes on the RTL and on the final netlists (run record Whole sign-off), unless another run is named.
 
 .. list-table::
    :header-rows: 1
@@ -22,7 +22,7 @@ The plan of Knickpoint-RCU was reviewed before any design work, from the require
      - With in-order two-entry port buffers and registered ready, two ports that choose one bank in the same cycle lose a slot for good. Uniformly hashed traffic collides in one cycle of four, which caps the unit at 1.75 sectors per cycle (44.8 GB/s).
      - high
      - Four-entry port buffers, and a bank bus may take either of the two oldest entries of each port while keeping acceptance order per bank.
-     - In the first runs ``workload`` measured 47.74 GB/s and ``random_banks`` 43.40 GB/s against 51.2 GB/s (run record First testbench runs).
+     - In the first runs ``workload`` measured 47.74 GB/s and ``random_banks`` 43.40 GB/s against 51.2 GB/s. With the changes of rows 13 and 17 to 19 they measure 51.18 and 50.47 GB/s, and the workload figure stays an open item 0.02 GB/s short (run record First testbench runs).
    * - 3
      - Choosing ``LANES`` by the cell estimate can give 4 to 7 lanes. Below 8 a sector takes two cycles, the banks take exactly two sectors per cycle, and each drain costs four slots, so throughput falls below 51.2 GB/s.
      - high
@@ -37,7 +37,7 @@ The plan of Knickpoint-RCU was reviewed before any design work, from the require
      - The top had nine scan chains but eight port pairs, and the ``aclk`` chain had no port.
      - high
      - ``scan_in`` and ``scan_out`` are 9 bits wide, and chain 8 holds the ``aclk`` flip-flops.
-     - The floorplan check traces 8 chains in the placed bank and 9 in the placed top. Scan shift simulation through every chain at both levels is planned.
+     - The floorplan check traces 8 chains in the placed bank and 9 in the placed top. The scan shift simulation pushes 256 bits through every chain of the placed bank, of the placed top with stand-in banks and of the assembled top with the placed banks, and passes (``make scan-shift``).
    * - 6
      - Marking the oldest line when the last free way was allocated left three usable ways. Four lines updated in turn in one set then missed on every update, and the east port held the unit to 0.25 updates per cycle.
      - medium
@@ -92,7 +92,7 @@ The plan of Knickpoint-RCU was reviewed before any design work, from the require
      - The top-level IR-drop analysis left out the banks' current, although the top grid carries it to the bank supply pins.
      - medium
      - The top analysis applies each bank's total power from its own run, including its 8 mW of SRAM, at that bank's supply pins.
-     - Top-level static IR drop in sign-off, planned. Sign-off applies each hardened block's power from its own run at the top by default. The top's power and IR-drop checks have not run yet, because the testbench did not build in the commit of the layout (run record Top sign-off).
+     - Sign-off applies each bank's power from its own run at the bank's supply pins. With it the top first read 3.00%, at the middles of the banks, where the analysis feeds a bank's current in. The grid was then built around those points, and the top reads 1.44% on VDD and 1.40% on VSS against its 2% (run record Top scan gate and power grid).
    * - 17
      - With any buffered entry free to leave, an entry of ``req1`` for bank 2 could pass an older entry of ``req0`` for bank 2 that waits behind entries for a busy bank.
      - high

@@ -409,7 +409,25 @@ The banks stand in two rows with a horizontal spine of top logic between them. T
      - 676 rows
      - 182.520
 
-The outline is therefore 378.864 by 182.52 um, 2.08 times as wide as tall. The bank width follows from its utilization (section Bank interior). The channels are plain and within the 12 um limit. Each is a multiple of 0.432 um, the common grid of the 0.054 um site and the 0.048 um M5 pitch of the bank pins, so the pins of the east banks lie on their tracks. The spine has an even number of rows, so that the north banks start on a row of the same orientation and rail order as their own first row, and the mirrored south banks match by symmetry.
+The outline is therefore 378.864 by 182.52 um, 2.08 times as wide as tall. The bank outline of 183.6 by 64.26 um follows from its starting utilization (section Bank interior).
+
+The outlines were frozen with the RTL and are the bound on each level's die area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Width (um)
+     - Height (um)
+     - Die area (um²)
+   * - ``rcu_bank``
+     - 183.600 (3,400 sites)
+     - 64.260 (238 rows)
+     - 11,798.136
+   * - ``rcu``
+     - 378.864 (2 banks and a 216-site channel)
+     - 182.520 (2 banks and a 200-row spine)
+     - 69,150.257 The bank width follows from its utilization (section Bank interior). The channels are plain and within the 12 um limit. Each is a multiple of 0.432 um, the common grid of the 0.054 um site and the 0.048 um M5 pitch of the bank pins, so the pins of the east banks lie on their tracks. The spine has an even number of rows, so that the north banks start on a row of the same orientation and rail order as their own first row, and the mirrored south banks match by symmetry.
 
 The spine was planned at 186 rows (50.22 um) from the track count of section Spine width. With the real bank views, global routing of the top at about 50 um left 114 to 133 tracks over the adjusted capacity, in bands along both bank pin edges. At 54 um the overflow fell to 52 to 61 tracks, all within the router's 25% reserve of each edge, and detailed routing ended without a violation (run record Top spine and clock balance).
 
@@ -504,9 +522,32 @@ The top delivers ``clk`` to each bank's clock pin earlier than to its own regist
 Power grid and IR drop
 ----------------------
 
-The top grid is M8 and M9 over the whole die, joined to the banks' power pins, which are M6 straps, and to M1 to M6 straps and rails in the spine and channels. The static IR-drop limit of 3% per rail is divided between the levels because their drops add. A bank may drop 1% from its M6 pins to its cells, and the top 2% from its M8 and M9 grid to the bank pins and to its own cells.
+The top grid is M7, M8 and M9 over the whole die, joined to the banks' power pins, which are M6 straps, and to M1 to M6 straps and rails in the spine and channels. The static IR-drop limit of 3% per rail is divided between the levels because their drops add. A bank may drop 1% from its M6 pins to its cells, and the top 2% from its M9 pins to the bank pins and to its own cells.
 
-The top-level analysis includes the four banks as current sources at their supply pins. Each bank is represented by its total power from its own run, which includes its 8 mW of SRAM, and the four staging SRAMs add 4.8 mW at the top. The activity for both levels comes from the ``workload`` testbench run.
+The top-level analysis includes the four banks as current sources at their supply pins. Each bank is represented by its total power from its own run, which includes its 8 mW of SRAM. Each staging SRAM draws its Liberty power at the workload's activity plus the 1.2 mW of the power budget, 5.6 mW in all. The activity for both levels comes from the ``workload`` testbench run.
+
+The analysis feeds a macro's current into each of its supply pin shapes at the macro's middle, so the top grid is built around those points.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Straps
+     - Reason
+   * - M5 over each staging SRAM
+     - 0.12 um, every 1.08 um
+     - A spine strap every 5.4 um met one strap an SRAM, and its 8 mA passed through one via a rail
+   * - M7
+     - 0.544 um pairs, every 10.848 um
+     - 10.848 um is 1/18 of the 195.264 um between the bank middles, so one pair stands astride the middle of every bank
+   * - M8
+     - 1.6 um pairs, every 5.4 um
+     - Joins the M7 straps within 2.7 um of any point
+   * - M9
+     - 0.544 um pairs over the M7 straps
+     - Supply pins of the unit
+
+The resulting drops are given in the run record Whole sign-off.
 
 Partition port budgets
 ----------------------
@@ -603,7 +644,7 @@ The specification and the Python reference model come before the RTL. The model 
 
 The ordering of updates, drains and probes is model-checked in Murphi before the bank RTL is written, at the smallest size at which requests collide. One model works at the level of messages, and the other follows the bank pipeline cycle by cycle with all its tables and only the stalls and bypasses given in this document.
 
-The self-checking top-level testbench is written from the interface specification by someone other than the RTL's author. Its runs are listed below, and every run ends by draining every line and checking that no accepted update is left over and none is drained twice.
+The self-checking top-level testbench is written from the interface specification by someone other than the RTL's author. Its runs are listed below, and every run ends by draining every line and checking that no accepted update is left over and none is drained twice. In every run, a drain that no probe and no victim choice explains must start no earlier than 16 times the age threshold, less 4 cycles, after the update that opened its line.
 
 .. list-table::
    :header-rows: 1
@@ -627,12 +668,12 @@ The self-checking top-level testbench is written from the interface specificatio
    * - ``opcodes``
      - Opcodes 1, 2 and 3 mixed with adds, discard counts, first-write and masked-lane rules independent of the opcode, mask 0
    * - ``axi``
-     - Every register, ``wstrb``, read-only and unmapped offsets, address before data and data before address, a read overlapping a write, configuration changes under traffic
+     - Every register, ``wstrb``, read-only and unmapped offsets, address before data and data before address, a read overlapping a write, configuration changes under traffic, idle lines at age thresholds 2 and 5 over every phase of the age tick, and the age count of every entry left to saturate under threshold 255
    * - ``resets``
      - Each reset alone in mid-traffic with pulses of one cycle and of many, both together, and an access in the first cycle after each reset ends
    * - ``fp_special``
-     - Zeros of both signs, subnormals, infinities, NaNs, overflow, results below the normal range and rounding ties, accumulated through several updates of one lane
+     - Zeros of both signs, subnormals, infinities, NaNs, overflow, results below the normal range and rounding ties, accumulated through several updates of one lane, and 512 such operand pairs as a first write and one add in every lane of every bank
    * - ``model_cases``
      - The generated adder vectors, each applied as a first write and one add in a lane and drained by a probe
 
-Sign-off runs the testbench on the RTL and on the netlists of both levels, with coverage and mutants. The project's own scripts add a scan shift simulation through every chain at both levels, a four-state simulation in which no control output is unknown after reset, flat timing across both levels, and a check of the placed design against the floorplan and scan targets of this document.
+Sign-off runs the testbench on the RTL and on the netlists of both levels, with coverage and mutants. The project's own scripts add a scan shift simulation through every chain of the bank, of the top with stand-in banks and of the assembled design, a four-state simulation in which no control output is unknown after reset, flat timing across both levels, and a check of the placed design against the floorplan and scan targets of this document.

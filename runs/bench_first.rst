@@ -110,3 +110,44 @@ The top's configuration draws its mutants over all modules of the design (``--on
      - the register is read only when its stage is valid
 
 The FP32 survivors show that special values reach only some lanes of some banks: the fp_special run should place every special case in every lane of every bank.
+
+Stronger tests
+==============
+
+The testbench of commit deaa690 adds the checks that these survivors called for. Every drain that no probe and no victim choice explains must start no earlier than 16 times the threshold, less 4 cycles, after the update that opened its line, and the ``axi`` run sweeps idle lines at thresholds 2 and 5 over every phase of the age tick and leaves one line in every entry of every bank unmarked for 257 ticks under threshold 255. The ``fp_special`` run sends 512 operand pairs in every lane of every bank: zeros, subnormals, infinities, NaNs and the largest finite values against each other, overflow by carry and by rounding, rounding ties, and cancellation to exactly the smallest normal and one unit either side. Each new check was seen to fail on a copy of the RTL with the matching fault. All twelve runs pass at both levels, and coverage stays at 100% of lines and branches (``--only lock,design,bench,coverage,mutants`` at each level, build folders ``tbcov_*``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All modules
+     - Control logic
+     - Mutants run
+   * - ``rcu_bank``
+     - 30 of 30
+     - 19 of 20 (4 proved equivalent)
+     - 7 minutes on four cores
+   * - ``rcu``
+     - 29 of 30
+     - 18 of 20 (4 proved equivalent)
+     - 13 minutes on four cores
+
+Each survivor was also run as a copy of the RTL through all twelve runs without a failure, and each gives the same port behaviour as the design:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Why its behaviour equals the design's
+   * - bank: ``out_opcode`` loaded in every cycle
+     - the A1 opcode changes only in the cycle before each beat, so the output holds the same value in every cycle; the equivalence prover did not finish on it
+   * - top: the overflow of a rounding carry at exponent 254 lost (lane 1 of ``u_bank3``)
+     - that case already gives exponent 255 with a zero fraction, which is infinity, and the run reaches it twice in that lane
+   * - top: the A3 update flag held at 1 outside reset in ``u_bank3``
+     - it repeats the last write to the same row with the same data and mask, and forwarding returns that row's newest value
+   * - top: the result register of lane 7 in ``u_bank3`` loaded in every cycle
+     - its input changes only one cycle before an enabled load
+
+The reasons given above for the first three of these in the earlier runs were wrong and are replaced by these.
+
+Open weaknesses: the age bound has 2 cycles of slack and does not apply in busy sets where a victim is possible, and the saturation check adds about 4,100 idle cycles to the ``axi`` run.

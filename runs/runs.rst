@@ -194,6 +194,28 @@ Each row is one run of the layout flow. Setup WNS is at the slow corner and hold
      - 0
      - 5,349
      - 33,869
+   * - top r7
+     - ``rcu``
+     - 8409126
+     - final
+     - +158.6
+     - 0
+     - +1.4 (fast)
+     - n/a
+     - 0
+     - 5,384
+     - 34,968
+   * - top r8
+     - ``rcu``
+     - 920d8f7
+     - final
+     - +81.6
+     - 0
+     - +5.9 (fast)
+     - 34 on 34 edges
+     - 0
+     - 5,315
+     - 34,491
 
 Records
 =======
@@ -206,3 +228,4 @@ Records
 - Top sign-off
 - First testbench runs
 - Flat timing
+- Top scan gate and power grid
