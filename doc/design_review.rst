@@ -67,7 +67,7 @@ The plan of Knickpoint-RCU was reviewed before any design work, from the require
      - An SRAM clock set 100 ps early at the slow corner is only about 50 ps early at the fast corner, which leaves a few picoseconds of hold at the SRAM inputs, less than flat timing can lose against block timing.
      - medium
      - The offset is specified as at least 70 ps at the fast corner, with delay cells as the fallback.
-     - SRAM clock leads as given in the Knickpoint-RCU specification, section Clock trees. Fast-corner hold is +9.4 ps in the bank's sign-off and +2.6 ps in the top's (run records Bank sign-off and Top sign-off), and flat timing gives the same (run record Flat timing).
+     - SRAM clock leads as given in the Knickpoint-RCU specification, section Clock trees. Hold is +8.3 ps in the bank's whole sign-off run and +5.8 ps in the top's, and flat timing across both levels gives +5.75 ps at the fast corner (run record Whole sign-off).
    * - 12
      - A probe to a line already marked for drain finds no open line, and its not-present reply could leave before the marked line's data.
      - high

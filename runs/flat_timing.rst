@@ -205,3 +205,13 @@ The check was run again on the layouts of the RTL changed for throughput, bank r
     flat timing func fast: setup WNS +376.38 TNS 0.00, hold WNS +4.40 TNS 0.00, budget margin in +441.11 out +143.36 ps, unannotated 0: PASS
     flat timing shift slow: setup WNS +4341.47 TNS 0.00, hold WNS +1.84 TNS 0.00, budget margin in +4359.45 out +313.04 ps, unannotated 0: PASS
     flat timing shift fast: setup WNS +4635.84 TNS 0.00, hold WNS +4.40 TNS 0.00, budget margin in +4691.11 out +393.36 ps, unannotated 0: PASS
+
+Layouts of the whole sign-off
+-----------------------------
+
+``make signoff`` ran the check on bank r8 and top r8 (commit 920d8f7), from the whole sign-off run of each level (run record Whole sign-off). Every mode and corner passes, and the tightest output budget keeps 51.6 ps::
+
+    flat timing func slow: setup WNS +73.51 TNS 0.00, hold WNS +23.17 TNS 0.00, budget margin in +99.72 out +51.55 ps, unannotated 0: PASS
+    flat timing func fast: setup WNS +334.77 TNS 0.00, hold WNS +5.75 TNS 0.00, budget margin in +443.21 out +133.21 ps, unannotated 0: PASS
+    flat timing shift slow: setup WNS +4185.12 TNS 0.00, hold WNS +23.17 TNS 0.00, budget margin in +4349.72 out +303.88 ps, unannotated 0: PASS
+    flat timing shift fast: setup WNS +4586.42 TNS 0.00, hold WNS +5.75 TNS 0.00, budget margin in +4693.21 out +383.21 ps, unannotated 0: PASS

@@ -229,3 +229,4 @@ Records
 - First testbench runs
 - Flat timing
 - Top scan gate and power grid
+- Whole sign-off

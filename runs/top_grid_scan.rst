@@ -81,4 +81,4 @@ Sign-off's ``ir`` check on r8, with the banks' power from their own run, gave th
      - middles of the banks
      - applied
 
-The drop study is an aid to design and not a check. The whole sign-off runs of r8 give the final figures (run record Whole sign-off).
+The drop study was an aid to design and not a check. Its scripts were scratch work and are not part of the project, which leaves IR drop to the sign-off command, so its figures cannot be rebuilt from the repository. The whole sign-off runs of r8 give the final figures (run record Whole sign-off).

@@ -62,3 +62,5 @@ The static IR drop at the top is 2.89% on VDD and 2.91% on VSS against the top's
      - fail, 2.89% and 2.91% against 2%
    * - drc
      - not run
+
+The open items of r6 were fixed in layouts r7 and r8 (run record Top scan gate and power grid), and the whole run of r8 is in the run record Whole sign-off.
