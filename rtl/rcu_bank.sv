@@ -89,6 +89,9 @@ module rcu_bank #(
   logic [7:0]   head_mask;
   logic [255:0] head_data;
   logic         pop;
+  logic         park;
+  logic         park_pick;
+  logic         park_clear;
 
   rcu_bank_queue u_queue (
     .clk           (clk),
@@ -106,6 +109,9 @@ module rcu_bank #(
     .head_mask     (head_mask),
     .head_data     (head_data),
     .pop           (pop),
+    .park          (park),
+    .park_pick     (park_pick),
+    .late_credit   (park_clear),
     .credit_return (credit_return)
   );
 
@@ -135,6 +141,9 @@ module rcu_bank #(
     .head_opcode   (head_opcode),
     .head_addr     (head_addr),
     .pop           (pop),
+    .park          (park),
+    .park_pick     (park_pick),
+    .park_clear    (park_clear),
     .grant         (grant_q),
     .age_enable    (age_enable_q),
     .age_threshold (age_threshold_q),
@@ -164,7 +173,7 @@ module rcu_bank #(
   ) u_pipe (
     .clk           (clk),
     .rst_n         (reset_n),
-    .issue_load    (head_valid),
+    .issue_load    (head_valid | park_pick),
     .issue_update  (issue_update),
     .issue_beat    (issue_beat),
     .issue_read    (issue_read),

@@ -16,6 +16,9 @@ module rcu_bank_queue (
   output logic [7:0]   head_mask,
   output logic [255:0] head_data,
   input  logic         pop,
+  input  logic         park,
+  input  logic         park_pick,
+  input  logic         late_credit,
 
   output logic         credit_return
 );
@@ -24,15 +27,17 @@ module rcu_bank_queue (
   logic [2:0]   read_pointer;
   logic [2:0]   write_pointer;
   logic [2:0]   next_pointer;
+  logic [2:0]   next_write;
   logic         empty;
   logic         bypass;
   logic         store;
   logic         advance;
-  logic         probe_store [8];
-  logic [1:0]   opcode_store [8];
-  logic [34:0]  addr_store [8];
+  logic         probe_store [7];
+  logic [1:0]   opcode_store [7];
+  logic [34:0]  addr_store [7];
   logic [7:0]   mask_store [8];
   logic [255:0] data_store [8];
+  logic [2:0]   read_slot;
 
   // copy of the stored head's lookup fields
   logic         front_empty;
@@ -48,13 +53,16 @@ module rcu_bank_queue (
   assign head_probe = front_empty ? in_probe : front_probe;
   assign head_opcode = front_empty ? in_opcode : front_opcode;
   assign head_addr = front_empty ? in_addr : front_addr;
-  assign head_mask = empty ? in_mask : mask_store[read_pointer];
-  assign head_data = empty ? in_data : data_store[read_pointer];
+  assign head_mask = (empty & ~park_pick) ? in_mask : mask_store[read_slot];
+  assign head_data = (empty & ~park_pick) ? in_data : data_store[read_slot];
 
   assign bypass = empty & pop;
   assign store = in_valid & ~bypass;
   assign advance = pop & ~empty;
-  assign next_pointer = read_pointer + 3'd1;
+  // seven entries in slots 0 to 6, and the bank's parked miss keeps its mask and data in slot 7 with its credit
+  assign read_slot = park_pick ? 3'd7 : read_pointer;
+  assign next_pointer = (read_pointer == 3'd6) ? 3'd0 : read_pointer + 3'd1;
+  assign next_write = (write_pointer == 3'd6) ? 3'd0 : write_pointer + 3'd1;
 
   // pointers
   always_ff @(posedge clk) begin
@@ -70,7 +78,7 @@ module rcu_bank_queue (
         read_pointer <= next_pointer;
       end
       if (store) begin
-        write_pointer <= write_pointer + 3'd1;
+        write_pointer <= next_write;
       end
     end
   end
@@ -84,6 +92,10 @@ module rcu_bank_queue (
       addr_store[write_pointer] <= in_addr;
       mask_store[write_pointer] <= in_mask;
       data_store[write_pointer] <= in_data;
+    end
+    if (park) begin
+      mask_store[7] <= head_mask;
+      data_store[7] <= head_data;
     end
   end
 
@@ -103,11 +115,12 @@ module rcu_bank_queue (
   end
 
   // one credit per entry taken into L
+  // a parked request keeps its credit until it leaves the park
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit_return <= 1'b0;
     end else begin
-      credit_return <= pop;
+      credit_return <= (pop & ~park) | late_credit;
     end
   end
 

@@ -7,6 +7,9 @@ module rcu_bank_tags (
   input  logic [1:0]  head_opcode,
   input  logic [34:0] head_addr,
   output logic        pop,
+  output logic        park,
+  output logic        park_pick,
+  output logic        park_clear,
 
   input  logic        grant,
   input  logic        age_enable,
@@ -95,6 +98,28 @@ module rcu_bank_tags (
     end
   end
 
+  // parked miss
+  // a miss in a full set leaves the queue for this register while its victim drains, so that requests to other
+  // lines keep flowing; a request to the parked line waits behind it, which keeps the order of each sector
+  logic        park_valid;
+  logic [34:0] park_addr;
+  logic        park_opcode;
+  logic        park_free_q;
+  logic        held;
+
+  // the parked miss is looked up in place of the queue head once its set has a free way
+  // it cannot hit, so the tag compare always takes the head's tag, and only the set, sector, opcode and the tag
+  // written at allocation choose between the two
+  logic        lookup_valid;
+  logic        lookup_probe;
+  logic [1:0]  lookup_opcode;
+
+  assign park_pick = park_free_q;
+  assign lookup_valid = park_pick | head_valid;
+  assign lookup_probe = ~park_pick & head_probe;
+  assign lookup_opcode = park_pick ? {1'b0, park_opcode} : head_opcode;
+  assign held = ~park_pick & park_valid & (head_addr[34:2] == park_addr[34:2]);
+
   // age tick every 16 cycles, phase set by reset
   logic [3:0] tick_count;
   logic       tick;
@@ -164,7 +189,7 @@ module rcu_bank_tags (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || head_valid) begin
+    if (!rst_n || head_valid || park_valid) begin
       quiet_count <= 4'd0;
     end else if (!bank_quiet) begin
       quiet_count <= quiet_count + 4'd1;
@@ -174,12 +199,16 @@ module rcu_bank_tags (
   assign bank_quiet = &quiet_count;
   assign age_allowed = bank_quiet | (age_spacing >= 6'd16);
   assign age_urgent = age_spacing >= 6'd48;
-  assign age_go = ~drain_active & age_any & ~fifo_full & age_allowed & (~head_valid | age_urgent);
+  assign age_go = ~drain_active & age_any & ~fifo_full & age_allowed & (~lookup_valid | age_urgent);
 
-  // lookup of the queue head
+
+  // lookup
   logic [2:0]  head_set;
   logic [1:0]  head_sector;
   logic [29:0] head_tag;
+  logic [2:0]  lookup_set;
+  logic [1:0]  lookup_sector;
+  logic [29:0] lookup_tag;
   logic [3:0]  way_valid;
   logic [3:0]  way_marked;
   logic [3:0]  way_hit;
@@ -194,16 +223,19 @@ module rcu_bank_tags (
   assign head_set = head_addr[6:4];
   assign head_sector = head_addr[1:0];
   assign head_tag = {head_addr[34:7], head_addr[3:2]};
+  assign lookup_set = park_pick ? park_addr[6:4] : head_set;
+  assign lookup_sector = park_pick ? park_addr[1:0] : head_sector;
+  assign lookup_tag = park_pick ? {park_addr[34:7], park_addr[3:2]} : head_tag;
 
   // a hazard is an update to the same row now in R or A1
   always_comb begin
     for (int way = 0; way < 4; way++) begin
-      way_valid[way] = entry_valid[{head_set, 2'(way)}];
-      way_marked[way] = entry_marked[{head_set, 2'(way)}];
-      way_hit[way] = way_valid[way] & ~way_marked[way] & (entry_tag[{head_set, 2'(way)}] == head_tag);
+      way_valid[way] = entry_valid[{lookup_set, 2'(way)}];
+      way_marked[way] = entry_marked[{lookup_set, 2'(way)}];
+      way_hit[way] = ~park_pick & way_valid[way] & ~way_marked[way] & (entry_tag[{head_set, 2'(way)}] == head_tag);
       way_hazard[way] = (r_update & (r_row == {head_set, 2'(way), head_sector}))
                       | (a1_update & (a1_row == {head_set, 2'(way), head_sector}));
-      way_oldest[way] = entry_rank[{head_set, 2'(way)}] == 2'd3;
+      way_oldest[way] = entry_rank[{lookup_set, 2'(way)}] == 2'd3;
     end
   end
 
@@ -224,50 +256,75 @@ module rcu_bank_tags (
     end
   end
 
-  // decisions for the queue head
-  logic head_slot;
-  logic head_update;
-  logic head_discard;
+  // decisions for the looked-up request
+  logic lookup_slot;
+  logic lookup_update;
+  logic lookup_discard;
   logic update_hit;
   logic update_allocate;
   logic update_victim;
   logic probe_go;
+  logic park_take;
 
-  assign head_slot = head_valid & ~drain_active & ~age_go;
-  assign head_update = ~head_probe & (head_opcode == 2'd0);
-  assign head_discard = ~head_probe & (head_opcode != 2'd0);
-  assign update_hit = head_update & hit & ~hazard;
-  assign update_allocate = head_update & ~hit & ~(&way_valid);
-  assign update_victim = head_update & ~hit & (&way_valid) & ~(|way_marked) & ~fifo_full;
-  assign probe_go = head_probe & ~fifo_full;
+  assign lookup_slot = lookup_valid & ~drain_active & ~age_go & ~held;
+  assign lookup_update = ~lookup_probe & (lookup_opcode == 2'd0);
+  assign lookup_discard = ~lookup_probe & (lookup_opcode != 2'd0);
+  assign update_hit = lookup_update & hit & ~hazard;
+  assign update_allocate = lookup_update & ~hit & ~(&way_valid);
+  assign update_victim = lookup_update & ~hit & (&way_valid) & ~(|way_marked) & ~fifo_full;
+  assign park_take = ~park_valid & lookup_update & ~hit & (&way_valid) & ((|way_marked) | ~fifo_full);
+  assign probe_go = lookup_probe & ~fifo_full;
 
-  assign pop = head_slot & (head_discard | update_hit | update_allocate | probe_go);
-  assign allocate = head_slot & update_allocate;
-  assign allocate_entry = {head_set, free_way};
+  assign pop = lookup_slot & ~park_pick & (lookup_discard | update_hit | update_allocate | probe_go | park_take);
+  assign park = lookup_slot & ~park_pick & park_take;
+  assign park_clear = lookup_slot & park_pick;
+  assign allocate = lookup_slot & update_allocate;
+  assign allocate_entry = {lookup_set, free_way};
 
   // the tag, opcode and age of a free way carry no meaning, so they are written whenever the head could allocate it
   logic prepare;
 
-  assign prepare = head_valid & ~(&way_valid);
+  assign prepare = lookup_valid & ~(&way_valid);
 
   // marking
   logic       mark;
   logic [4:0] mark_entry;
   logic       push;
 
-  assign mark = age_go | (head_slot & (update_victim | (probe_go & hit)));
-  assign mark_entry = age_go ? age_entry : {head_set, head_probe ? hit_way : victim_way};
-  assign push = age_go | (head_slot & (update_victim | probe_go));
+  assign mark = age_go | (lookup_slot & (update_victim | (probe_go & hit)));
+  assign mark_entry = age_go ? age_entry : {lookup_set, lookup_probe ? hit_way : victim_way};
+  assign push = age_go | (lookup_slot & (update_victim | probe_go));
 
   // issue into R
-  assign issue_update = head_slot & (update_hit | update_allocate);
+  assign issue_update = lookup_slot & (update_hit | update_allocate);
   assign issue_beat = drain_active;
   assign issue_read = issue_update | (drain_active & beat_present);
-  assign issue_row = drain_active ? {beat_entry, beat_sector} : {head_set, hit ? hit_way : free_way, head_sector};
+  assign issue_row = drain_active ? {beat_entry, beat_sector} : {lookup_set, hit ? hit_way : free_way, lookup_sector};
   assign issue_addr = fifo_addr[fifo_read];
   assign issue_last = drain_busy ? (drain_sector == 2'd3) : ~fifo_present[fifo_read];
   assign issue_probe = drain_busy ? drain_probe : fifo_probe[fifo_read];
   assign issue_present = beat_present;
+
+  // the parked set gains a free way only when one of its lines finishes draining, and keeps it until the parked
+  // miss takes it, because the parked miss is the only candidate while that way is free
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      park_valid <= 1'b0;
+      park_free_q <= 1'b0;
+    end else begin
+      park_valid <= park | (park_valid & ~park_clear);
+      park_free_q <= (park_free_q & ~park_clear)
+                   | (park_valid & ~park_clear & drain_free & (drain_entry[4:2] == park_addr[6:4]))
+                   | (park & drain_free & (drain_entry[4:2] == lookup_set));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (park) begin
+      park_addr <= head_addr;
+      park_opcode <= head_opcode[0];
+    end
+  end
 
   // entry updates
   always_ff @(posedge clk) begin
@@ -295,8 +352,8 @@ module rcu_bank_tags (
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < 32; entry++) begin
       if (prepare & (allocate_entry == 5'(entry))) begin
-        entry_tag[entry] <= head_tag;
-        entry_opcode[entry] <= head_opcode;
+        entry_tag[entry] <= lookup_tag;
+        entry_opcode[entry] <= lookup_opcode;
       end
     end
   end
@@ -377,11 +434,11 @@ module rcu_bank_tags (
 
   // the free slot is written in every cycle that could push, so that only the pointer waits for L's decision
   always_ff @(posedge clk) begin
-    if (~fifo_full & (head_valid | age_any)) begin
+    if (~fifo_full & (lookup_valid | age_any)) begin
       fifo_addr[fifo_write] <= head_addr[34:2];
       fifo_entry[fifo_write] <= mark_entry;
-      fifo_probe[fifo_write] <= ~age_go & head_probe;
-      fifo_present[fifo_write] <= age_go | ~head_probe | hit;
+      fifo_probe[fifo_write] <= ~age_go & lookup_probe;
+      fifo_present[fifo_write] <= age_go | ~lookup_probe | hit;
     end
   end
 
@@ -392,7 +449,7 @@ module rcu_bank_tags (
       evt_discard <= 1'b0;
     end else begin
       drain_req <= (fifo_count + {3'd0, push} - {3'd0, grant}) != 4'd0;
-      evt_discard <= head_slot & head_discard;
+      evt_discard <= lookup_slot & lookup_discard;
     end
   end
 

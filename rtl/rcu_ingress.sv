@@ -260,7 +260,7 @@ module rcu_ingress (
   always_ff @(posedge clk) begin
     if (!rst_q2) begin
       credit_return_q <= '0;
-      credit_count_q <= {4{4'd8}};
+      credit_count_q <= {4{4'd7}};
     end else begin
       credit_return_q <= credit_return;
       for (int b = 0; b < 4; b++) begin
