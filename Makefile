@@ -26,7 +26,7 @@ test-model:
 	python3 -m pytest -q model scripts
 
 bench-rtl:
-	$(SIGNOFF) signoff/rcu.toml --only lock,design,bench,coverage --out build/signoff/ci_rcu
+	$(SIGNOFF) signoff/rcu.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_rcu
 
 bench-bank:
 	$(SIGNOFF) signoff/rcu_bank.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_rcu_bank

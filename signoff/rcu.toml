@@ -51,3 +51,15 @@ names = ["req0_addr[0]", "req0_addr[1]", "req0_addr[2]", "req0_addr[3]", "req0_a
          "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]",
          "s_axi_wstrb[1]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
 reason = "request addresses are sector aligned and probe addresses line aligned, so their low bits are zero by the crossbar's protocol; every writable register field lies in byte 0"
+
+[[mutants.keep]]
+module = "rcu_bank*"
+reason = "the bank partition's own mutants are drawn and judged at its level, by signoff/rcu_bank.toml"
+
+[[mutants.keep]]
+module = "rcu_fp32_add"
+reason = "part of the bank partition, whose mutants are judged at its level"
+
+[[mutants.keep]]
+module = "rcu_sram_128x64"
+reason = "part of the bank partition, whose mutants are judged at its level"
