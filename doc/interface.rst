@@ -71,7 +71,7 @@ Ports
    * - ``reqN_opcode``
      - in
      - 2
-     - 0 FP32 add, 1 reserved, 2 and 3 undefined
+     - 0 FP32 add, 1 reserved (FP32 max after the late change), 2 and 3 undefined
 
 .. list-table:: Probe port
    :header-rows: 1
@@ -184,9 +184,9 @@ A line is 128 bytes of 32 lanes, held as four sectors of eight lanes. Requests n
 Acceptance order
 ================
 
-Every accepted request and probe has a place in the acceptance order. Transfers are ordered by cycle, and within one cycle ``req0`` comes before ``req1`` and ``req1`` before ``probe``. Every bank processes its own requests and probes in this order. Between banks no order is kept.
+Every accepted request and probe has a place in the acceptance order. Transfers are ordered by cycle, and within one cycle ``req0`` comes before ``req1`` and ``req1`` before ``probe``. Every bank processes its own requests and probes in this order, with one exception that no port can observe: an update that finds its set full may be applied after later requests to other line addresses, while every later request to its own line address waits for it. Between banks no order is kept.
 
-An update is a request with opcode 0. The updates of one line address, numbered in acceptance order from 0, are the basis of every drain rule below.
+An update is a request with opcode 0. After the late change a request with opcode 1 is an update as well (section FP32 max (late change)). The updates of one line address, of either opcode, numbered in acceptance order from 0, are the basis of every drain rule below.
 
 Accumulation
 ============
@@ -194,6 +194,8 @@ Accumulation
 Each line holds, per lane of each sector, a valid bit and an FP32 value. When an update is applied to a line, every lane whose mask bit is set is changed as follows. A lane whose valid bit is clear takes the update's value, with a subnormal replaced by a zero of the same sign and a NaN replaced by ``0x7FC00000``, and its valid bit is set. A lane whose valid bit is set becomes the FP32 sum of its stored value and the update's value. Lanes whose mask bit is clear are left unchanged. An update with mask 0 changes no lane but still opens a line (section Lines).
 
 Every stored value is therefore the left-to-right sum, in acceptance order, of the values that the updates contained in the line carried in that lane. Because FP32 addition is not associative, a testbench must predict it in exactly this order.
+
+After the late change this holds for a line opened by an add. In a line opened by a max, a lane whose valid bit is set takes the max of its stored value and the update's value instead, and the first-write and mask rules are the same (section FP32 max (late change)).
 
 FP32 arithmetic
 ===============
@@ -235,6 +237,8 @@ A line is marked for one of three reasons.
 - Probe. A probe finds the line open (section Probes).
 - Age. While ``CTRL.age_enable`` is 1, a line is marked some time after ``AGE_THRESHOLD`` ticks, one every 16 cycles, have passed since it opened. With a threshold of 0 it is marked soon after it opens. The cycle is not visible at the ports.
 
+After the late change a line is also marked by an update of the other opcode to its address, and the drain item that this creates is placed and filled like a victim's (section FP32 max (late change)).
+
 A marked line leaves as one drain item of four beats, sectors 0 to 3 in order. Each beat carries in ``drain_mask`` the valid bits of its sector and in ``drain_data`` the stored values of the valid lanes and zero elsewhere. ``drain_opcode`` is the opcode of the update that opened the line, ``drain_last`` is 1 on sector 3, ``drain_present`` is 1, and ``drain_probe`` is 1 exactly when the line was marked by a probe.
 
 The drain items of one bank leave the east port in the order in which they were created. A victim is created at the place, in the bank's acceptance order, of the update that displaced it, a probe reply at the place of its probe, and an age drain at some place between two transactions of the bank. Items of different banks may leave in any order relative to each other.
@@ -269,6 +273,8 @@ Opcodes
 =======
 
 A request with opcode 1, 2 or 3 is accepted like any other, counted in ``REQUESTS`` and ``DISCARDS``, and takes its place in the acceptance order. It opens no line, changes no lane and is not an update for the drain rules. Every line is therefore opened by an opcode-0 update, and ``drain_opcode`` is 0 on every beat.
+
+After the late change opcode 1 is FP32 max and a request with opcode 1 is an update. Only opcodes 2 and 3 are then discarded as described above, and ``drain_opcode`` is 0 or 1 by the opcode of the line (section FP32 max (late change)).
 
 Registers
 =========
@@ -383,6 +389,8 @@ Requests that meet
      - The order of their drains on the east port is free
    * - A discarded request among updates to one line
      - No effect, and the order of the others is kept
+   * - Updates of opcodes 0 and 1 to one line, after the late change
+     - As given in section FP32 max (late change)
    * - ``drain_ready`` held low
      - Buffers, queues and the staging FIFO fill, the west readies fall, nothing is lost
    * - A read and a write of one register that overlap
@@ -393,3 +401,163 @@ Requests that meet
      - The access completes, and a counter read returns a value from before or after the clear
    * - An ``aclk`` reset during traffic
      - Traffic goes on under the reset values of ``CTRL`` and ``AGE_THRESHOLD``
+
+FP32 max (late change)
+======================
+
+After the first full sign-off, opcode 1 is defined as FP32 max in the bank. The change is made as an ECO on the signed-off database, so the bank outline, its pin positions and the top are unchanged. The sections above describe the design before the ECO, in which opcode 1 is discarded. This section gives what holds after the ECO. Every rule above that it does not change holds after the ECO as well, and the ports and the register map are the same. Traffic without opcode 1 gives the same results before and after the ECO.
+
+.. list-table:: Opcodes before and after the ECO
+   :header-rows: 1
+
+   * - Opcode
+     - Before the ECO
+     - After the ECO
+   * - 0
+     - FP32 add update
+     - FP32 add update
+   * - 1
+     - Discarded
+     - FP32 max update
+   * - 2, 3
+     - Discarded
+     - Discarded
+
+Max rule
+--------
+
+A max update is applied to a line of opcode 1 as section Accumulation gives, except that a lane whose valid bit is set becomes max(s, u) of its stored value s and the update's value u instead of their sum.
+
+Both operands are first taken as in add, so an operand with exponent 0 and a nonzero fraction counts as a zero of the same sign. No stored or drained value is ever subnormal, and the bank flushes subnormal operands as the GPU's atomic units do, so the max reuses the flush of the adder lanes. Infinities count as numbers, and equal numbers are numbers with the same encoding. The table applies to the operands after this flush, and the first row that matches gives the result. A row with one operand order is followed by the other order wherever the order could matter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stored value s
+     - Update value u
+     - max(s, u)
+   * - Exponent 0, nonzero fraction
+     - Any
+     - s taken as a zero of its sign, then the rows below
+   * - Any
+     - Exponent 0, nonzero fraction
+     - u taken as a zero of its sign, then the rows below
+   * - NaN
+     - Number
+     - u
+   * - Number
+     - NaN
+     - s
+   * - NaN
+     - NaN
+     - ``0x7FC00000``
+   * - +0
+     - -0
+     - +0
+   * - -0
+     - +0
+     - +0
+   * - -0
+     - -0
+     - -0
+   * - +inf
+     - Number
+     - +inf
+   * - Number
+     - +inf
+     - +inf
+   * - -inf
+     - Number
+     - u
+   * - Number
+     - -inf
+     - s
+   * - Equal numbers
+     - Equal numbers
+     - That value
+   * - Other numbers
+     - Other numbers
+     - The larger of s and u
+
+For example, a negative subnormal against -1.0 gives -0 (``0x80000000``), a positive subnormal against -0 gives +0, a NaN against a subnormal gives the zero of the subnormal's sign, and a NaN with any payload against -inf gives -inf. No result is subnormal, and a NaN results only from two NaNs and is always ``0x7FC00000``.
+
+First write and masked lanes
+----------------------------
+
+The first-write and mask rules of section Accumulation do not depend on the opcode. A lane whose valid bit is clear takes the update's value, with a subnormal replaced by a zero of the same sign and a NaN replaced by ``0x7FC00000``, and its valid bit is set, for a max update as for an add. A first max update that carries -2.0 in a lane therefore stores -2.0, and not max(-0, -2.0). A lane outside the update's mask keeps its stored value, so a negative stored value is never replaced by -0. A max update with mask 0 changes no lane, but it opens a line like any other update.
+
+Every stored value of a line of opcode 1 is therefore the left-to-right max, in acceptance order, of the values that the updates contained in the line carried in that lane, the first of them taken by the first-write rule.
+
+Line opcode
+-----------
+
+Every line holds the opcode of the update that opened it, 0 or 1, and takes updates of that opcode only. ``drain_opcode`` on every beat of a line drain is the opcode of the line. A probe-miss reply has ``drain_opcode`` 0 as before. An update whose opcode is that of the open line at its address is applied to the line.
+
+An update whose opcode differs from that of the open line at its address acts in two steps, both at its own place in the bank's acceptance order:
+
+1. It marks that line for drain exactly as a victim is marked. The line leaves as one drain item of four beats with ``drain_probe`` 0 and the line's own opcode in ``drain_opcode``, and it contains the updates of the address that were accepted before the update and are not contained in an earlier drain.
+2. It opens a new line with its own opcode and is applied to it.
+
+The update marks no other line. The line that it marked is no longer open, so its set has at most three open lines, and the update never creates a victim. If no way of the set is free at that moment, the update waits, without marking another line, until a way is free. The way of the line that it marked is free once that line has left.
+
+The drain item is created at the place of the update in the bank's acceptance order, as for a victim. It therefore leaves the east port after every drain item that earlier requests, probes and age marks of the bank created, and before every item that later ones create. Requests and probes accepted after the update are processed after it, as section Acceptance order gives. A later update of the address is applied to the new line, or drains it in turn if its opcode differs again. A probe to the address accepted after the update finds the new line open, and its reply, which holds the new line, leaves behind the drain of the old line. A probe accepted before the update finds the old line, which then leaves as that probe's reply with ``drain_probe`` 1. The update then finds no open line at its address and opens its line without a drain. The same holds when a victim or an age drain has taken the old line before the update.
+
+A request with opcode 2 or 3 is discarded as before. It neither drains nor opens a line and has no effect on the opcode of any line.
+
+Drain contents after the late change
+------------------------------------
+
+The updates of a line address are numbered as in section Acceptance order, over both opcodes, and the cut rules of section Drain contents are unchanged. A drain caused by an opcode change is a victim for these rules, displaced by the update that changed the opcode. Its ``e`` is therefore the number of updates of the address accepted before that update, and while age drains are enabled it is checked against the same bounds as a victim or an age drain. Each beat is the result of applying the contained updates in order, by the rule of the drain's opcode, to a line whose valid bits start clear.
+
+Where two consecutive updates of an address have different opcodes, the line of the earlier one has been marked before the later one is applied. Every update contained in a drain therefore has the drain's ``drain_opcode``, and ``e`` is at most the number of the first update after update ``s`` whose opcode differs from that of update ``s``.
+
+Counters after the late change
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Before the ECO
+     - After the ECO
+   * - ``REQUESTS``
+     - Requests accepted on ``req0`` and ``req1``, every opcode
+     - Unchanged
+   * - ``PROBES``
+     - Probes accepted
+     - Unchanged
+   * - ``LINES``
+     - Drain items sent
+     - Unchanged, drains caused by an opcode change included
+   * - ``DISCARDS``
+     - Requests with opcode 1, 2 or 3
+     - Requests with opcode 2 or 3
+
+Requests that meet after the late change
+----------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Situation
+     - Outcome
+   * - A max update to an open line of opcode 1
+     - It is applied by the max rule
+   * - An update to an open line of the other opcode
+     - The line drains with ``drain_probe`` 0 and its own opcode, holding every update of the address accepted before the update and not yet drained, and the update then opens a line of its own opcode
+   * - ``req0`` and ``req1`` to one line in one cycle with different opcodes, and no line of the address open or the open line of ``req0``'s opcode
+     - ``req0`` comes first and is applied to the open line or opens one. ``req1`` then drains that line, which holds ``req0``'s update, and opens a line of its own opcode
+   * - ``req0`` and ``req1`` to one line in one cycle with different opcodes, and the open line of ``req1``'s opcode
+     - ``req0`` drains that line and opens a line of its own opcode. ``req1`` then drains the line of ``req0``, which holds only ``req0``'s update, and opens a new line. The two drains leave in this order
+   * - Updates of different opcodes to one line back to back, on one port or on both
+     - As above, in acceptance order. Each change of opcode drains the line of the update before it, unless a probe, victim or age drain has already taken that line
+   * - A probe to the line accepted between two updates of different opcodes
+     - The reply holds the line of the earlier opcode, and the later update opens its line without a drain
+   * - A probe to the line accepted after an update that changed the opcode, in the same cycle or later
+     - The drain of the old line leaves first with ``drain_probe`` 0, and the reply holds the new line
+   * - An update of the other opcode to a line whose set has four open lines
+     - Only the line of its address drains, and no victim is chosen
+   * - A request with opcode 2 or 3 between updates of different opcodes
+     - No effect, and the later update still drains the line
+   * - A probe to an address with no open line
+     - A probe-miss reply with ``drain_opcode`` 0

@@ -25,7 +25,7 @@ Levels and names
    * - bank partition
      - ``rcu_bank``
      - ``u_bank0`` to ``u_bank3``
-     - about 24,700 each
+     - about 28,000 each
      - ``signoff/rcu_bank.toml``
 
 .. list-table::
@@ -54,7 +54,7 @@ Levels and names
    * - bank
      - input queue
      - ``rcu_bank_queue``
-     - Eight entries of request or probe, credit return
+     - Seven entries of request or probe, the parked miss's mask and data, credit return
    * - bank
      - tags
      - ``rcu_bank_tags``
@@ -74,7 +74,9 @@ Levels and names
 
 The bank has one parameter, ``LANES``, the number of adder lanes, and only 8 is built. Any other value stops elaboration, because the bank then instantiates ``rcu_bank_lanes_must_be_8``, a module that does not exist. With 4 lanes a sector would take two cycles, and the four banks would take exactly the two sectors per cycle that the ports deliver, so every drain read or uneven spread would push throughput below its limit. Four lanes therefore remain possible only for a slower derivative, which would need a different pipeline with half-row sequencing and other hazard distances. That pipeline is not built. 5 to 7 lanes are not used because a sector holds 8 lanes.
 
-The planned cell counts were first 13,000 for the top and 27,000 for the bank. They were corrected to the figures above after the first synthesis, which gave 24,604 cells for the bank (24,669 after a later change of cell choice) and 17,852 for the top's own logic (run record Synthesis: first cell count). The top is larger than planned mainly because of the ingress's four bank-bus multiplexers, which take about 5,000 cells.
+The planned cell counts were first 13,000 for the top and 27,000 for the bank. They were corrected to the figures above from synthesis. The first synthesis gave 24,604 cells for the bank and 17,852 for the top's own logic (run record Synthesis: first cell count). The top is larger than planned mainly because of the ingress's four bank-bus multiplexers, which take about 5,000 cells. The bank grew to 26,721 cells with its eight-entry input queue (run record Whole sign-off) and to 27,258 with the park register (run record Throughput at its cause).
+
+The sign-off configuration of each level caps its synthesized cell count at twice the first estimate, 54,000 for the bank and 26,000 for the top. The cap only guards against runaway growth, because synthesis settings alone can move a count by about half. The planned sizes are the figures in the table, and the synthesis record compares each level with them.
 
 Clocks, resets and modes
 ========================
@@ -122,7 +124,7 @@ Top level
 Ingress
 -------
 
-Each request port has a four-entry buffer and the probe port a two-entry buffer. Each ready comes from a flip-flop and is high when the buffer will have a free entry in the next cycle, because the west budget leaves about 600 ps inside the unit. The ingress computes the bank of every buffered entry and drives one bus per bank, which carries one request or probe per cycle. It sends on a bank bus only against a credit. A bank has eight credits, one per entry of its input queue, which are spent when an entry is put on the bus and returned by the bank's ``credit_return`` pulse.
+Each request port has a four-entry buffer and the probe port a two-entry buffer. Each ready comes from a flip-flop and is high when the buffer will have a free entry in the next cycle, because the west budget leaves about 600 ps inside the unit. The ingress computes the bank of every buffered entry and drives one bus per bank, which carries one request or probe per cycle. It sends on a bank bus only against a credit. A bank has seven credits, one per entry of its input queue, which are spent when an entry is put on the bus and returned by the bank's ``credit_return`` pulse. A request that the bank parks (section Lines, victims and age) keeps its credit until it leaves the park, because its mask and data stay in an eighth storage slot of the queue.
 
 A bank bus may take any buffered entry of either request port or of the probe buffer, but only an entry that is the oldest buffered entry for that bank in acceptance order (by cycle, and within a cycle ``req0``, ``req1``, ``probe``). A port whose oldest entries wait for a busy bank therefore keeps sending to the others, and one port can send several entries in one cycle to different banks. The plan first allowed only the two oldest entries of each port; with that window the first workload run lost slots whenever both of a port's oldest entries waited for one bank, so the window was widened to the whole buffer (run record First testbench runs). With strictly in-order buffers two ports that choose one bank in the same cycle lose a slot that is never recovered, which limits uniformly hashed traffic to 1.75 sectors per cycle. The per-bank order is the acceptance order on which every FP32 result depends.
 
@@ -145,7 +147,9 @@ Each request port carries one 32-byte sector per cycle, so the unit takes 2 x 32
 
 The east port carries one beat per cycle and a line is four beats, so the unit drains at most one line every four cycles. Sustained intake of two sectors per cycle therefore requires traffic whose line reuse fits the east port, with an average of at least 2 x 4 = 8 updates per drained line. With less reuse the east port sets the rate whatever the banks do.
 
-A miss that finds its set full blocks its bank until the victim's entry is free (section Lines, victims and age). By the timeline of section Probe latency the first drain read follows the mark by three cycles and the entry is free four cycles later, so a lone bank resumes seven cycles after the miss. When all four banks miss on full sets in the same cycle, the grants are four cycles apart, and the last bank resumes 19 cycles after its miss. Its input queue and the port buffers fill meanwhile, and the west readies fall. The design accepts this cost, because it arises only in bursts of simultaneous full-set misses, and traffic with the reuse given above meets the east port limit first. The directed run ``set_thrash`` measures it.
+A miss that finds its set full needs its victim's entry. For a lone bank the entry is free seven cycles after the mark (section Probe latency gives the timeline). Grants are four cycles apart, so when all four banks mark a victim in the same cycle just after another item has been granted, the last bank's entry is free 22 cycles after its mark, and with older items in a bank's drain-order FIFO or a full staging FIFO there is no bound. In the first design such a miss blocked its bank for that time, and its input queue and the port buffers filled behind it. Every west stall cycle of the ``workload`` run came from this: a second full-set miss in one bank, whose victim waited four more cycles behind another bank's age drain, filled bank 2's queue and both port buffers for two cycles (run record Throughput at its cause). The miss is therefore parked in a register of its own while its victim drains, and requests to other line addresses go on through L (section Lines, victims and age). A second full-set miss in the same bank, or a request to the parked line address, still waits in L until the parked miss has taken its way.
+
+Three costs remain, and traffic with more live lines in one set than it has ways pays them. A second full-set miss waits in L while the first is parked, a request to the parked line address waits in L until the parked miss has taken its way, and every victim takes four L slots for its drain reads. A new line whose updates arrive in consecutive slots of its bank therefore still blocks the bank for about seven cycles, so a bank that opens a line every ``U`` updates in this way keeps up with its share of two sectors per cycle only while the grant wait stays below ``U - 7`` cycles. Over 40 seeds of the ``workload`` run, the first of these costs caused 1,071 west stall cycles, the second 615 and the drain reads 422 (run record Throughput at its cause). A side queue for requests to the parked line would remove the second, but at about 1,200 flip-flops it does not fit the frozen outline at the starting utilization of 54%.
 
 Probe latency
 -------------
@@ -324,9 +328,9 @@ Pipeline
    * - W1
      - Result held for one more cycle for forwarding
 
-An update to a row that entered L ``d`` cycles earlier meets that update's result as follows. At ``d`` = 3 the A3 result register holds it, and at ``d`` = 4 the W1 register holds it, since the SRAM read in R coincides with the write and returns the old data. From ``d`` = 5 on the SRAM holds it. At ``d`` = 1 or 2 the result does not yet exist, so the later update waits in L and repeats its lookup every cycle. A dependent update can therefore enter every third cycle, and updates to other rows every cycle.
+An update to a row that entered L ``d`` cycles earlier meets that update's result as follows. At ``d`` = 3 the A3 result register holds it, and at ``d`` = 4 the W1 register holds it, since the SRAM read in R coincides with the write and returns the old data. From ``d`` = 5 on the SRAM holds it. At ``d`` = 1 or 2 the result does not yet exist, so the later update waits in L and repeats its lookup every cycle. A dependent update can therefore enter every third cycle, and updates to other rows every cycle as long as no dependent update waits ahead of them in the queue, since a waiting update holds the head.
 
-L is given first to a drain beat, then to an age mark, and last to the head of the input queue. The bank grant register supplies the first beat of a granted item, which is the drain read of sector 0 or a probe-miss reply, and the drain register supplies the reads of sectors 1 to 3 in the following cycles. A request that must wait stays at the head of the queue and repeats its lookup whenever L is free, so an age mark also goes ahead of a waiting request. The Murphi models show that this order is safe (Murphi models of the bank, section Results). A waiting request must never go ahead of drain reads, because a miss that waits for its victim's way would then keep the victim from draining. A request whose opcode is not 0 passes L in its turn, changes nothing and pulses ``evt_discard``. An input queue entry that arrives in the bank input register while the queue is empty and L is free enters L in the next cycle.
+L is given first to a drain beat, then to an age mark, then to the parked miss once its set has a free way, and last to the head of the input queue. The bank grant register supplies the first beat of a granted item, which is the drain read of sector 0 or a probe-miss reply, and the drain register supplies the reads of sectors 1 to 3 in the following cycles. A request that must wait stays at the head of the queue and repeats its lookup whenever L is free, so an age mark also goes ahead of a waiting request. The Murphi models show that this order is safe (Murphi models of the bank, section Results). A waiting request must never go ahead of drain reads, because a miss that waits for its victim's way would then keep the victim from draining. A request whose opcode is not 0 passes L in its turn, changes nothing and pulses ``evt_discard``. An input queue entry that arrives in the bank input register while the queue is empty and L is free enters L in the next cycle.
 
 A lane whose valid bit is clear takes the request's value by the first-write rule, and a lane outside the request's mask keeps its stored value. Neither rule depends on the opcode. The FP32 rules themselves are given in the interface specification, section FP32 arithmetic.
 
@@ -335,9 +339,11 @@ Lines, victims and age
 
 A line is marked for drain only by an operation in L, which is one of a miss that finds its set full, a probe that hits, or an age mark. A marked line takes no further updates and is invisible to the hit check, so a later update to the same address allocates a new way.
 
-A miss takes the lowest-numbered free way of its set. When every way is valid and none is marked, the oldest line of the set is marked and the miss waits in L until a way is free. When every way is valid and one is already marked, the miss waits without marking. The age of a line within its set is its exact allocation order, held as a 2-bit rank per way, so the victim never ties.
+A miss takes the lowest-numbered free way of its set. When every way is valid and none is marked, the oldest line of the set is marked, and the miss leaves the input queue for the park, where it waits until a way of its set is free. The park holds one request: its address and opcode in the tag unit, and its mask and data in an eighth storage slot of the input queue. When every way is valid and one is already marked, the miss parks without marking. While the park is full, a request at the head of the queue that is to the parked line address waits in L, and so does a second miss that finds its set full, which marks its own victim first if its set has none marked. Every other request goes on, so the parked update is applied after later requests to other line addresses, and every request to its own address comes after it. No drain can tell the difference, because each line still takes its updates in acceptance order and each victim is still created in L in acceptance order.
 
-A tick counter of 4 bits, whose phase is fixed by reset, makes a tick every 16 cycles. Each valid line has an 8-bit age count, cleared at allocation, incremented on each tick and saturating at 255. When ``cfg_age_enable`` is 1, the tag unit registers in every cycle, as age candidates, the valid lines whose count is at least ``cfg_age_threshold``. It offers an age mark for one of them only while the drain-order FIFO has room. The mark takes an L slot like a probe, and in L it checks again that its line is valid and unmarked. A line that a probe or a full-set miss has marked in the meantime is therefore not marked twice, and a mark never reaches a line allocated after its candidate was registered, because a freed entry stays invalid for at least one cycle. The check answers counterexamples 1 and 2 of the Murphi models of the bank. A threshold of 0 marks every line at the first free L slot after its allocation.
+A way of the parked set becomes free only when one of its lines finishes draining, and stays free until the parked miss takes it, because the parked miss is then the only request that L looks up. The bank therefore keeps the free-way state of the parked set in one flip-flop. It is set by the last drain read of a line of the parked set while the park is full, including the cycle in which the miss parks, and cleared when the parked miss leaves the park, and it is never set while the park is empty. The lookup switches from the queue head to the park on that flip-flop alone. Because the parked miss cannot hit, the tag compare always takes the head's tag, and only the set, sector and opcode of the lookup, and the tag written at allocation, come from the park. The age of a line within its set is its exact allocation order, held as a 2-bit rank per way, so the victim never ties.
+
+A tick counter of 4 bits, whose phase is fixed by reset, makes a tick every 16 cycles. Each valid line has an 8-bit age count, cleared at allocation, incremented on each tick and saturating at 255. When ``cfg_age_enable`` is 1, the tag unit registers in every cycle, as age candidates, the valid lines whose count is at least ``cfg_age_threshold``. It offers an age mark for one of them only while the drain-order FIFO has room. The mark takes an L slot like a probe, and in L it checks again that its line is valid and unmarked. A line that a probe or a full-set miss has marked in the meantime is therefore not marked twice, and a mark never reaches a line allocated after its candidate was registered, because a freed entry stays invalid for at least one cycle. The check answers counterexamples 1 and 2 of the Murphi models of the bank. A threshold of 0 makes every line a candidate from its allocation on, and the pacing below decides when it is marked.
 
 Age marks are paced so that lines which pass their threshold on one tick do not take L and the drain unit in one burst. While requests arrive, a bank issues an age mark at most once in 16 cycles and only in a slot that the queue leaves free, or in any slot once 48 cycles have passed since its previous mark, so that a busy bank still ages its lines out. Once its queue has been empty for 16 cycles, a bank issues a mark in every free slot. The pacing moves when a line drains, never what it contains.
 
@@ -346,7 +352,7 @@ Because the mark happens in L, a line's last update has left L at least one cycl
 Drains
 ------
 
-Marking a line, or a probe miss, creates a drain item at the tail of the bank's drain-order FIFO, which holds 8 items. An operation in L that would create an item while that FIFO is full waits in L. After ``drain_grant`` the bank emits its oldest item. A line leaves as four drain reads of sectors 0 to 3 in consecutive cycles with ``out_last`` on sector 3, and a probe-miss reply as a single beat without a read. A drain read is a pipeline operation without add and write, so it sees every earlier update through the same forwarding. The entry becomes free once its last drain read has left L. Each drain read takes its sector's lane valid bits and the line's tag and opcode in R, before a new line can overwrite them. A new line can be allocated to the entry while the last drain read is in R, but its tag and opcode are written at the end of that cycle and its lane valid bits are cleared one cycle later. This answers counterexample 3 of the Murphi models of the bank.
+Marking a line, or a probe miss, creates a drain item at the tail of the bank's drain-order FIFO, which holds 8 items. An operation in L that would create an item while that FIFO is full waits in L. After ``drain_grant`` the bank emits its oldest item. A line leaves as four drain reads of sectors 0 to 3 in consecutive cycles with ``out_last`` on sector 3, and a probe-miss reply as a single beat without a read. A drain read is a pipeline operation without add and write, so it sees every earlier update through the same forwarding. The entry becomes free once its last drain read has left L. Each drain read takes its sector's lane valid bits and the line's tag and opcode in R, before a new line can overwrite them. A new line can be allocated to the entry while the last drain read is in R, but its tag and opcode are written at the end of that cycle, and its lane valid bits are written one cycle later, in the R cycle of the allocating update, which clears the bits of the other sectors and sets its own sector's bits to its mask in one write. This answers counterexample 3 of the Murphi models of the bank.
 
 Memories
 ========
@@ -510,7 +516,7 @@ Bank interior
 
 Each bank's four SRAMs stand on its edge away from the spine, one per lane pair, each beside its two adder lanes. The data pins of a lane pair lie on the spine edge below its SRAM, and the address and control pins lie at the middle of that edge beside the tag logic. The SRAMs carry a halo of 2 um. Each SRAM's left edge lies 0.378 um past a multiple of 0.432 um, so that an M5 track but no M3 track crosses its column of M4 pins, the placement at which detailed routing reached every pin without a violation (run record Bank SRAM pin access). The loop from SRAM read through the adder lanes and forwarding back to the write runs beside the macros, and it must close with SLVT cells limited to 35% of the cells, as at every level.
 
-Utilization is counted as sign-off counts it: the area of the standard cells after the scan swap, the tap cells and the macros, over the core area. The starting utilization is 54%. The core lies two rows and ten sites inside the outline, so a bank of 238 rows and 3,400 sites has a core of 182.52 x 63.18 = 11,532 um². The synthesized bank with its scan flip-flops, taps and SRAMs takes 6,227 um² of it at the floorplan, which is 54.0%. The 224 rows (60.48 um) first planned gave 57.8% for the first RTL, so the bank was first made 14 rows taller (run record Bank outline and clock tree). The eight-entry input queue and the changes for throughput then raised the content to 60.1% of that core, and the bank was widened from 3,056 to 3,400 sites at the same height, which also keeps the top outline about twice as wide as tall. The margin left by 54% also holds the spare cells planned for the late opcode change at the opcode decode, the opcode register chain from L to A3, the adder lanes and the drain scheduling.
+Utilization is counted as sign-off counts it: the area of the standard cells after the scan swap, the tap cells and the macros, over the core area. The starting utilization is 54%. The core lies two rows and ten sites inside the outline, so a bank of 238 rows and 3,400 sites has a core of 182.52 x 63.18 = 11,532 um². The synthesized bank with its scan flip-flops, taps and SRAMs takes 6,227 um² of it at the floorplan, which is 54.0%. The 224 rows (60.48 um) first planned gave 57.8% for the first RTL, so the bank was first made 14 rows taller (run record Bank outline and clock tree). The eight-entry input queue and the changes for throughput then raised the content to 60.1% of that core, and the bank was widened from 3,056 to 3,400 sites at the same height, which also keeps the top outline about twice as wide as tall. The flow inserts no spare cells. The late opcode change is made as an ECO on the signed-off bank, and its new cells in the tag unit's L logic and the adder lanes' first stage are placed in the room that the starting utilization of 54% leaves free, by incremental placement and legalization, and are then routed incrementally (section Late change: FP32 max).
 
 Clock trees
 -----------
@@ -642,6 +648,8 @@ Verification plan
 
 The specification and the Python reference model come before the RTL. The model computes the FP32 addition bit for bit on integers and predicts every drain beat from the accepted transactions in acceptance order. With age drains disabled it predicts every drain of a bank and their order exactly. With age drains enabled it checks each drain by the contiguous-run rule of the interface specification, section Drain contents. Its FP32 adder is compared with an exact rational sum rounded independently and, where numpy is present, with float32 arithmetic under the flush rules. It also generates the adder vectors in ``tests/cases/fp32_add_vectors.hex``, which hold one pair and its sum per line and can be applied either to one adder lane or as a first write of the first value followed by an add of the second.
 
+For the late change (interface specification, section FP32 max (late change)) the model has an option, off by default, under which opcode 1 is FP32 max with its line opcode and the drain on an opcode change. Without the option it models the frozen design. Its max is compared with a comparison of the flushed operands as Python floats, and it generates the max vectors in ``tests/cases/fp32_max_vectors.hex`` in the format of the adder vectors, from the edge cases of the max table and from random operands that include subnormals, NaNs with payloads, infinities and signed zeros.
+
 The ordering of updates, drains and probes is model-checked in Murphi before the bank RTL is written, at the smallest size at which requests collide. One model works at the level of messages, and the other follows the bank pipeline cycle by cycle with all its tables and only the stalls and bypasses given in this document.
 
 The self-checking top-level testbench is written from the interface specification by someone other than the RTL's author. Its runs are listed below, and every run ends by draining every line and checking that no accepted update is left over and none is drained twice. In every run, a drain that no probe and no victim choice explains must start no earlier than 16 times the age threshold, less 4 cycles, after the update that opened its line.
@@ -677,3 +685,40 @@ The self-checking top-level testbench is written from the interface specificatio
      - The generated adder vectors, each applied as a first write and one add in a lane and drained by a probe
 
 Sign-off runs the testbench on the RTL and on the netlists of both levels, with coverage and mutants. The project's own scripts add a scan shift simulation through every chain of the bank, of the top with stand-in banks and of the assembled design, a four-state simulation in which no control output is unknown after reset, flat timing across both levels, and a check of the placed design against the floorplan and scan targets of this document.
+
+Late change: FP32 max
+=====================
+
+After the first full sign-off, opcode 1 becomes FP32 max in the bank. Its rules are given in the interface specification, section FP32 max (late change). The change is made as an ECO on the signed-off bank database, so the bank outline, its pins and the top stay as they are. The frozen RTL and scripts are kept, and the change is a patch to a copy of the RTL (``eco/rtl.patch``).
+
+Changes by unit
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Change
+   * - ``rcu_bank_tags``
+     - Opcodes 0 and 1 are updates and only 2 and 3 are discarded. Each way of the looked-up set compares its line's opcode with the head's, beside the tag compare. An update that hits a line of the other opcode marks that line and creates its drain item, like a victim, and stays at the head, so it misses in the next lookup and opens its own line or parks.
+   * - ``rcu_bank_pipe``
+     - The ``a1_opcode`` register also loads the line's opcode for updates, and each lane's adder gets the max select and, for a lane without a valid bit, the instruction to take the update's value.
+   * - ``rcu_fp32_add``
+     - In stage 1, a max operation selects the winning operand by the existing magnitude compare, the signs and the NaN flags, and registers it as the larger operand with a zero second operand and no subtraction. Stages 2 and 3 then add zero, which is exact and leaves a zero result with the winner's sign.
+
+The top, the ports and the register map do not change, because the banks' ``evt_discard`` pins already carry the discards and code 1 simply stops raising them.
+
+Size, registers and placement
+-----------------------------
+
+Synthesis of the patched bank gives 27,519 cells against 27,258 for the frozen bank, 261 more, and 21.5 um² more cell area, which is 0.2% of the core. The patch adds no flip-flop. It changes the next-state logic of the stage-1 registers of the eight adder lanes, of ``a1_opcode``, and of the tag unit's marking, drain-order FIFO, allocation and discard registers. Scan chains, the clock tree and every flip-flop's place therefore stay as signed off. The new gates sit in the fan-in of those registers, beside each lane's stage-1 register along the SRAMs and beside the tag unit's L logic. The bank is signed off at 53.8% utilization by the floorplan check, so the free room around them takes the new cells. The flow inserts no spare cells.
+
+Timing
+------
+
+The max path is the A1 path of the adder: the operand from the SRAM or the forwarding registers, the stage-1 magnitude compare, the max select and the stage-1 registers. It adds three or four gates after the compare that the adder already has. In the signed-off layout the stage-1 registers have 113 ps of setup slack at the slow corner by the flow's estimate, against about 60 ps for those gates. The opcode-change compare runs beside the tag compare and joins it in the final AND of each way, so the L path gains one gate. A2 and A3 are unchanged.
+
+Layout steps
+------------
+
+The ECO stage starts from the signed-off routed bank. The patched RTL is synthesized with the frozen bank's script and constraints, the changed registers' fan-in cones are brought into the database, the cells that still serve keep their places, and new cells are placed and legalized near their logic. The changed nets are then routed incrementally, setup and hold are repaired at the slow and fast corners, and fill, GDS and the bank's views for every corner are written. The top keeps its netlist and layout and takes the changed bank's views.

@@ -102,9 +102,33 @@ def add(left, right):
     return _round_to_fp32(total < 0, abs(total))
 
 
-def accumulate(values):
-    """Left-to-right sum of one lane: the first value by the first-write rule."""
+def _order_key(bits):
+    # total order of flushed non-NaN values, with -0 below +0
+    if bits & SIGN_BIT:
+        return -(bits & ~SIGN_BIT) - 1
+    return bits
+
+
+def fp32_max(stored, update):
+    stored = flush(stored & 0xFFFFFFFF)
+    update = flush(update & 0xFFFFFFFF)
+
+    # a NaN loses to every number
+    if is_nan(stored) and is_nan(update):
+        return CANONICAL_NAN
+    if is_nan(stored):
+        return update
+    if is_nan(update):
+        return stored
+
+    if _order_key(stored) >= _order_key(update):
+        return stored
+    return update
+
+
+def accumulate(values, operation=add):
+    """Left-to-right reduction of one lane: the first value by the first-write rule."""
     total = None
     for value in values:
-        total = first_write(value) if total is None else add(total, value)
+        total = first_write(value) if total is None else operation(total, value)
     return total

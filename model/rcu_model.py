@@ -17,6 +17,15 @@ PORT_RANK = {"req0": 0, "req1": 1, "probe": 2}
 # handshake of an update to the first possible beat of a drain holding it
 MIN_UPDATE_TO_DRAIN_CYCLES = 12
 
+# opcodes
+ADD = 0
+MAX = 1
+
+
+def update_opcodes(fp32_max):
+    """Opcodes that update a line, the others being discarded. fp32_max selects the design after the late change."""
+    return (ADD, MAX) if fp32_max else (ADD,)
+
 
 # address mapping
 
@@ -117,13 +126,16 @@ class Line:
     valid: list = field(default_factory=lambda: [0] * SECTORS)
 
     def apply(self, update):
+        if update.opcode != self.opcode:
+            raise ValueError("opcode %d update applied to a line of opcode %d" % (update.opcode, self.opcode))
+        operation = rcu_fp32.fp32_max if self.opcode == MAX else rcu_fp32.add
         sector = sector_of(update.address)
         lanes = lanes_of(update.data)
         for lane in range(LANES):
             if not (update.mask >> lane) & 1:
                 continue
             if (self.valid[sector] >> lane) & 1:
-                self.values[sector][lane] = rcu_fp32.add(self.values[sector][lane], lanes[lane])
+                self.values[sector][lane] = operation(self.values[sector][lane], lanes[lane])
             else:
                 self.values[sector][lane] = rcu_fp32.first_write(lanes[lane])
                 self.valid[sector] |= 1 << lane
@@ -149,12 +161,15 @@ def probe_miss_beat(address):
     return Beat(data=0, mask=0, address=line_of(address), opcode=0, last=True, probe=True, present=False)
 
 
-def line_contents(address, updates):
-    """Beats of a line that holds exactly these updates, summed in the order given."""
-    line = Line(line_of(address))
+def line_contents(address, updates, fp32_max=False):
+    """Beats of a line that holds exactly these updates, applied in the order given.
+
+    Discarded opcodes are skipped, and the line takes the opcode of its first update.
+    """
+    updates = [update for update in updates if update.opcode in update_opcodes(fp32_max)]
+    line = Line(line_of(address), updates[0].opcode if updates else ADD)
     for update in updates:
-        if update.opcode == 0:
-            line.apply(update)
+        line.apply(update)
     return line.beats()
 
 
@@ -166,11 +181,16 @@ class Bank:
     Age drains are not visible at the ports, so the caller places them with AgeMark.
     Victim choice needs no timing: a miss marks the oldest line of its set exactly when
     the set holds four lines not yet marked.
+
+    With fp32_max, opcode 1 is max, and an update whose opcode differs from that of the
+    open line at its address drains that line, as a victim, before it opens its own.
     """
 
-    def __init__(self):
+    def __init__(self, fp32_max=False):
+        self.fp32_max = fp32_max
         self.lines = {}
         self.allocation_order = {set_index: [] for set_index in range(SETS)}
+        self.requests = 0
         self.discards = 0
 
     def _drain(self, address, probe):
@@ -198,26 +218,31 @@ class Bank:
                 items.append([probe_miss_beat(address)])
             return items
 
-        if operation.opcode != 0:
+        self.requests += 1
+        if operation.opcode not in update_opcodes(self.fp32_max):
             self.discards += 1
             return items
+
+        # the line of the other opcode leaves first, and no other line is marked for it
+        if address in self.lines and self.lines[address].opcode != operation.opcode:
+            items.append(self._drain(address, probe=False))
 
         if address not in self.lines:
             ways = self.allocation_order[set_of(address)]
             if len(ways) == WAYS:
                 items.append(self._drain(ways[0], probe=False))
-            self.lines[address] = Line(address)
+            self.lines[address] = Line(address, operation.opcode)
             ways.append(address)
         self.lines[address].apply(operation)
         return items
 
 
-def predict(transactions):
+def predict(transactions, fp32_max=False):
     """Drain items per bank for transactions given in acceptance order.
 
     Between banks the order on the east port is free, so the result is a list per bank.
     """
-    banks = [Bank() for _ in range(BANKS)]
+    banks = [Bank(fp32_max) for _ in range(BANKS)]
     items = [[] for _ in range(BANKS)]
     for operation in transactions:
         bank = bank_of(operation.address)
@@ -250,7 +275,8 @@ class RunChecker:
     than one cut matches, every matching cut is kept, and a later drain decides.
     """
 
-    def __init__(self):
+    def __init__(self, fp32_max=False):
+        self.fp32_max = fp32_max
         self.reset()
 
     def reset(self):
@@ -265,7 +291,7 @@ class RunChecker:
         """Call in acceptance order."""
         if isinstance(operation, Probe):
             self.pending_probes[bank_of(operation.address)].append(operation)
-        elif operation.opcode == 0:
+        elif operation.opcode in update_opcodes(self.fp32_max):
             self._history(operation.address).updates.append(operation)
 
     @staticmethod
@@ -290,10 +316,14 @@ class RunChecker:
 
     def _matching_cuts(self, history, beats, lowest, highest):
         address = line_of(beats[0].address)
+        opcode = beats[0].opcode
         cuts = set()
         for start in sorted(history.starts):
-            line = Line(address)
+            line = Line(address, opcode)
             for end in range(start + 1, highest + 1):
+                # a line holds updates of its own opcode only
+                if history.updates[end - 1].opcode != opcode:
+                    break
                 line.apply(history.updates[end - 1])
                 if end >= lowest and line.beats(beats[0].probe) == beats:
                     cuts.add(end)

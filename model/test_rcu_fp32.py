@@ -1,3 +1,4 @@
+import math
 import random
 import sys
 from fractions import Fraction
@@ -8,7 +9,7 @@ import pytest
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import rcu_fp32
-from rcu_fp32 import CANONICAL_NAN, add, first_write, from_float
+from rcu_fp32 import CANONICAL_NAN, add, first_write, fp32_max, from_float
 
 try:
     import numpy
@@ -209,3 +210,125 @@ def test_result_is_never_subnormal_or_noncanonical_nan():
         total = add(left, right)
         assert not rcu_fp32.is_subnormal(total)
         assert not rcu_fp32.is_nan(total) or total == CANONICAL_NAN
+
+
+# FP32 max
+
+def reference_max(stored, update):
+    """max from Python floats, after the unit's flush, with -0 below +0."""
+    operands = []
+    for bits in (stored, update):
+        if (bits >> 23) & 0xFF == 0:
+            bits &= 0x80000000
+        operands.append(bits)
+
+    numbers = [bits for bits in operands if not math.isnan(rcu_fp32.to_float(bits))]
+    if not numbers:
+        return CANONICAL_NAN
+    if len(numbers) == 1:
+        return numbers[0]
+
+    def key(bits):
+        return (rcu_fp32.to_float(bits), 0 if bits >> 31 else 1)
+
+    return max(numbers, key=key)
+
+
+PLUS_ZERO = 0x00000000
+MINUS_ZERO = 0x80000000
+ONE = 0x3F800000
+MINUS_ONE = 0xBF800000
+TWO = 0x40000000
+MINUS_TWO = 0xC0000000
+PLUS_INFINITY = 0x7F800000
+MINUS_INFINITY = 0xFF800000
+
+# each case is checked in both operand orders
+MAX_CASES = {
+    "nan against number": (0x7FC00000, ONE, ONE),
+    "nan with payload against number": (0xFFC00001, MINUS_TWO, MINUS_TWO),
+    "signalling nan against number": (0x7F800001, MINUS_ZERO, MINUS_ZERO),
+    "nan against plus infinity": (0x7FC00000, PLUS_INFINITY, PLUS_INFINITY),
+    "nan against minus infinity": (0xFFFFFFFF, MINUS_INFINITY, MINUS_INFINITY),
+    "nan against subnormal": (0x7FC00000, 0x807FFFFF, MINUS_ZERO),
+    "two nans": (0x7FC00000, 0x7FC00000, CANONICAL_NAN),
+    "two nans with payloads": (0xFFC00001, 0x7F800001, CANONICAL_NAN),
+    "plus zero against minus zero": (PLUS_ZERO, MINUS_ZERO, PLUS_ZERO),
+    "minus zero against minus zero": (MINUS_ZERO, MINUS_ZERO, MINUS_ZERO),
+    "plus zero against plus zero": (PLUS_ZERO, PLUS_ZERO, PLUS_ZERO),
+    "plus infinity against largest finite": (PLUS_INFINITY, 0x7F7FFFFF, PLUS_INFINITY),
+    "plus infinity against minus infinity": (PLUS_INFINITY, MINUS_INFINITY, PLUS_INFINITY),
+    "plus infinity against minus zero": (PLUS_INFINITY, MINUS_ZERO, PLUS_INFINITY),
+    "minus infinity against most negative finite": (MINUS_INFINITY, 0xFF7FFFFF, 0xFF7FFFFF),
+    "minus infinity against minus zero": (MINUS_INFINITY, MINUS_ZERO, MINUS_ZERO),
+    "two plus infinities": (PLUS_INFINITY, PLUS_INFINITY, PLUS_INFINITY),
+    "two minus infinities": (MINUS_INFINITY, MINUS_INFINITY, MINUS_INFINITY),
+    "equal values": (MINUS_ONE, MINUS_ONE, MINUS_ONE),
+    "positive numbers": (ONE, TWO, TWO),
+    "negative numbers": (MINUS_ONE, MINUS_TWO, MINUS_ONE),
+    "numbers of opposite signs": (MINUS_TWO, ONE, ONE),
+    "adjacent values": (0x3F800001, ONE, 0x3F800001),
+    "zero against negative number": (PLUS_ZERO, MINUS_ONE, PLUS_ZERO),
+    "minus zero against negative number": (MINUS_ZERO, MINUS_ONE, MINUS_ZERO),
+    "minus zero against smallest normal": (MINUS_ZERO, 0x00800000, 0x00800000),
+    "positive subnormal against minus zero": (0x00000001, MINUS_ZERO, PLUS_ZERO),
+    "negative subnormal against plus zero": (0x80000001, PLUS_ZERO, PLUS_ZERO),
+    "negative subnormal against minus zero": (0x807FFFFF, MINUS_ZERO, MINUS_ZERO),
+    "negative subnormal against negative number": (0x807FFFFF, MINUS_ONE, MINUS_ZERO),
+    "positive subnormal against smallest normal": (0x007FFFFF, 0x00800000, 0x00800000),
+    "positive subnormal against negative smallest normal": (0x007FFFFF, 0x80800000, PLUS_ZERO),
+    "two subnormals of opposite signs": (0x80000001, 0x007FFFFF, PLUS_ZERO),
+    "two equal positive subnormals": (0x00000001, 0x00000001, PLUS_ZERO),
+}
+
+
+@pytest.mark.parametrize("first, second, expected", MAX_CASES.values(), ids=MAX_CASES.keys())
+def test_max_rules(first, second, expected):
+    assert fp32_max(first, second) == expected
+    assert fp32_max(second, first) == expected
+
+
+def test_max_special_pairs_against_reference():
+    values = SPECIAL + [0xFFFFFFFF, 0x7FFFFFFF, 0x80800000]
+    for stored in values:
+        for update in values:
+            assert fp32_max(stored, update) == reference_max(stored, update), (hex(stored), hex(update))
+
+
+def test_max_random_pairs_against_reference():
+    for stored, update in random_pairs(3000, seed=0x3A7):
+        assert fp32_max(stored, update) == reference_max(stored, update), (hex(stored), hex(update))
+
+
+def test_max_result_is_never_subnormal_or_noncanonical_nan():
+    values = SPECIAL + [pair[0] for pair in random_pairs(300, seed=11)]
+    for stored in values:
+        for update in values:
+            result = fp32_max(stored, update)
+            assert not rcu_fp32.is_subnormal(result)
+            assert not rcu_fp32.is_nan(result) or result == CANONICAL_NAN
+
+
+def test_max_is_left_to_right_after_first_write():
+    def lane(values):
+        return rcu_fp32.accumulate(values, fp32_max)
+
+    assert lane([MINUS_TWO]) == MINUS_TWO
+    assert lane([0xFFC00001]) == CANONICAL_NAN
+    assert lane([0x807FFFFF]) == MINUS_ZERO
+    assert lane([0xFFC00001, MINUS_TWO]) == MINUS_TWO
+    assert lane([MINUS_TWO, 0xFFC00001]) == MINUS_TWO
+    assert lane([MINUS_ZERO, PLUS_ZERO]) == PLUS_ZERO
+    assert lane([PLUS_ZERO, MINUS_ZERO]) == PLUS_ZERO
+    assert lane([MINUS_ZERO, MINUS_ZERO, MINUS_ONE]) == MINUS_ZERO
+    assert lane([MINUS_ONE, 0x80000001]) == MINUS_ZERO
+    assert lane([0x7FC00000, 0x7F800001, ONE, TWO, MINUS_INFINITY]) == TWO
+
+
+def test_max_vector_file():
+    path = Path(__file__).resolve().parent.parent / "tests" / "cases" / "fp32_max_vectors.hex"
+    rows = [line.split() for line in path.read_text().splitlines() if not line.startswith("//")]
+    assert len(rows) == 1000
+    for stored, update, result in rows:
+        stored, update, result = int(stored, 16), int(update, 16), int(result, 16)
+        assert reference_max(stored, update) == result, (hex(stored), hex(update))
