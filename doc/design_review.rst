@@ -2,7 +2,7 @@
 Knickpoint-RCU design review
 =============================
 
-The plan of Knickpoint-RCU was reviewed before any design work, from the requirements and the plan alone, by working concrete cases through it step by step. Rows 1 to 11 come from the design review and rows 12 to 16 from a second review of the plan. Rows 17 to 19 are the cases worked through the three changes made for throughput after the first testbench runs; these changes have not yet had a review by someone who had no part in them. Every fix is part of the Knickpoint-RCU specification and interface specification. The last column names the test, model or run that covers each fix and its result. Testbench results are those of the whole sign-off runs of both levels on commit 920d8f7, in which every testbench run passes on the RTL and on the final netlists (run record Whole sign-off), unless another run is named.
+The plan of Knickpoint-RCU was reviewed before any design work, from the requirements and the plan alone, by working concrete cases through it step by step. Rows 1 to 11 come from the design review and rows 12 to 16 from a second review of the plan. Rows 17 to 19 are the cases worked through the three changes made for throughput after the first testbench runs. Rows 20 to 25 come from a review of those three changes and of the parked miss, made from the requirements and the changed specification alone. It found no fault in the ingress's choice of entries, the credits or the pacing beyond row 24, and none in the ordering of the park. Every fix is part of the Knickpoint-RCU specification and interface specification. The last column names the test, model or run that covers each fix and its result. Testbench results are those of the whole sign-off runs of both levels on commit 920d8f7, in which every testbench run passes on the RTL and on the final netlists (run record Whole sign-off), unless another run is named.
 
 .. list-table::
    :header-rows: 1
@@ -76,8 +76,8 @@ The plan of Knickpoint-RCU was reviewed before any design work, from the require
    * - 13
      - A miss in a full set blocks its bank until the victim's entry is free. With all four banks missing on full sets at once, the grants are serial, the last bank resumes 19 cycles after its miss, and the port buffers fill.
      - medium
-     - Blocking is kept, because it keeps the bank in acceptance order, and sustained two sectors per cycle assumes at least 8 updates per drained line, below which the east port limits the unit in any design. The stall is absorbed instead: bank queues of eight entries with eight credits, any buffered entry free to leave for its bank, and paced age marks (rows 17 to 19).
-     - ``model_cases`` (four banks missing on full sets while both ports stream) passes. ``workload`` measures 51.18 GB/s against 51.2, an open item (run record First testbench runs).
+     - Blocking was first kept and the stall absorbed by eight-entry bank queues, any buffered entry free to leave for its bank, and paced age marks (rows 17 to 19), which left the ``workload`` run two stall cycles short of 51.2 GB/s. The miss now waits in a park while requests to other lines pass it, with a seven-entry queue whose eighth slot holds the parked request (rows 20 to 25).
+     - ``model_cases`` (four banks missing on full sets while both ports stream) passes. ``workload`` measures 51.20 GB/s with no stall cycle, against 51.18 before (run record Throughput at its cause).
    * - 14
      - A rule that each drained sector equals the sum of some contiguous run of its updates would accept a lost or a duplicated update, because the run was not tied to the previous drain, to the other sectors or to time.
      - high
@@ -101,10 +101,40 @@ The plan of Knickpoint-RCU was reviewed before any design work, from the require
    * - 18
      - With eight credits a credit counter of three bits wraps, and a one-cycle reset between a send and its credit return could leave the counter one high.
      - high
-     - The counters are four bits wide and reset to eight, and queue and counters leave reset on the same edge as before.
+     - The counters are four bits wide and reset to the number of credits (eight, seven since the park), and queue and counters leave reset on the same edge as before.
      - ``resets`` (one-cycle and long core resets in mid-traffic) passes.
    * - 19
      - Paced age marks could starve a bank under continuous requests, so that its lines never age out and its sets fill.
      - medium
      - After 48 cycles without a mark a bank issues its next age mark in any L slot, and a bank whose queue has been empty for 16 cycles marks in every free slot.
      - ``age_hot`` (threshold 1 on a hot line under continuous updates) passes.
+   * - 20
+     - A new line whose updates arrive in consecutive slots of its bank: the first update misses in a full set and parks, the second reaches the head two cycles later and, being to the parked line, waits in L until the victim has drained, so the bank is blocked for about seven cycles after all. At 8 updates per line and closely spaced, a model of the bank gave 1.94 sectors per cycle.
+     - medium
+     - None in this design. A side queue for requests to the parked line would remove the block but needs about 1,200 flip-flops, which the frozen outline at the starting utilization of 54% cannot hold. The cost is stated in the Knickpoint-RCU specification, section Throughput.
+     - Over 40 seeds of the ``workload`` run such requests caused 615 of 2,113 stall cycles, and seed 1, the run that sign-off measures, has none (run record Throughput at its cause).
+   * - 21
+     - The victim wait was stated as at most 19 cycles. With another bank's item granted in the cycle in which all four banks mark a victim, the last bank's entry is free only 22 cycles after its mark, and with older items in its drain-order FIFO there is no bound.
+     - medium
+     - The specification gives 22 cycles for that case and states that there is no bound otherwise.
+     - ``set_thrash`` prints the longest stall with four banks missing at once, and no check compares it with a bound.
+   * - 22
+     - The flip-flop that records a free way in the parked set had no stated set and clear conditions. Set again by a later drain in the old parked set, it would let the next parked miss take a way that does not exist.
+     - low
+     - The flip-flop is set only while the park is full, by the last drain read of a line of the parked set, and cleared when the parked miss leaves. The RTL was already built so, with one more term for a miss that parks in the cycle of a last drain read, which cannot happen because drain reads take L first, so synthesis removes it.
+     - ``set_thrash`` parks in every bank with second misses in the same and another set, and ``resets`` resets the core 0 to 11 cycles after a miss parks; both pass (commit f583456). Both Murphi models hold the flip-flop as the RTL builds it and check that it is set exactly when the parked set has a free way (Murphi models of the bank, section Results).
+   * - 23
+     - The cycle in which a new line's lane valid bits are written was unstated. A parked miss allocates the entry of a victim whose last drain read is still in R, and a clear one cycle later would wipe bits that the parked update had set.
+     - low
+     - The specification states that the bits are written in the R cycle of the allocating update, which clears the other sectors' bits and sets its own sector's bits to its mask in one write.
+     - ``set_thrash`` updates the parked line again in the next slots after it allocates, and ``hazards`` passes.
+   * - 24
+     - A threshold of 0 was said to mark every line at its first free L slot, which the pacing of age marks contradicts under steady requests.
+     - low
+     - The specification states that the line becomes a candidate at allocation and the pacing decides when it is marked.
+     - ``age_hot`` (threshold 0 and 1 under continuous updates) passes.
+   * - 25
+     - Updates to other rows were said to enter every cycle, which fails behind a dependent update that waits at the head of the queue.
+     - low
+     - The specification states the limit. The banks' twofold headroom absorbs it under even spread.
+     - ``hazards`` passes, and the ``workload`` run meets 51.2 GB/s.

@@ -3,27 +3,31 @@ Murphi models of the bank
 
 The ordering of updates, probes and drains in a bank is checked with two explicit-state models in
 ``model/murphi/``. ``rcu_messages.m`` follows the messages between the bank's units and the drain unit,
-one whole operation per step. ``rcu_bank_pipe.m`` follows the bank pipeline cycle by cycle. Both use the
-smallest bank in which requests collide: one set of two ways and three line addresses, so a third
-address always finds the set full. ``make model`` runs both through ``model/murphi/run.sh``, which
-translates each model with rumur (Debian package ``rumur``), compiles the verifier with
-``cc -O2 -mcx16 -lpthread``, runs it with four threads and a 300 s limit, and writes everything under
-``build/model/``. The script exits nonzero when a model reports an error or a deadlock, or does not
-finish.
+one whole operation per step. ``rcu_bank_pipe.m`` follows the bank pipeline cycle by cycle. Both hold the
+park of a full-set miss (Knickpoint-RCU specification, section Lines, victims and age). Both use the
+smallest bank in which requests collide and pass a parked miss. Set 0 has two ways and three line
+addresses, so a third address always finds it full. Set 1 has two ways and one address, so its requests
+overtake a miss parked in set 0, and its drains must not free the parked miss. ``make model`` runs both
+through ``model/murphi/run.sh``, which translates each model with rumur (Debian package ``rumur``),
+compiles the verifier with ``cc -O2 -mcx16 -lpthread``, runs it with four threads and a 300 s limit, and
+writes everything under ``build/model/``. The script exits nonzero when a model reports an error or a
+deadlock, or does not finish.
 
 Message model
 -------------
 
-The message model holds the tag table of one set (valid, marked, address, allocation rank and the
-line's data), the operation in L, the tag unit's pending age mark, the drain-order queue, the drain
-grant, the drain reads, the staging FIFO and the east port. Every rule is one message being taken by
-its receiver. The east port takes a beat whenever it likes, which covers every pattern of
-back-pressure.
+The message model holds the tag table of both sets (valid, marked, address, allocation rank and the
+line's data), the queue head, the park (address, sequence number and free flag), the tag unit's
+pending age mark, the drain-order queue, the drain grant, the drain reads, the staging FIFO and the east
+port. Every rule is one message being taken by its receiver. The queue head, the parked miss and the age
+mark each enter L by a rule of their own, so every order among them is explored. The east port takes a
+beat whenever it likes, which covers every pattern of back-pressure.
 
-Data is a set of sequence numbers. The n-th update accepted for an address carries number n, and a
-line records the numbers that it has absorbed. Marking and draining work on whole lines, so the model
-keeps no sectors. The cut of a line is then the same in every sector by construction, and the pipeline
-model shows that every drain read of a sector sees every update that was in L before the mark.
+Data is a set of sequence numbers. The n-th update accepted for an address carries number n, also while
+it is parked, and a line records the numbers that it has absorbed. Marking and draining work on whole
+lines, so the model keeps no sectors. The cut of a line is then the same in every sector by construction,
+and the pipeline model shows that every drain read of a sector sees every update that was in L before the
+mark.
 
 .. list-table:: Message model sizes
    :header-rows: 1
@@ -31,12 +35,18 @@ model shows that every drain read of a sector sees every update that was in L be
    * - Item
      - Model
      - Design
-   * - ways in the set
+   * - sets
+     - 2
+     - 8
+   * - ways per set
      - 2
      - 4
    * - line addresses
-     - 3
+     - 3 in set 0, 1 in set 1
      - any
+   * - park
+     - 1 miss
+     - 1 miss
    * - updates, at most two per address
      - 4
      - unbounded
@@ -56,8 +66,8 @@ model shows that every drain read of a sector sees every update that was in L be
      - both values, fixed per run
      - quasi-static
 
-The two-entry drain-order queue is smaller than the design's so that an operation in L can meet a full
-queue and wait.
+The two-entry drain-order queue is smaller than the design's so that a request in L can meet a full
+queue and wait, and so that a full-set miss can find the queue full with no marked line in its set.
 
 .. list-table:: Message model properties
    :header-rows: 1
@@ -65,12 +75,13 @@ queue and wait.
    * - Property
      - Check
    * - ownership
-     - At most one valid, unmarked line per address in the set. An update never lands in a marked line
-       (assertion at the write).
+     - At most one valid, unmarked line per address. An update never lands in a marked line (assertion
+       at the write).
    * - data
      - Each drained copy of an address carries the next contiguous run of its sequence numbers, so every
-       accepted update leaves in exactly one copy and in acceptance order. When nothing is pending and
-       no line is valid, every accepted update has left.
+       accepted update leaves in exactly one copy and in acceptance order. A later update that passed a
+       parked one of its address would break the run. When nothing is pending and no line is valid,
+       every accepted update has left.
    * - probe data
      - When a probe's reply leaves, every update of its address accepted before the probe has left, in
        this reply or in an earlier drain.
@@ -78,6 +89,11 @@ queue and wait.
      - Every drain item carries its marking number, and the east port checks that items leave in that
        order. This covers probe-miss replies behind lines marked earlier, and a probe reply for an
        address behind an earlier drain of that address.
+   * - park
+     - While the park is full, no valid, unmarked line has its address, and its free flag is set when,
+       and only when, its set has a free way. While the flag is clear, the set holds a marked line.
+       These are the facts on which the bank's single free flip-flop and the lookup without a hit check
+       rest.
    * - unexpected messages
      - A drain grant with no ungranted item, or an age mark for a line that is not valid and unmarked,
        stops the run with an error.
@@ -89,19 +105,25 @@ Pipeline model
 --------------
 
 The pipeline model steps the bank one clock cycle per rule. It holds the tag table (valid, marked,
-address, rank, a lane valid bit per sector), the SRAM rows (row = way and sector), the stages L, R, A1,
-A2, A3, W and W1, the operation waiting in L, the drain-order queue, and the request and grant
-registers between the bank and the drain unit (``drain_req`` register, drain unit grant register, bank
-grant register, four-cycle grant spacing). Each cycle the rule chooses what the queue head or the tag
-unit offers to L and whether the drain unit grants (when ``drain_req`` is high and the spacing allows).
-A grant that is held back stands for a full staging FIFO or for other banks winning the arbitration.
+address, rank, a lane valid bit per sector), the SRAM rows (row = entry and sector), the stages L, R,
+A1, A2, A3, W and W1, the queue head, the park (address, sector and free flag), the drain-order queue,
+and the request and grant registers between the bank and the drain unit (``drain_req`` register, drain
+unit grant register, bank grant register, four-cycle grant spacing). Each cycle the rule chooses whether
+a new request arrives at the queue head, whether the tag unit takes L for an age mark, and whether the
+drain unit grants (when ``drain_req`` is high and the spacing allows). A grant that is held back stands
+for a full staging FIFO or for other banks winning the arbitration.
 
 L takes, in this order: a drain read (the bank grant register starts a line's reads, one sector per
-cycle, or a probe-miss reply in one slot), the operation waiting in L, an age mark, the queue head. An
-update waits in L while an update to the same row is in R or A1. A1 takes the operand from the W stage
-register (the A3 result register, distance three), else from W1 (distance four), else from the SRAM.
-R samples the SRAM before W writes in the same cycle, so a read in the cycle of a write gets the old
-row.
+cycle, or a probe-miss reply in one slot), an age mark, the parked miss once its free flag is set, the
+queue head. An age mark may take any slot without a drain read while the drain-order queue has room,
+which covers an urgent mark ahead of the parked miss or a waiting head as well as a mark in an idle slot.
+The head stays in place while it waits, and it is looked up again in every slot that it gets. A head to
+the parked line address gets no slot until the parked miss has left. The last drain read of a line of the
+parked set sets the free flag at the end of its cycle, so the parked miss can take L from the next cycle
+on. An update waits in L while an update to the same row is in R or A1. A1 takes the operand from the W
+stage register (the A3 result register, distance three), else from W1 (distance four), else from the
+SRAM. R samples the SRAM before W writes in the same cycle, so a read in the cycle of a write gets the
+old row.
 
 Data is the number of updates applied to a row. L gives every update and drain read the number of
 updates that went through L before it for that row. A1 checks the operand of every update and the
@@ -114,11 +136,14 @@ it happens.
    * - Item
      - Model
      - Design
-   * - ways in the set
+   * - sets
+     - 2
+     - 8
+   * - ways per set
      - 2
      - 4
    * - line addresses
-     - 3
+     - 3 in set 0, 1 in set 1 (sector 0 only)
      - any
    * - sectors per line
      - 2
@@ -142,12 +167,20 @@ it happens.
 Two sectors are enough for the hazards. The first drain read of a line is the one closest to the line's
 last update, and the reads of later sectors come one cycle later each, so they are farther from every
 update. Updates to two different sectors of one line cover the case of L passing an update to another
-row without a stall. The same model was run once with four sectors (see Results).
+row without a stall. The address of set 1 is updated in sector 0 only, which halves the state space.
+Set 1 never fills, and its rows add no hazard that set 0 lacks.
+
+With two sectors the next grant reaches the bank no earlier than the second cycle after a victim's last
+read, so drain reads never keep a parked miss from L in this model, only age marks do. In the design the
+next line's first read can fall in the cycle after the last read. The same model was run once with four
+sectors, which reaches this case (see Results).
 
 The checks are the ones above: no update lost or applied twice (A1 result equals the number of updates
 before it plus one), drain reads see every earlier update, no read of a row whose write has not reached
-the SRAM, one unmarked line per address, every accepted update drained when the bank is empty, a drain
-grant only with an ungranted item, and stuttering deadlock detection with the same ``idle`` rule.
+the SRAM, one unmarked line per address, the two park invariants, every accepted update drained when
+the bank is empty, a drain grant only with an ungranted item, and stuttering deadlock detection with the
+same ``idle`` rule. The pipeline model numbers updates per row in L, not per address at acceptance, so
+the order of a parked update against later requests of its address rests on the message model.
 
 Decisions in the models
 -----------------------
@@ -161,10 +194,11 @@ RTL must follow them.
    * - Point
      - Decision
    * - age mark in L
-     - An age mark re-checks in L that its line is valid and unmarked. If not, it does nothing and its
-       L slot is lost. See counterexamples 1 and 2. The RTL registers its candidates from the age count
-       one cycle ahead and re-checks valid and unmarked in L, and a freed entry's new line can only
-       become a candidate after its allocation, so the early drain of counterexample 2 cannot occur.
+     - An age mark re-checks in L that its line is valid and unmarked. If not, it does nothing, and in
+       the pipeline model, as in the RTL, it does not take the slot. See counterexamples 1 and 2. The
+       RTL registers its candidates from the age count one cycle ahead and re-checks valid and unmarked
+       in L, and a freed entry's new line can only become a candidate after its allocation, so the early
+       drain of counterexample 2 cannot occur.
    * - drain beat fields
      - A drain read takes its sector's lane valid bits, and the line's tag and opcode, before the entry
        can be reused, and carries them down the pipeline. The entry can be allocated again in the cycle
@@ -177,10 +211,30 @@ RTL must follow them.
    * - what is compared
      - Only updates are matched by the stall and the forward. Drain reads and probe-miss replies never
        write, and a drain read never waits.
-   * - waiting operation
-     - At most one operation waits in L. Drain reads pass it; it is retried in every cycle without a
-       drain read. A miss in a full set with no marked line marks the oldest line once, in the same
-       cycle as its first lookup, unless the drain-order queue is full.
+   * - age mark priority
+     - An age mark never waits in L. It takes a slot only while the drain-order queue has room, and it
+       may take any slot without a drain read, ahead of the parked miss and of a waiting head.
+   * - waiting request
+     - A request that cannot go on stays at the queue head, and drain reads, age marks and the parked
+       miss pass it. A miss in a full set with no marked line marks the oldest line once, in its first
+       lookup, unless the drain-order queue is full.
+   * - park
+     - A full-set miss parks if the park is empty and its set has a marked line or the drain-order queue
+       has room, and in the second case it marks the oldest line in the same lookup. With the park full
+       it stays at the head and marks its own victim if its set has none marked and the queue has room.
+       With the park empty, no marked line and a full queue, it stays at the head without marking.
+   * - requests to the parked line
+     - A head whose line address equals the park's, in any sector, update or probe, is not looked up.
+       It marks nothing and pushes no probe item until the parked miss has left.
+   * - free flag
+     - Set by the last drain read of a line of the parked set while the park is full, cleared when the
+       parked miss is looked up. The parked miss is looked up with the hit check off and leaves the
+       park whatever the lookup finds, as in the RTL. The park invariants show that it always finds a
+       free way. A miss cannot park in the cycle of a last drain read, because both need L, so that
+       case of the flag never arises.
+   * - new requests
+     - A new request reaches the head only in a cycle without a drain read, an age mark or a parked miss
+       whose flag is set. A later arrival of the same request covers one that sat in the queue meanwhile.
    * - drain-order queue
      - An item stays in the queue until its last drain read has left L. ``drain_req`` is high while an
        item is neither granted nor being read.
@@ -194,8 +248,9 @@ RTL must follow them.
 Results
 -------
 
-Both models pass. Times are wall-clock with four threads on the project machine, with rumur 2025.02.02, and
-varied by up to 6 s between runs with the machine's load. Compilation adds about 10 s per model.
+Both models pass. Times are wall-clock with four threads on the project machine, with rumur 2025.02.02,
+and varied by up to 13 s between runs with the machine's load (load average 8 to 10 on 15 cores).
+Translation and compilation add about 8 s per model.
 
 .. list-table::
    :header-rows: 1
@@ -206,23 +261,28 @@ varied by up to 6 s between runs with the machine's load. Compilation adds about
      - Time
      - Result
    * - ``rcu_messages.m``
-     - 4,397,275
-     - 11,463,198
-     - 15 s
+     - 14,276,023
+     - 42,414,361
+     - 65 s
      - no error, no deadlock
    * - ``rcu_bank_pipe.m``
-     - 2,895,847
-     - 8,365,810
-     - 16 s
+     - 9,934,460
+     - 31,974,502
+     - 91 s
      - no error, no deadlock
    * - ``rcu_bank_pipe.m`` with four sectors
-     - 40,921,026
-     - 117,094,648
-     - 292 s
+     - 94,262,557
+     - 289,401,568
+     - 1,041 s
      - no error, no deadlock
 
-The counts include both values of ``cfg_age_enable``. The four-sector run is not part of ``make model``,
-because it takes close to the five-minute limit. It was made once by setting ``sector_count`` to 4.
+The counts include both values of ``cfg_age_enable``. With one set and three addresses, the models with
+the park take 3,759,478 states (messages) and 3,437,083 states (pipeline). The second set multiplies
+these by about four and six, and the restriction of set 1 to sector 0 halves the pipeline count again.
+Without it the pipeline model takes 20,278,791 states and about 190 s, too close to the limit on a loaded
+machine. The four-sector run is not part of ``make model``. It was made once by setting ``sector_count``
+to 4. A cover property in a one-set copy of it (50,527,506 states, 373 s) showed that it reaches a parked
+miss whose free flag is set while the reads of the next granted line hold L.
 
 To show that each check can fail, copies of the models were run with one rule of the design changed.
 Every copy below fails or passes as listed. The copies are not kept in the repository.
@@ -235,37 +295,35 @@ Every copy below fails or passes as listed. The copies are not kept in the repos
      - Result
    * - no forward from the A3 result register
      - pipeline
-     - stale read of a row at distance three
+     - read of a row whose write has not reached the SRAM, at distance three
    * - no forward from W1
      - pipeline
-     - stale read of a row at distance four (read and write of the row in one cycle)
+     - the same at distance four (read and write of the row in one cycle)
    * - no stall in L
      - pipeline
-     - stale read at distance one
+     - the same at distance one
    * - stall only at distance one
      - pipeline
-     - stale read at distance two
+     - the same at distance two
    * - grant spacing two cycles
      - pipeline
-     - grant reaches the bank while ``drain_req`` is stale: grant without an item
+     - grant without an item, because the grant reaches the bank while ``drain_req`` is stale
    * - grant spacing three cycles
      - pipeline
      - passes, so the request handshake alone has one cycle of margin
    * - bank grant register removed (first drain read two cycles after the mark)
      - pipeline
      - passes, so the drain read's distance from the last update has one cycle of margin
-   * - waiting operation ahead of drain reads
+   * - waiting head ahead of drain reads
      - pipeline
-     - deadlock: a miss waiting for its victim's way holds L, so the victim's drain reads never run
-   * - age mark ahead of the waiting operation
-     - pipeline
-     - passes, so the bank designer may take this order
+     - deadlock, because a miss that waits for its victim's way keeps the victim from draining
    * - lane valid bits of a drain beat read in A1
      - pipeline
      - counterexample 3
    * - miss in a full set does not mark the oldest line
      - messages
-     - deadlock with ``cfg_age_enable`` at 0
+     - parked set without a marked line (park invariant), and with the park invariants removed a
+       deadlock with ``cfg_age_enable`` at 0
    * - hit check ignores the mark
      - messages
      - update written into a marked line
@@ -274,7 +332,30 @@ Every copy below fails or passes as listed. The copies are not kept in the repos
      - drain item leaves out of marking order
    * - age mark taken without a re-check
      - messages
-     - counterexamples 1 and 2
+     - counterexample 1
+   * - no hold for requests to the parked line
+     - messages
+     - a probe of the parked line replies without the parked update
+   * - no hold for requests to the parked line
+     - pipeline
+     - passes, because an update to the parked line finds its set full and waits anyway, and this model
+       checks no probe contents
+   * - free flag set by the last drain read of a line in any set
+     - both
+     - the parked miss is looked up in a full set (park invariant). With the park invariants removed its
+       update is lost (pipeline) or missing from a probe reply (messages).
+   * - queue head looked up ahead of a parked miss whose flag is set
+     - both
+     - the head takes the free way and the parked miss finds its set full (park invariant)
+   * - full-set miss parks with a full drain-order queue and no marked line
+     - both
+     - parked set without a marked line (park invariant), and with the park invariants removed a
+       deadlock (messages)
+   * - second full-set miss replaces the parked one
+     - messages
+     - a probe reply misses the lost update
+
+The age mark ahead of a waiting head, a passing copy of the earlier models, is now part of both models.
 
 Counterexamples
 ---------------
@@ -310,9 +391,9 @@ are those of the model, where the set has two ways. The tests use a full set of 
    1     updates A and B allocate ways 0 and 1
    2     update C enters L
    3     the tag unit raises an age mark for way 0, which is still unmarked
-   4     C misses, the set is full, the oldest line (A, way 0) is marked, C waits
+   4     C misses, the set is full, the oldest line (A, way 0) is marked, C parks
    5     grant, drain reads of way 0, way 0 becomes free
-   6     C allocates way 0
+   6     the parked miss C allocates way 0
    7     the age mark enters L and marks line C, whose age count is 0
    ===== ==========================================================================
 
@@ -331,12 +412,12 @@ are those of the model, where the set has two ways. The tests use a full set of 
    ===== ==========================================================================
    1     update A sector 1 allocates way 0
    2     update B sector 0 allocates way 1
-   3     update C misses, the set is full, A (way 0) is marked, C waits in L
+   3     update C misses, the set is full, A (way 0) is marked, C parks
    4     the drain unit grants
    5     bank grant register
    6     drain read of way 0 sector 0 in L
-   7     drain read of way 0 sector 1 in L, way 0 is free at the end of the cycle
-   8     C allocates way 0 and clears its lane valid bits
+   7     drain read of way 0 sector 1 in L, way 0 is free and the free flag set at the end of the cycle
+   8     the parked miss C allocates way 0 and clears its lane valid bits
    9     the sector 1 read is in A1 and finds its lane valid bit clear
    ===== ==========================================================================
 
@@ -346,8 +427,8 @@ are those of the model, where the set has two ways. The tests use a full set of 
    Expect the victim's sector-3 beat with mask 0xFF and its sums, and the fifth line's sector 3 holding
    only its own update when it drains.
 
-The other failing copies in the table above are faults that the RTL could have. Each becomes a test of
-the same run:
+The other failing copies in the table above that do not concern the park are faults that the RTL could
+have. Each becomes a test of the same run:
 
 .. list-table::
    :header-rows: 1
@@ -376,7 +457,11 @@ the same run:
      - Two lines marked with east stalled, then a probe to an address with no line, then east ready
      - The probe-miss beat leaves after both lines
 
-No counterexample was found in the interface description as resolved by the decisions above.
+The park rows are faults of the same kind. The parked-miss sequences of the ``set_thrash`` run drive
+their cases, with each request that must wait for the park placed right behind a full-set miss.
+
+No counterexample was found in the interface description or in the park as resolved by the decisions
+above.
 
 What the models leave out
 -------------------------
@@ -387,5 +472,13 @@ and its credits, and the other three banks. The message model has no cycle timin
 the grant spacing and the pipeline hazards rest on the pipeline model. The pipeline model has no
 staging FIFO or east port and checks no beat order, which rests on the message model. Neither model
 checks the fixed latency from ``drain_grant`` to the first ``out_valid`` or the probe latency. The
-bank's four-entry input queue is replaced by an operation that L may take in any cycle, which keeps
-acceptance order but not the credit loop.
+bank's input queue is replaced by a single head that a new request may enter in any free cycle, which
+keeps acceptance order but not the credit loop, so the credit that a parked request keeps and the
+queue slot that holds its mask and data are not modelled either.
+
+Set 1 has one address and never fills, so a second full-set miss in another set, which marks its own
+victim while the park is full, is in both models but never reached. In the parked set itself a second
+miss never marks, because that set holds a marked line until its flag is set (park invariant). The
+``set_thrash`` run drives a fifth line into a second full set behind a parked miss. A second set that
+fills needs two more addresses and two more updates, and the state space would not fit the time
+limit.

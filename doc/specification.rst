@@ -330,18 +330,18 @@ Pipeline
 
 An update to a row that entered L ``d`` cycles earlier meets that update's result as follows. At ``d`` = 3 the A3 result register holds it, and at ``d`` = 4 the W1 register holds it, since the SRAM read in R coincides with the write and returns the old data. From ``d`` = 5 on the SRAM holds it. At ``d`` = 1 or 2 the result does not yet exist, so the later update waits in L and repeats its lookup every cycle. A dependent update can therefore enter every third cycle, and updates to other rows every cycle as long as no dependent update waits ahead of them in the queue, since a waiting update holds the head.
 
-L is given first to a drain beat, then to an age mark, then to the parked miss once its set has a free way, and last to the head of the input queue. The bank grant register supplies the first beat of a granted item, which is the drain read of sector 0 or a probe-miss reply, and the drain register supplies the reads of sectors 1 to 3 in the following cycles. A request that must wait stays at the head of the queue and repeats its lookup whenever L is free, so an age mark also goes ahead of a waiting request. The Murphi models show that this order is safe (Murphi models of the bank, section Results). A waiting request must never go ahead of drain reads, because a miss that waits for its victim's way would then keep the victim from draining. A request whose opcode is not 0 passes L in its turn, changes nothing and pulses ``evt_discard``. An input queue entry that arrives in the bank input register while the queue is empty and L is free enters L in the next cycle.
+L is given first to a drain beat, then to an age mark, then to the parked miss once its set has a free way, and last to the head of the input queue. The bank grant register supplies the first beat of a granted item, which is the drain read of sector 0 or a probe-miss reply, and the drain register supplies the reads of sectors 1 to 3 in the following cycles. A request that must wait stays at the head of the queue and repeats its lookup whenever L is free, so an age mark also goes ahead of a waiting request. The Murphi models show that this order is safe (Murphi models of the bank, section Results). A waiting request must never go ahead of drain reads, because a miss that waits for its victim's way would then keep the victim from draining. A request whose opcode is not 0 passes L in its turn, changes nothing and pulses ``evt_discard``; after the late change this holds for opcodes 2 and 3 only (section Late change: FP32 max). An input queue entry that arrives in the bank input register while the queue is empty and L is free enters L in the next cycle.
 
 A lane whose valid bit is clear takes the request's value by the first-write rule, and a lane outside the request's mask keeps its stored value. Neither rule depends on the opcode. The FP32 rules themselves are given in the interface specification, section FP32 arithmetic.
 
 Lines, victims and age
 ----------------------
 
-A line is marked for drain only by an operation in L, which is one of a miss that finds its set full, a probe that hits, or an age mark. A marked line takes no further updates and is invisible to the hit check, so a later update to the same address allocates a new way.
+A line is marked for drain only by an operation in L, which is one of a miss that finds its set full, a probe that hits, or an age mark, and after the late change also an update that hits a line of the other opcode. A marked line takes no further updates and is invisible to the hit check, so a later update to the same address allocates a new way.
 
-A miss takes the lowest-numbered free way of its set. When every way is valid and none is marked, the oldest line of the set is marked, and the miss leaves the input queue for the park, where it waits until a way of its set is free. The park holds one request: its address and opcode in the tag unit, and its mask and data in an eighth storage slot of the input queue. When every way is valid and one is already marked, the miss parks without marking. While the park is full, a request at the head of the queue that is to the parked line address waits in L, and so does a second miss that finds its set full, which marks its own victim first if its set has none marked. Every other request goes on, so the parked update is applied after later requests to other line addresses, and every request to its own address comes after it. No drain can tell the difference, because each line still takes its updates in acceptance order and each victim is still created in L in acceptance order.
+A miss takes the lowest-numbered free way of its set. When every way is valid and none is marked, the oldest line of the set is marked, and the miss leaves the input queue for the park, where it waits until a way of its set is free. The park holds one request: its address and opcode in the tag unit, and its mask and data in an eighth storage slot of the input queue. When every way is valid and one is already marked, the miss parks without marking. While the park is full, a request or probe at the head of the queue that is to the parked line address waits in L, and so does a second miss that finds its set full, which marks its own victim first if its set has none marked. Every other request goes on, so the parked update is applied after later requests to other line addresses, and every request to its own address comes after it. No drain can tell the difference, because each line still takes its updates in acceptance order and each victim is still created in L in acceptance order.
 
-A way of the parked set becomes free only when one of its lines finishes draining, and stays free until the parked miss takes it, because the parked miss is then the only request that L looks up. The bank therefore keeps the free-way state of the parked set in one flip-flop. It is set by the last drain read of a line of the parked set while the park is full, including the cycle in which the miss parks, and cleared when the parked miss leaves the park, and it is never set while the park is empty. The lookup switches from the queue head to the park on that flip-flop alone. Because the parked miss cannot hit, the tag compare always takes the head's tag, and only the set, sector and opcode of the lookup, and the tag written at allocation, come from the park. The age of a line within its set is its exact allocation order, held as a 2-bit rank per way, so the victim never ties.
+A way of the parked set becomes free only when one of its lines finishes draining, and stays free until the parked miss takes it, because the parked miss is then the only request that L looks up. The bank therefore keeps the free-way state of the parked set in one flip-flop. It is set by the last drain read of a line of the parked set while the park is full, and cleared when the parked miss leaves the park, and it is never set while the park is empty. A miss cannot park in the cycle of a last drain read, because drain reads take L first. The lookup switches from the queue head to the park on that flip-flop alone. Because the parked miss cannot hit, the tag compare always takes the head's tag, and only the set, sector and opcode of the lookup, and the tag written at allocation, come from the park. The age of a line within its set is its exact allocation order, held as a 2-bit rank per way, so the victim never ties.
 
 A tick counter of 4 bits, whose phase is fixed by reset, makes a tick every 16 cycles. Each valid line has an 8-bit age count, cleared at allocation, incremented on each tick and saturating at 255. When ``cfg_age_enable`` is 1, the tag unit registers in every cycle, as age candidates, the valid lines whose count is at least ``cfg_age_threshold``. It offers an age mark for one of them only while the drain-order FIFO has room. The mark takes an L slot like a probe, and in L it checks again that its line is valid and unmarked. A line that a probe or a full-set miss has marked in the meantime is therefore not marked twice, and a mark never reaches a line allocated after its candidate was registered, because a freed entry stays invalid for at least one cycle. The check answers counterexamples 1 and 2 of the Murphi models of the bank. A threshold of 0 makes every line a candidate from its allocation on, and the pacing below decides when it is marked.
 
@@ -700,11 +700,11 @@ Changes by unit
    * - Unit
      - Change
    * - ``rcu_bank_tags``
-     - Opcodes 0 and 1 are updates and only 2 and 3 are discarded. Each way of the looked-up set compares its line's opcode with the head's, beside the tag compare. An update that hits a line of the other opcode marks that line and creates its drain item, like a victim, and stays at the head, so it misses in the next lookup and opens its own line or parks.
+     - Opcodes 0 and 1 are updates and only 2 and 3 are discarded. Each way of the looked-up set compares its line's opcode with the head's, beside the tag compare. A hit stays a valid, unmarked tag match whatever the opcode, and a lookup from the park has no hit, so the opcode compare acts only on a hit of the queue head. An update that hits a line of the other opcode marks that line and creates its drain item, like a victim, and stays at the head, so it misses in the next lookup and opens its own line, or parks without marking another line because its set now holds a marked line.
    * - ``rcu_bank_pipe``
      - The ``a1_opcode`` register also loads the line's opcode for updates, and each lane's adder gets the max select and, for a lane without a valid bit, the instruction to take the update's value.
    * - ``rcu_fp32_add``
-     - In stage 1, a max operation selects the winning operand by the existing magnitude compare, the signs and the NaN flags, and registers it as the larger operand with a zero second operand and no subtraction. Stages 2 and 3 then add zero, which is exact and leaves a zero result with the winner's sign.
+     - In stage 1, a max operation selects the winning operand by the existing magnitude compare, the signs and the NaN flags, and registers it as the larger operand with a zero second operand and no subtraction. The sign of a zero result is registered as the winner's sign, so a -0 winner stays -0. Stages 2 and 3 then add zero, which is exact. A lane without a valid bit makes the update's value the winner, which gives the first-write rule.
 
 The top, the ports and the register map do not change, because the banks' ``evt_discard`` pins already carry the discards and code 1 simply stops raising them.
 
@@ -722,3 +722,5 @@ Layout steps
 ------------
 
 The ECO stage starts from the signed-off routed bank. The patched RTL is synthesized with the frozen bank's script and constraints, the changed registers' fan-in cones are brought into the database, the cells that still serve keep their places, and new cells are placed and legalized near their logic. The changed nets are then routed incrementally, setup and hold are repaired at the slow and fast corners, and fill, GDS and the bank's views for every corner are written. The top keeps its netlist and layout and takes the changed bank's views.
+
+The changed design is signed off like the frozen one. Each level has its own sign-off configuration with the same limits, a ``[frozen]`` table against the signed-off database and the ECO's own goals, and runs the patched testbench. Flat timing then runs across both levels on the changed bank's extracted parasitics, in every mode at the slow and fast corners, and must still meet the partition port budgets of section Partition port budgets. The flat GDS of the assembly is built before and after the ECO, and an XOR of the two must show differences only inside the four bank outlines.

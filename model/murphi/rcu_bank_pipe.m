@@ -1,6 +1,7 @@
 const
   way_count: 2;
-  address_count: 3;
+  set_count: 2;
+  address_count: 4;
   sector_count: 2;
   update_budget: 4;
   probe_budget: 1;
@@ -8,8 +9,10 @@ const
   grant_spacing: 4;
 
 type
-  way: 0..way_count - 1;
-  way_or_none: 0..way_count;
+  entry: 0..set_count * way_count - 1;
+  entry_or_none: 0..set_count * way_count;
+  set_number: 0..set_count - 1;
+  rank_number: 0..way_count - 1;
   address: 0..address_count - 1;
   sector: 0..sector_count - 1;
   count: 0..update_budget;
@@ -19,18 +22,17 @@ type
     valid: boolean;
     marked: boolean;
     addr: address;
-    rank: way;
+    rank: rank_number;
     written: array [sector] of boolean;
     applied: array [sector] of count;
   end;
 
-  operation_kind: enum { update_operation, probe_operation, age_operation };
+  operation_kind: enum { update_operation, probe_operation };
 
   operation: record
     kind: operation_kind;
     addr: address;
     sector: sector;
-    target: way;
   end;
 
   -- a drain read carries its row's lane valid bit from L, because the entry
@@ -40,7 +42,7 @@ type
   stage: record
     busy: boolean;
     kind: stage_kind;
-    target: way;
+    target: entry;
     sector: sector;
     written: boolean;
     expect: count;
@@ -51,16 +53,20 @@ type
 
   drain_item: record
     kind: item_kind;
-    target: way;
+    target: entry;
   end;
 
 var
   age_enable: boolean;
-  lines: array [way] of line_entry;
-  rows: array [way] of array [sector] of count;
+  lines: array [entry] of line_entry;
+  rows: array [entry] of array [sector] of count;
 
-  held_busy: boolean;
-  held: operation;
+  head_valid: boolean;
+  head: operation;
+
+  park_valid: boolean;
+  park_free: boolean;
+  park: operation;
 
   r_stage: stage;
   a1_stage: stage;
@@ -86,81 +92,102 @@ var
   drained_total: count;
   idle_phase: boolean;
 
+-- address map
+
+-- three addresses share set 0 so that it fills, the last address has set 1 to itself
+function set_of(a: address): set_number;
+begin
+  if a < address_count - 1 then
+    return 0;
+  end;
+  return set_count - 1;
+end;
+
+function line_set(e: entry): set_number;
+begin
+  return e / way_count;
+end;
+
 -- tag lookup
 
-function hit_way(a: address): way_or_none;
+function hit_entry(a: address): entry_or_none;
 begin
-  for w: way do
-    if lines[w].valid & !lines[w].marked & lines[w].addr = a then
-      return w;
+  for e: entry do
+    if line_set(e) = set_of(a) & lines[e].valid & !lines[e].marked & lines[e].addr = a then
+      return e;
     end;
   end;
-  return way_count;
+  return set_count * way_count;
 end;
 
-function free_way(): way_or_none;
+function free_entry(s: set_number): entry_or_none;
 begin
-  for w: way do
-    if !lines[w].valid then
-      return w;
+  for e: entry do
+    if line_set(e) = s & !lines[e].valid then
+      return e;
     end;
   end;
-  return way_count;
+  return set_count * way_count;
 end;
 
-function any_marked(): boolean;
+function any_marked(s: set_number): boolean;
 begin
-  return exists w: way do lines[w].valid & lines[w].marked end;
+  return exists e: entry do line_set(e) = s & lines[e].valid & lines[e].marked end;
 end;
 
-function oldest_way(): way;
+function oldest_entry(s: set_number): entry;
 begin
-  for w: way do
-    if lines[w].valid & lines[w].rank = 0 then
-      return w;
+  for e: entry do
+    if line_set(e) = s & lines[e].valid & lines[e].rank = 0 then
+      return e;
     end;
   end;
   error "full set without a line of rank 0";
   return 0;
 end;
 
-function valid_lines(): 0..way_count;
+function valid_lines(s: set_number): 0..way_count;
 var n: 0..way_count;
 begin
   n := 0;
-  for w: way do
-    if lines[w].valid then
+  for e: entry do
+    if line_set(e) = s & lines[e].valid then
       n := n + 1;
     end;
   end;
   return n;
 end;
 
-procedure allocate_line(w: way; a: address);
+function order_full(): boolean;
 begin
-  lines[w].rank := valid_lines();
-  lines[w].valid := true;
-  lines[w].marked := false;
-  lines[w].addr := a;
-  undefine rows[w];
+  return order_count = order_depth;
+end;
+
+procedure allocate_line(e: entry; a: address);
+begin
+  lines[e].rank := valid_lines(line_set(e));
+  lines[e].valid := true;
+  lines[e].marked := false;
+  lines[e].addr := a;
+  undefine rows[e];
   for s: sector do
-    lines[w].written[s] := false;
-    lines[w].applied[s] := 0;
+    lines[e].written[s] := false;
+    lines[e].applied[s] := 0;
   end;
 end;
 
-procedure free_line(w: way);
+procedure free_line(e: entry);
 begin
-  for v: way do
-    if v != w & lines[v].valid & lines[v].rank > lines[w].rank then
+  for v: entry do
+    if v != e & line_set(v) = line_set(e) & lines[v].valid & lines[v].rank > lines[e].rank then
       lines[v].rank := lines[v].rank - 1;
     end;
   end;
-  undefine lines[w];
-  lines[w].valid := false;
+  undefine lines[e];
+  lines[e].valid := false;
 end;
 
-procedure push_item(kind: item_kind; target: way);
+procedure push_item(kind: item_kind; target: entry);
 begin
   assert order_count < order_depth "drain item pushed into a full drain-order queue";
   order_queue[order_count].kind := kind;
@@ -170,18 +197,18 @@ begin
   order_count := order_count + 1;
 end;
 
-procedure mark_line(w: way);
+procedure mark_line(e: entry);
 begin
-  assert lines[w].valid & !lines[w].marked "mark of a line that is not valid and unmarked";
-  lines[w].marked := true;
-  push_item(line_item, w);
+  assert lines[e].valid & !lines[e].marked "mark of a line that is not valid and unmarked";
+  lines[e].marked := true;
+  push_item(line_item, e);
 end;
 
 -- a writer of the row left L one or two cycles ago
-function row_busy(w: way; s: sector): boolean;
+function row_busy(e: entry; s: sector): boolean;
 begin
-  return (r_stage.busy & r_stage.kind = update_stage & r_stage.target = w & r_stage.sector = s)
-    | (a1_stage.busy & a1_stage.kind = update_stage & a1_stage.target = w & a1_stage.sector = s);
+  return (r_stage.busy & r_stage.kind = update_stage & r_stage.target = e & r_stage.sector = s)
+    | (a1_stage.busy & a1_stage.kind = update_stage & a1_stage.target = e & a1_stage.sector = s);
 end;
 
 function empty_stage(): stage;
@@ -192,72 +219,90 @@ begin
   return result;
 end;
 
--- lookup in L, keep is set when the operation must wait
-procedure lookup(op: operation; var next_r: stage; var keep: boolean);
-var
-  w: way_or_none;
-  full: boolean;
+procedure issue_update(e: entry; s: sector; var next_r: stage);
 begin
-  keep := false;
-  full := order_count = order_depth;
-  switch op.kind
-  case update_operation:
-    w := hit_way(op.addr);
-    if w = way_count then
-      w := free_way();
-      if w != way_count then
-        allocate_line(w, op.addr);
-      end;
-    end;
-    if w = way_count then
-      if !any_marked() & !full then
-        mark_line(oldest_way());
-      end;
-      keep := true;
-    elsif row_busy(w, op.sector) then
-      keep := true;
-    else
-      assert !lines[w].marked "update applied to a marked line";
-      next_r.busy := true;
-      next_r.kind := update_stage;
-      next_r.target := w;
-      next_r.sector := op.sector;
-      next_r.written := lines[w].written[op.sector];
-      next_r.expect := lines[w].applied[op.sector];
-      lines[w].written[op.sector] := true;
-      lines[w].applied[op.sector] := lines[w].applied[op.sector] + 1;
-    end;
+  assert !lines[e].marked "update applied to a marked line";
+  next_r.busy := true;
+  next_r.kind := update_stage;
+  next_r.target := e;
+  next_r.sector := s;
+  next_r.written := lines[e].written[s];
+  next_r.expect := lines[e].applied[s];
+  lines[e].written[s] := true;
+  lines[e].applied[s] := lines[e].applied[s] + 1;
+end;
 
-  case probe_operation:
-    if full then
-      keep := true;
-    else
-      w := hit_way(op.addr);
-      if w != way_count then
-        mark_line(w);
-      else
-        push_item(miss_item, 0);
-      end;
+-- lookup of an update, issued is set when it enters R
+-- only a hit checks the row hazard, as a new line has no update in flight
+-- the parked miss is looked up with the hit check off
+procedure update_lookup(op: operation; may_hit: boolean; var next_r: stage; var issued: boolean);
+var e: entry_or_none;
+begin
+  issued := false;
+  e := set_count * way_count;
+  if may_hit then
+    e := hit_entry(op.addr);
+  end;
+  if e != set_count * way_count then
+    if !row_busy(e, op.sector) then
+      issue_update(e, op.sector, next_r);
+      issued := true;
     end;
-
-  case age_operation:
-    if lines[op.target].valid & !lines[op.target].marked then
-      if full then
-        keep := true;
-      else
-        mark_line(op.target);
-      end;
+  else
+    e := free_entry(set_of(op.addr));
+    if e != set_count * way_count then
+      allocate_line(e, op.addr);
+      issue_update(e, op.sector, next_r);
+      issued := true;
+    elsif !any_marked(set_of(op.addr)) & !order_full() then
+      mark_line(oldest_entry(set_of(op.addr)));
     end;
   end;
 end;
 
--- one clock cycle, offered comes from the queue head or the tag unit
-procedure cycle(offer: boolean; offered: operation; grant: boolean);
+-- lookup of the queue head, popped is set when it leaves the queue
+procedure head_lookup(var next_r: stage; var popped: boolean);
+var
+  e: entry_or_none;
+  s: set_number;
+  parking: boolean;
+  issued: boolean;
+begin
+  popped := false;
+  switch head.kind
+  case update_operation:
+    s := set_of(head.addr);
+    parking := !park_valid & hit_entry(head.addr) = set_count * way_count
+      & free_entry(s) = set_count * way_count & (any_marked(s) | !order_full());
+    update_lookup(head, true, next_r, issued);
+    if parking then
+      park_valid := true;
+      park_free := false;
+      park := head;
+    end;
+    popped := issued | parking;
+
+  case probe_operation:
+    if !order_full() then
+      e := hit_entry(head.addr);
+      if e != set_count * way_count then
+        mark_line(e);
+      else
+        push_item(miss_item, 0);
+      end;
+      popped := true;
+    end;
+  end;
+end;
+
+-- one clock cycle, offered comes from the queue and age from the tag unit
+procedure cycle(offer: boolean; offered: operation; age: boolean; age_entry: entry; grant: boolean);
 var
   next_r: stage;
   operand: count;
   item: drain_item;
-  keep: boolean;
+  popped: boolean;
+  issued: boolean;
   last: boolean;
 begin
   next_r := empty_stage();
@@ -309,6 +354,18 @@ begin
     rows[w_stage.target][w_stage.sector] := w_stage.data;
   end;
 
+  -- queue head arrives
+  if offer then
+    head_valid := true;
+    head := offered;
+    if offered.kind = update_operation then
+      accepted_total := accepted_total + 1;
+      updates_left := updates_left - 1;
+    else
+      probes_left := probes_left - 1;
+    end;
+  end;
+
   -- L priority
   if bank_grant then
     if order_count = 0 | draining then
@@ -333,7 +390,11 @@ begin
       last := true;
     end;
     if last then
+      -- the free flag of the parked set is a register, seen from the next cycle
       if item.kind = line_item then
+        if park_valid & set_of(park.addr) = line_set(item.target) then
+          park_free := true;
+        end;
         free_line(item.target);
       end;
       for i: 0..order_depth - 2 do
@@ -346,23 +407,19 @@ begin
     else
       read_sector := read_sector + 1;
     end;
-  elsif held_busy then
-    lookup(held, next_r, keep);
-    if !keep then
-      held_busy := false;
-      undefine held;
-    end;
-  elsif offer then
-    if offered.kind = update_operation then
-      accepted_total := accepted_total + 1;
-      updates_left := updates_left - 1;
-    elsif offered.kind = probe_operation then
-      probes_left := probes_left - 1;
-    end;
-    lookup(offered, next_r, keep);
-    if keep then
-      held_busy := true;
-      held := offered;
+  elsif age then
+    mark_line(age_entry);
+  elsif park_free then
+    -- the register clears whatever the lookup finds, so a full set here would lose the update
+    update_lookup(park, false, next_r, issued);
+    park_valid := false;
+    park_free := false;
+    undefine park;
+  elsif head_valid & !(park_valid & head.addr = park.addr) then
+    head_lookup(next_r, popped);
+    if popped then
+      head_valid := false;
+      undefine head;
     end;
   end;
 
@@ -396,13 +453,20 @@ end;
 
 function pending_work(): boolean;
 begin
-  return held_busy | order_count > 0 | draining | unit_grant | bank_grant | drain_request
-    | pipeline_busy() | exists w: way do lines[w].valid & (lines[w].marked | age_enable) end;
+  return head_valid | park_valid | order_count > 0 | draining | unit_grant | bank_grant | drain_request
+    | pipeline_busy() | exists e: entry do lines[e].valid & (lines[e].marked | age_enable) end;
 end;
 
+-- L has no drain read this cycle
 function lookup_free(): boolean;
 begin
-  return !bank_grant & !draining & !held_busy;
+  return !bank_grant & !draining;
+end;
+
+-- a new request is offered only when it would be the lookup candidate
+function offer_free(): boolean;
+begin
+  return lookup_free() & !head_valid & !park_free;
 end;
 
 function grant_allowed(grant: boolean): boolean;
@@ -419,12 +483,13 @@ ruleset grant: boolean do
   var offered: operation;
   begin
     undefine offered;
-    cycle(false, offered, grant);
+    cycle(false, offered, false, 0, grant);
   end;
 
+  -- set 1 never fills, so its address is updated in sector 0 only, which halves the state space
   ruleset a: address; s: sector do
     rule "cycle with update"
-      grant_allowed(grant) & updates_left > 0 & lookup_free()
+      grant_allowed(grant) & updates_left > 0 & offer_free() & (set_of(a) = 0 | s = 0)
     ==>
     var offered: operation;
     begin
@@ -432,33 +497,32 @@ ruleset grant: boolean do
       offered.kind := update_operation;
       offered.addr := a;
       offered.sector := s;
-      cycle(true, offered, grant);
+      cycle(true, offered, false, 0, grant);
     end;
   end;
 
   ruleset a: address do
     rule "cycle with probe"
-      grant_allowed(grant) & probes_left > 0 & lookup_free()
+      grant_allowed(grant) & probes_left > 0 & offer_free()
     ==>
     var offered: operation;
     begin
       undefine offered;
       offered.kind := probe_operation;
       offered.addr := a;
-      cycle(true, offered, grant);
+      cycle(true, offered, false, 0, grant);
     end;
   end;
 
-  ruleset w: way do
+  -- the age count and pacing are free, so a mark may take any L slot without a drain read
+  ruleset e: entry do
     rule "cycle with age mark"
-      grant_allowed(grant) & age_enable & lines[w].valid & !lines[w].marked & lookup_free()
+      grant_allowed(grant) & age_enable & lines[e].valid & !lines[e].marked & !order_full() & lookup_free()
     ==>
     var offered: operation;
     begin
       undefine offered;
-      offered.kind := age_operation;
-      offered.target := w;
-      cycle(true, offered, grant);
+      cycle(false, offered, true, e, grant);
     end;
   end;
 end;
@@ -475,12 +539,15 @@ ruleset enable: boolean do
   begin
     age_enable := enable;
     undefine lines;
-    for w: way do
-      lines[w].valid := false;
+    for e: entry do
+      lines[e].valid := false;
     end;
     undefine rows;
-    held_busy := false;
-    undefine held;
+    head_valid := false;
+    undefine head;
+    park_valid := false;
+    park_free := false;
+    undefine park;
     r_stage := empty_stage();
     a1_stage := empty_stage();
     a2_stage := empty_stage();
@@ -506,12 +573,21 @@ end;
 -- properties
 
 invariant "one unmarked line per address"
-  forall v: way do
-    forall w: way do
-      (v != w & lines[v].valid & lines[w].valid & !lines[v].marked & !lines[w].marked)
-        -> lines[v].addr != lines[w].addr
+  forall v: entry do
+    forall e: entry do
+      (v != e & lines[v].valid & lines[e].valid & !lines[v].marked & !lines[e].marked)
+        -> lines[v].addr != lines[e].addr
     end
   end;
 
 invariant "every accepted update drained when quiescent"
-  pending_work() | (exists w: way do lines[w].valid end) | drained_total = accepted_total;
+  pending_work() | (exists e: entry do lines[e].valid end) | drained_total = accepted_total;
+
+invariant "parked miss has no line"
+  park_valid -> hit_entry(park.addr) = set_count * way_count;
+
+-- the single free flag stands for the free-way state of the parked set
+invariant "parked set full until one of its lines drains"
+  park_valid
+    -> park_free = (free_entry(set_of(park.addr)) != set_count * way_count)
+       & (park_free | any_marked(set_of(park.addr)));

@@ -1,6 +1,7 @@
 const
   way_count: 2;
-  address_count: 3;
+  set_count: 2;
+  address_count: 4;
   beat_count: 2;
   sequence_limit: 2;
   update_budget: 4;
@@ -10,8 +11,10 @@ const
   order_modulus: 8;
 
 type
-  way: 0..way_count - 1;
-  way_or_none: 0..way_count;
+  entry: 0..set_count * way_count - 1;
+  entry_or_none: 0..set_count * way_count;
+  set_number: 0..set_count - 1;
+  rank_number: 0..way_count - 1;
   address: 0..address_count - 1;
   sequence: 0..sequence_limit - 1;
   sequence_count: 0..sequence_limit;
@@ -23,16 +26,15 @@ type
     valid: boolean;
     marked: boolean;
     addr: address;
-    rank: way;
+    rank: rank_number;
     data: line_data;
   end;
 
-  operation_kind: enum { update_operation, probe_operation, age_operation };
+  operation_kind: enum { update_operation, probe_operation };
 
   operation: record
     kind: operation_kind;
     addr: address;
-    target: way;
     number: sequence;
     expect: sequence_count;
   end;
@@ -41,7 +43,7 @@ type
 
   drain_item: record
     kind: item_kind;
-    target: way;
+    target: entry;
     addr: address;
     probe: boolean;
     expect: sequence_count;
@@ -60,13 +62,17 @@ type
 
 var
   age_enable: boolean;
-  lines: array [way] of line_entry;
+  lines: array [entry] of line_entry;
 
-  lookup_busy: boolean;
-  lookup: operation;
+  head_valid: boolean;
+  head: operation;
+
+  park_valid: boolean;
+  park_free: boolean;
+  park: operation;
 
   age_pending: boolean;
-  age_target: way;
+  age_target: entry;
 
   order_queue: array [0..order_depth - 1] of drain_item;
   order_count: 0..order_depth;
@@ -87,59 +93,80 @@ var
   left_total: order_number;
   idle_phase: boolean;
 
+-- address map
+
+-- three addresses share set 0 so that it fills, the last address has set 1 to itself
+function set_of(a: address): set_number;
+begin
+  if a < address_count - 1 then
+    return 0;
+  end;
+  return set_count - 1;
+end;
+
+function line_set(e: entry): set_number;
+begin
+  return e / way_count;
+end;
+
 -- tag lookup
 
-function hit_way(a: address): way_or_none;
+function hit_entry(a: address): entry_or_none;
 begin
-  for w: way do
-    if lines[w].valid & !lines[w].marked & lines[w].addr = a then
-      return w;
+  for e: entry do
+    if line_set(e) = set_of(a) & lines[e].valid & !lines[e].marked & lines[e].addr = a then
+      return e;
     end;
   end;
-  return way_count;
+  return set_count * way_count;
 end;
 
-function free_way(): way_or_none;
+function free_entry(s: set_number): entry_or_none;
 begin
-  for w: way do
-    if !lines[w].valid then
-      return w;
+  for e: entry do
+    if line_set(e) = s & !lines[e].valid then
+      return e;
     end;
   end;
-  return way_count;
+  return set_count * way_count;
 end;
 
-function any_marked(): boolean;
+function any_marked(s: set_number): boolean;
 begin
-  return exists w: way do lines[w].valid & lines[w].marked end;
+  return exists e: entry do line_set(e) = s & lines[e].valid & lines[e].marked end;
 end;
 
-function oldest_way(): way;
+function oldest_entry(s: set_number): entry;
 begin
-  for w: way do
-    if lines[w].valid & lines[w].rank = 0 then
-      return w;
+  for e: entry do
+    if line_set(e) = s & lines[e].valid & lines[e].rank = 0 then
+      return e;
     end;
   end;
   error "full set without a line of rank 0";
   return 0;
 end;
 
-function valid_lines(): 0..way_count;
+function valid_lines(s: set_number): 0..way_count;
 var n: 0..way_count;
 begin
   n := 0;
-  for w: way do
-    if lines[w].valid then
+  for e: entry do
+    if line_set(e) = s & lines[e].valid then
       n := n + 1;
     end;
   end;
   return n;
 end;
 
+function order_full(): boolean;
+begin
+  return order_count = order_depth;
+end;
+
 -- drain items
 
-procedure push_item(kind: item_kind; target: way; a: address; probe: boolean; expect: sequence_count);
+procedure push_item(kind: item_kind; target: entry; a: address; probe: boolean; expect: sequence_count);
 begin
   assert order_count < order_depth "drain item pushed into a full drain-order queue";
   order_queue[order_count].kind := kind;
@@ -156,100 +183,131 @@ begin
   marked_total := (marked_total + 1) % order_modulus;
 end;
 
-procedure mark_line(w: way; probe: boolean; expect: sequence_count);
+procedure mark_line(e: entry; probe: boolean; expect: sequence_count);
 begin
-  assert lines[w].valid & !lines[w].marked "mark of a line that is not valid and unmarked";
-  lines[w].marked := true;
-  push_item(line_item, w, lines[w].addr, probe, expect);
+  assert lines[e].valid & !lines[e].marked "mark of a line that is not valid and unmarked";
+  lines[e].marked := true;
+  push_item(line_item, e, lines[e].addr, probe, expect);
 end;
 
-procedure free_line(w: way);
+procedure free_line(e: entry);
 begin
-  for v: way do
-    if v != w & lines[v].valid & lines[v].rank > lines[w].rank then
+  for v: entry do
+    if v != e & line_set(v) = line_set(e) & lines[v].valid & lines[v].rank > lines[e].rank then
       lines[v].rank := lines[v].rank - 1;
     end;
   end;
-  undefine lines[w];
-  lines[w].valid := false;
+  undefine lines[e];
+  lines[e].valid := false;
 end;
 
-procedure allocate_line(w: way; a: address);
+procedure allocate_line(e: entry; a: address);
 begin
-  lines[w].rank := valid_lines();
-  lines[w].valid := true;
-  lines[w].marked := false;
-  lines[w].addr := a;
+  lines[e].rank := valid_lines(line_set(e));
+  lines[e].valid := true;
+  lines[e].marked := false;
+  lines[e].addr := a;
   for n: sequence do
-    lines[w].data[n] := false;
+    lines[e].data[n] := false;
   end;
 end;
 
--- operation in L
-
--- true when the operation in L would only repeat its lookup
-function lookup_waits(): boolean;
-var full: boolean;
+-- hit or allocate, none when the set is full
+function update_entry(a: address): entry_or_none;
+var e: entry_or_none;
 begin
-  full := order_count = order_depth;
-  switch lookup.kind
+  e := hit_entry(a);
+  if e = set_count * way_count then
+    e := free_entry(set_of(a));
+  end;
+  return e;
+end;
+
+procedure apply_update(op: operation);
+var e: entry_or_none;
+begin
+  e := hit_entry(op.addr);
+  if e = set_count * way_count then
+    e := free_entry(set_of(op.addr));
+    allocate_line(e, op.addr);
+  end;
+  assert !lines[e].marked "update applied to a marked line";
+  lines[e].data[op.number] := true;
+end;
+
+-- a full set marks its oldest line once
+procedure mark_victim(s: set_number);
+begin
+  if !any_marked(s) & !order_full() then
+    mark_line(oldest_entry(s), false, 0);
+  end;
+end;
+
+-- queue head in L
+
+-- a request to the parked line waits behind it, whatever its kind
+function head_held(): boolean;
+begin
+  return park_valid & head.addr = park.addr;
+end;
+
+-- true when the head would only repeat its lookup
+function head_waits(): boolean;
+var s: set_number;
+begin
+  if head_held() then
+    return true;
+  end;
+  switch head.kind
   case update_operation:
-    if hit_way(lookup.addr) != way_count | free_way() != way_count then
+    s := set_of(head.addr);
+    if update_entry(head.addr) != set_count * way_count then
       return false;
     end;
-    return any_marked() | full;
-  case probe_operation:
-    return full;
-  case age_operation:
-    if lines[lookup.target].valid & !lines[lookup.target].marked then
-      return full;
+    if !any_marked(s) & !order_full() then
+      return false;
     end;
-    return false;
+    return park_valid | !any_marked(s);
+  case probe_operation:
+    return order_full();
   end;
   return false;
 end;
 
-procedure lookup_step();
-var w: way_or_none;
+procedure head_step();
+var
+  e: entry_or_none;
+  s: set_number;
+  parking: boolean;
 begin
-  switch lookup.kind
+  switch head.kind
   case update_operation:
-    w := hit_way(lookup.addr);
-    if w = way_count then
-      w := free_way();
-      if w != way_count then
-        allocate_line(w, lookup.addr);
-      end;
-    end;
-    if w != way_count then
-      assert !lines[w].marked "update applied to a marked line";
-      lines[w].data[lookup.number] := true;
-      lookup_busy := false;
-      undefine lookup;
+    s := set_of(head.addr);
+    if update_entry(head.addr) != set_count * way_count then
+      apply_update(head);
+      head_valid := false;
+      undefine head;
     else
-      -- a full set marks its oldest line once, then waits for the way
-      if !any_marked() then
-        mark_line(oldest_way(), false, 0);
+      parking := !park_valid & (any_marked(s) | !order_full());
+      mark_victim(s);
+      if parking then
+        park_valid := true;
+        park_free := false;
+        park := head;
+        head_valid := false;
+        undefine head;
       end;
     end;
 
   case probe_operation:
-    w := hit_way(lookup.addr);
-    if w != way_count then
-      mark_line(w, true, lookup.expect);
+    e := hit_entry(head.addr);
+    if e != set_count * way_count then
+      mark_line(e, true, head.expect);
     else
-      push_item(miss_item, 0, lookup.addr, true, lookup.expect);
+      push_item(miss_item, 0, head.addr, true, head.expect);
     end;
-    lookup_busy := false;
-    undefine lookup;
-
-  case age_operation:
-    -- the line may have been marked, or freed, since the tag unit raised the mark
-    if lines[lookup.target].valid & !lines[lookup.target].marked then
-      mark_line(lookup.target, false, 0);
-    end;
-    lookup_busy := false;
-    undefine lookup;
+    head_valid := false;
+    undefine head;
   end;
 end;
 
@@ -257,57 +315,80 @@ end;
 
 ruleset a: address do
   rule "accept update"
-    !lookup_busy & !age_pending & updates_left > 0 & accepted[a] < sequence_limit
+    !head_valid & updates_left > 0 & accepted[a] < sequence_limit
   ==>
   begin
-    lookup_busy := true;
-    lookup.kind := update_operation;
-    lookup.addr := a;
-    lookup.number := accepted[a];
+    head_valid := true;
+    head.kind := update_operation;
+    head.addr := a;
+    head.number := accepted[a];
     accepted[a] := accepted[a] + 1;
     updates_left := updates_left - 1;
   end;
 
   rule "accept probe"
-    !lookup_busy & !age_pending & probes_left > 0
+    !head_valid & probes_left > 0
   ==>
   begin
-    lookup_busy := true;
-    lookup.kind := probe_operation;
-    lookup.addr := a;
-    lookup.expect := accepted[a];
+    head_valid := true;
+    head.kind := probe_operation;
+    head.addr := a;
+    head.expect := accepted[a];
     probes_left := probes_left - 1;
   end;
 end;
 
 -- age marks
 
-ruleset w: way do
+ruleset e: entry do
   rule "age threshold passed"
-    age_enable & !age_pending & lines[w].valid & !lines[w].marked
+    age_enable & !age_pending & lines[e].valid & !lines[e].marked
   ==>
   begin
     age_pending := true;
-    age_target := w;
+    age_target := e;
   end;
 end;
 
-rule "age mark enters L"
-  age_pending & !lookup_busy
+-- the line may have been marked, or freed, since the tag unit raised the mark
+rule "age mark in L"
+  age_pending & !reading
+    & !(lines[age_target].valid & !lines[age_target].marked & order_full())
 ==>
 begin
-  lookup_busy := true;
-  lookup.kind := age_operation;
-  lookup.target := age_target;
+  if lines[age_target].valid & !lines[age_target].marked then
+    mark_line(age_target, false, 0);
+  end;
   age_pending := false;
   undefine age_target;
 end;
 
-rule "L lookup"
-  lookup_busy & !reading & !lookup_waits()
+-- parked miss and queue head
+
+-- the lookup of the parked miss has no hit check, and the register clears whatever
+-- the lookup finds, so a full set here would lose the update
+rule "parked miss in L"
+  park_free & !reading
+==>
+var e: entry_or_none;
+begin
+  e := free_entry(set_of(park.addr));
+  if e != set_count * way_count then
+    allocate_line(e, park.addr);
+    lines[e].data[park.number] := true;
+  else
+    mark_victim(set_of(park.addr));
+  end;
+  park_valid := false;
+  park_free := false;
+  undefine park;
+end;
+
+rule "head in L"
+  head_valid & !reading & !park_free & !head_waits()
 ==>
 begin
-  lookup_step();
+  head_step();
 end;
 
 -- drain grant and drain reads
@@ -374,6 +455,9 @@ begin
   if last then
     if item.kind = line_item then
       free_line(item.target);
+      if park_valid & set_of(park.addr) = line_set(item.target) then
+        park_free := true;
+      end;
     end;
     for i: 0..order_depth - 2 do
       order_queue[i] := order_queue[i + 1];
@@ -435,8 +519,8 @@ end;
 
 function pending_work(): boolean;
 begin
-  return lookup_busy | age_pending | order_count > 0 | reading | grant_pending | staging_count > 0
-    | exists w: way do lines[w].valid & (lines[w].marked | age_enable) end;
+  return head_valid | park_valid | age_pending | order_count > 0 | reading | grant_pending | staging_count > 0
+    | exists e: entry do lines[e].valid & (lines[e].marked | age_enable) end;
 end;
 
 rule "idle"
@@ -451,11 +535,14 @@ ruleset enable: boolean do
   begin
     age_enable := enable;
     undefine lines;
-    for w: way do
-      lines[w].valid := false;
+    for e: entry do
+      lines[e].valid := false;
     end;
-    lookup_busy := false;
-    undefine lookup;
+    head_valid := false;
+    undefine head;
+    park_valid := false;
+    park_free := false;
+    undefine park;
     age_pending := false;
     undefine age_target;
     undefine order_queue;
@@ -481,14 +568,21 @@ end;
 -- properties
 
 invariant "one unmarked line per address"
-  forall a: address do
-    forall v: way do
-      forall w: way do
-        (v != w & lines[v].valid & lines[w].valid & !lines[v].marked & !lines[w].marked)
-          -> lines[v].addr != a | lines[w].addr != a
-      end
+  forall v: entry do
+    forall e: entry do
+      (v != e & lines[v].valid & lines[e].valid & !lines[v].marked & !lines[e].marked)
+        -> lines[v].addr != lines[e].addr
     end
   end;
 
 invariant "every accepted update drained when quiescent"
-  pending_work() | (exists w: way do lines[w].valid end) | forall a: address do drained[a] = accepted[a] end;
+  pending_work() | (exists e: entry do lines[e].valid end) | forall a: address do drained[a] = accepted[a] end;
+
+invariant "parked miss has no line"
+  park_valid -> hit_entry(park.addr) = set_count * way_count;
+
+-- the single free flag stands for the free-way state of the parked set
+invariant "parked set full until one of its lines drains"
+  park_valid
+    -> park_free = (free_entry(set_of(park.addr)) != set_count * way_count)
+       & (park_free | any_marked(set_of(park.addr)));
