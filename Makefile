@@ -2,8 +2,10 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 include tools/tools.mk
+include tools/eco.mk
 include flow/rcu_bank.mk
 include flow/rcu.mk
+include flow/eco.mk
 include tools/equiv.mk
 include tools/sim.mk
 include tools/flat.mk
@@ -17,6 +19,7 @@ help:
 	@echo "make ci          checks run on every landing"
 	@echo "make model       Murphi models of the ordering rules"
 	@echo "make bank-place  bank partition through placement"
+	@echo "make eco         the bank's functional ECO on its signed-off layout, with its views"
 	@echo "make signoff     every level to GDS, sign-off and the own checks"
 
 # checks on every landing
