@@ -68,9 +68,37 @@ signoff-bank:
 
 signoff-top:
 	$(SIGNOFF) signoff/rcu.toml $(RECORD)
+	sha256sum $(TOP_SIGNED_FILES) > build/signoff/rcu_files.sha256
 
 own-checks:
 	python3 scripts/check_floorplan.py --level rcu_bank --def $(BANK)/place.def --config flow/rcu_bank/config.mk
 	python3 scripts/check_floorplan.py --level rcu --def build/rcu/place.def --config flow/rcu/config.mk
 	python3 scripts/vt_share.py $(BANK)/final/rcu_bank.def build/rcu/final/rcu.def
 	$(MAKE) flat-timing xcheck xcheck-netlist scan-shift
+
+# the late change on the signed-off database: the ECO'd bank, both levels' sign-off with the
+# patched testbench, then the own checks on the ECO'd assembly
+.PHONY: signoff-eco signoff-bank-eco signoff-top-eco own-checks-eco
+
+# the top's files that its signed-off run judged, which the ECO leaves as they are
+TOP_SIGNED_FILES := build/rcu/synth/rcu.v build/rcu/final/rcu.def build/rcu/place.def
+
+signoff-eco:
+	$(MAKE) eco
+	$(MAKE) signoff-bank-eco
+	$(MAKE) signoff-top-eco
+	$(MAKE) own-checks-eco
+
+signoff-bank-eco:
+	$(SIGNOFF) signoff/rcu_bank-eco.toml $(RECORD)
+
+signoff-top-eco:
+	$(SIGNOFF) signoff/rcu-eco.toml $(RECORD)
+
+own-checks-eco:
+	sha256sum --check build/signoff/rcu_files.sha256
+	python3 scripts/vt_share.py build/rcu_bank_eco/final/rcu_bank.def build/rcu/final/rcu.def
+	$(MAKE) flat-timing FLAT=build/flat_eco FLAT_BANK_SIGNOFF=build/signoff/rcu_bank-eco FLAT_TOP_SIGNOFF=build/signoff/rcu-eco
+	$(MAKE) xcheck-netlist SIM=build/sim_eco BANK_NETLIST=build/eco/synth/rcu_bank.v
+	$(MAKE) scan-shift SIM=build/sim_eco SCAN_BANK_PLACED=$(abspath build/rcu_bank_eco/orfs/results/asap7/rcu_bank/base/6_final.odb) \
+	  SCAN_BANK_DEF=build/rcu_bank_eco/final/rcu_bank.def
