@@ -498,7 +498,7 @@ An update whose opcode differs from that of the open line at its address acts in
 1. It marks that line for drain exactly as a victim is marked. The line leaves as one drain item of four beats with ``drain_probe`` 0 and the line's own opcode in ``drain_opcode``, and it contains the updates of the address that were accepted before the update and are not contained in an earlier drain.
 2. It opens a new line with its own opcode and is applied to it.
 
-The update marks no other line. The line that it marked is no longer open, so its set has at most three open lines, and the update never creates a victim. If no way of the set is free at that moment, the update waits, without marking another line, until a way is free. The way of the line that it marked is free once that line's last beat has been read for the east port (Knickpoint-RCU specification, section Drains).
+The update marks no other line. The line that it marked is no longer open, so its set has at most three open lines, and the update never creates a victim. If no way of the set is free at that moment, the update waits, without marking another line, until a way is free, and like any update that finds its set full it may be applied after later requests to other line addresses (section Acceptance order). The way of the line that it marked is free once that line's last beat has been read for the east port (Knickpoint-RCU specification, section Drains).
 
 The drain item is created at the place of the update in the bank's acceptance order, as for a victim. It therefore leaves the east port after every drain item that earlier requests, probes and age marks of the bank created, and before every item that later ones create. Requests and probes accepted after the update are processed after it, as section Acceptance order gives. A later update of the address is applied to the new line, or drains it in turn if its opcode differs again. A probe to the address accepted after the update finds the new line open, and its reply, which holds the new line, leaves behind the drain of the old line. A probe accepted before the update finds the old line, which then leaves as that probe's reply with ``drain_probe`` 1. The update then finds no open line at its address and opens its line without a drain. The same holds when a victim or an age drain has taken the old line before the update.
 

@@ -1,17 +1,19 @@
 Murphi models of the bank
 =========================
 
-The ordering of updates, probes and drains in a bank is checked with two explicit-state models in
+The ordering of updates, probes and drains in a bank is checked with explicit-state models in
 ``model/murphi/``. ``rcu_messages.m`` follows the messages between the bank's units and the drain unit,
 one whole operation per step. ``rcu_bank_pipe.m`` follows the bank pipeline cycle by cycle. Both hold the
 park of a full-set miss (Knickpoint-RCU specification, section Lines, victims and age). Both use the
 smallest bank in which requests collide and pass a parked miss. Set 0 has two ways and three line
 addresses, so a third address always finds it full. Set 1 has two ways and one address, so its requests
-overtake a miss parked in set 0, and its drains must not free the parked miss. ``make model`` runs both
-through ``model/murphi/run.sh``, which translates each model with rumur (Debian package ``rumur``),
-compiles the verifier with ``cc -O2 -mcx16 -lpthread``, runs it with four threads and a 300 s limit, and
-writes everything under ``build/model/``. The script exits nonzero when a model reports an error or a
-deadlock, or does not finish.
+overtake a miss parked in set 0, and its drains must not free the parked miss. A third model,
+``rcu_messages_max.m``, is the message model with the late change to FP32 max (section Message model
+with FP32 max). ``make model`` runs all three through ``model/murphi/run.sh``, which translates each
+model with rumur (Debian package ``rumur``), compiles the verifier with ``cc -O2 -mcx16 -lpthread``, runs
+it with four threads and a 300 s limit, and writes everything under ``build/model/`` (``MODEL_OUT``,
+``MODEL_THREADS`` and ``MODEL_TIME_LIMIT`` change these). The script exits nonzero when a model reports an error, a deadlock or a cover property that is
+not reached, or does not finish.
 
 Message model
 -------------
@@ -482,3 +484,155 @@ miss never marks, because that set holds a marked line until its flag is set (pa
 ``set_thrash`` run drives a fifth line into a second full set behind a parked miss. A second set that
 fills needs two more addresses and two more updates, and the state space would not fit the time
 limit.
+
+Message model with FP32 max
+---------------------------
+
+``rcu_messages_max.m`` is the message model with the late change to FP32 max (interface specification,
+section FP32 max (late change), and Knickpoint-RCU specification, section Late change: FP32 max). It
+keeps the units, messages, bank and park of the message model, and every line also holds the opcode of
+the update that opened it. An update of the line's opcode is applied to the line. An update of the
+other opcode that hits the line marks it like a victim, with a drain item of its own cause, and stays at
+the head. Its next lookup misses, and it then opens a line of its own opcode, parks without marking
+when its set is full and the park is empty, or waits at the head while the park holds another miss. The
+parked miss is looked up without a hit check as before, so the opcode compare acts only on a hit of the
+queue head.
+
+Every update is accepted with opcode 0 or 1. Swapping the two opcodes of one address changes no
+outcome, so the first update of an address always has opcode 0 and only the later ones choose. The
+line's data is one lane whose value is the list of updates written to it, in the order of the writes,
+each with the operation of its write: the first write of the line, add or max. The write takes its
+operation from the line's opcode, as the pipeline takes ``a1_opcode`` from the line. Every lane of a
+line takes the same updates in the same order, apart from lanes outside an update's mask, so one lane
+stands for all. Each drain beat carries its sector number, the line's opcode and the lane, and the east
+port checks every beat.
+
+Drain items are numbered by the count of items still ahead of them, and the count is lowered when an
+item leaves. States that differ only in how many items have already left are therefore one state, which
+saves about a tenth of the states.
+
+.. list-table:: Sizes that differ from the message model
+   :header-rows: 1
+
+   * - Item
+     - Message model
+     - With FP32 max
+   * - opcodes
+     - none
+     - 0 and 1, chosen per update
+   * - updates
+     - 4, at most two per address
+     - 4, at most three per address
+   * - probes
+     - 2
+     - 1
+
+Three updates of one address give two opcode changes in a row, and an update that changes the opcode
+back. One probe is enough to fall between two opcodes or behind a change. The order of probe replies
+among themselves rests on the message model.
+
+.. list-table:: Properties of the FP32 max model
+   :header-rows: 1
+
+   * - Property
+     - Check
+   * - lane result
+     - Every beat's lane holds the updates of its address that follow the last drained one, as a
+       contiguous run in acceptance order. The first of them is the first write and every later one is
+       folded by the operation of the beat's ``drain_opcode``. A line drain holds at least one update.
+       The model keeps no sectors apart, so every beat of a line carries the same lane, and each beat
+       is checked against the run that starts where the previous drain of its address ended.
+   * - ``drain_opcode``
+     - Every update in a beat has the beat's ``drain_opcode``, which is therefore the opcode of the
+       update that opened the line. A probe-miss reply has opcode 0.
+   * - one opcode per line
+     - Invariant: every update written to a valid line, open or marked, has the line's opcode.
+   * - opcode-change drain
+     - The drain holds exactly the updates of the address accepted before the update that changed the
+       opcode, and that update has the other opcode. Invariant: while an update that has changed the
+       opcode is at the head or in the park, its address has no open line, so its own line opens only
+       after the old one is marked. One lookup creates at most one drain item, and an update that has
+       changed the opcode creates no further item, so it never marks a victim.
+   * - order
+     - Drain items leave in marking order, so the change drain leaves ahead of every item that holds
+       the changing update. The beats of a line leave in sector order with no other beat between them.
+   * - probe data
+     - A probe reply, hit or miss, leaves when exactly the updates of its address accepted before the
+       probe have left. A probe between two updates of different opcodes therefore replies with the
+       earlier line, and a probe after the change replies with the new line behind the change drain.
+   * - ownership, park, deadlock
+     - As in the message model: one open line per address, the two park invariants, every accepted
+       update drained when nothing is pending, and stuttering deadlock detection with the ``idle``
+       rule.
+   * - reach
+     - Cover properties, each an error when it is not reached: an update that changed the opcode in
+       the park, such an update waiting at the head behind a parked miss, two opcode changes of one
+       address drained, a probe reply between two opcodes, and a probe reply holding a line opened by
+       an opcode change.
+
+The model takes these readings, which the RTL must follow. An update of the other opcode that hits
+while the drain-order queue is full waits at the head without marking, as a full-set miss does. After
+the mark its next lookup is that of a miss, so a full set with the park empty parks it without marking
+(the set holds the marked line), and a full park keeps it at the head as a second full-set miss. The
+free flag of the parked set is set by the last drain read of any line of that set, the change drain
+included.
+
+``model/murphi/run.sh``, as ``make model`` runs it, was run with ``MODEL_THREADS=4`` on the working tree
+after commit 35976b6, with rumur 2025.02.02. All three models passed. The times are wall-clock on the project machine at a load average
+of 13 to 16 on 15 cores.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Rules fired
+     - Time
+     - Result
+   * - ``rcu_messages.m``
+     - 14,276,023
+     - 42,414,361
+     - 52 s
+     - no error, no deadlock
+   * - ``rcu_messages_max.m``
+     - 8,405,628
+     - 23,986,145
+     - 42 s
+     - no error, no deadlock, every cover reached
+   * - ``rcu_bank_pipe.m``
+     - 9,934,460
+     - 31,974,502
+     - 65 s
+     - no error, no deadlock
+
+The same model with five updates, set once by ``update_budget``, took 75,632,347 states and 455 s and
+passed with every cover reached. It does not fit the time limit and is not part of ``make model``.
+
+Copies of the FP32 max model with one rule changed were run to show that its checks fail. The copies
+are not kept in the repository. The first four stopped with the error and trace below within one
+second, and the last after the whole state space.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Result
+   * - no opcode compare on a hit, so an update of the other opcode is applied to the open line
+     - invariant "a line never mixes opcodes" after 77 states: update A with opcode 0 opens a line,
+       update A with opcode 1 is written into it
+   * - ``drain_opcode`` taken from the last update through L instead of from the line
+     - "drained lane holds an update of the other opcode": update A with opcode 0, update A with
+       opcode 1 marks A's line and opens its own, and the old line leaves with opcode 1
+   * - the opcode-change drain item put at the front of the drain-order queue
+     - "drain item left out of marking order": the change drain of A leaves ahead of a probe-miss
+       reply for another address created before it
+   * - the free flag not set by the last drain read of an opcode-change drain
+     - invariant "parked set full until one of its lines drains". With the park invariants removed
+       as well, a deadlock: A and B fill set 0, update A with opcode 1 marks A and parks, a probe of A
+       waits behind the park, and A's line drains without freeing the parked miss.
+   * - a cover property whose condition is never true
+     - the cover is reported as not hit and the run fails
+
+No counterexample to the interface description or the specification was found. The model leaves out
+the discard of opcodes 2 and 3, which changes no line, and the mask bits, so the first write of a lane
+that earlier updates masked off, and the max arithmetic, rest on the testbench.

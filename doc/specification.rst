@@ -700,7 +700,7 @@ Changes by unit
    * - Unit
      - Change
    * - ``rcu_bank_tags``
-     - Opcodes 0 and 1 are updates and only 2 and 3 are discarded. Each way of the looked-up set compares its line's opcode with the head's, beside the tag compare. A hit stays a valid, unmarked tag match whatever the opcode, and a lookup from the park has no hit, so the opcode compare acts only on a hit of the queue head. An update that hits a line of the other opcode marks that line and creates its drain item, like a victim, and stays at the head, so it misses in the next lookup and opens its own line, or parks without marking another line because its set now holds a marked line.
+     - Opcodes 0 and 1 are updates and only 2 and 3 are discarded. Each way of the looked-up set compares its line's opcode with the head's, beside the tag compare. A hit stays a valid, unmarked tag match whatever the opcode, and a lookup from the park has no hit, so the opcode compare acts only on a hit of the queue head. An update that hits a line of the other opcode marks that line and creates its drain item, like a victim, and stays at the head, so it misses in the next lookup and opens its own line, or parks without marking another line because its set now holds a marked line. While the drain-order FIFO is full, the update waits in L without marking, as every operation that would create an item does. The line that it marked frees its way like any drained line, so that line's last drain read also records the free way for a parked miss of its set.
    * - ``rcu_bank_pipe``
      - The ``a1_opcode`` register also loads the line's opcode for updates, and each lane's adder gets the max select and, for a lane without a valid bit, the instruction to take the update's value.
    * - ``rcu_fp32_add``
@@ -711,7 +711,7 @@ The top, the ports and the register map do not change, because the banks' ``evt_
 Size, registers and placement
 -----------------------------
 
-Synthesis of the patched bank gives 27,519 cells against 27,258 for the frozen bank, 261 more, and 21.5 um² more cell area, which is 0.2% of the core. The patch adds no flip-flop. It changes the next-state logic of the stage-1 registers of the eight adder lanes, of ``a1_opcode``, and of the tag unit's marking, drain-order FIFO, allocation and discard registers. Scan chains, the clock tree and every flip-flop's place therefore stay as signed off. The new gates sit in the fan-in of those registers, beside each lane's stage-1 register along the SRAMs and beside the tag unit's L logic. The bank is signed off at 53.8% utilization by the floorplan check, so the free room around them takes the new cells. The flow inserts no spare cells.
+Synthesis of the patched bank gives 27,519 cells against 27,258 for the frozen bank, 261 more, and 21.5 um² more cell area, which is 0.2% of the core. The patch adds no flip-flop. It changes the next-state logic of the stage-1 registers of the eight adder lanes, of ``a1_opcode``, and of the tag unit's marking, drain-order FIFO, allocation and discard registers. Scan chains and every flip-flop's place therefore stay as signed off. The clock tree stays as well, except that the two ``a1_opcode`` flip-flops now load on every update as well as on beats, so they move from their clock gate to an existing gate of that wider enable. The new gates sit in the fan-in of those registers, beside each lane's stage-1 register along the SRAMs and beside the tag unit's L logic. The bank is signed off at 53.8% utilization by the floorplan check, so the free room around them takes the new cells. The flow inserts no spare cells.
 
 Timing
 ------

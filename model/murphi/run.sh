@@ -10,7 +10,7 @@ threads=${MODEL_THREADS:-4}
 mkdir -p "$out" || exit 1
 
 status=0
-for model in rcu_messages rcu_bank_pipe; do
+for model in rcu_messages rcu_messages_max rcu_bank_pipe; do
     log=$out/$model.log
 
     if ! rumur --deadlock-detection stuttering --threads "$threads" \
@@ -37,6 +37,7 @@ for model in rcu_messages rcu_bank_pipe; do
     elif [ "$code" -ne 0 ] || ! grep -q 'No error found' "$log"; then
         echo "$model: FAIL after $seconds s, see $log"
         grep -A 2 'error trace for' "$log" | sed -n 3p
+        grep 'not hit' "$log"
         status=1
     else
         echo "$model: pass in $seconds s, $states"
