@@ -53,7 +53,19 @@ names = ["req0_addr[0]", "req0_addr[1]", "req0_addr[2]", "req0_addr[3]", "req0_a
 reason = "request addresses are sector aligned and probe addresses line aligned, so their low bits are zero by the crossbar's protocol; every writable register field lies in byte 0"
 
 [[mutants.keep]]
-module = "rcu_bank*"
+module = "rcu_bank"
+reason = "the bank partition's own mutants are drawn and judged at its level, by signoff/rcu_bank.toml"
+
+[[mutants.keep]]
+module = "rcu_bank_queue"
+reason = "the bank partition's own mutants are drawn and judged at its level, by signoff/rcu_bank.toml"
+
+[[mutants.keep]]
+module = "rcu_bank_tags"
+reason = "the bank partition's own mutants are drawn and judged at its level, by signoff/rcu_bank.toml"
+
+[[mutants.keep]]
+module = "rcu_bank_pipe"
 reason = "the bank partition's own mutants are drawn and judged at its level, by signoff/rcu_bank.toml"
 
 [[mutants.keep]]
