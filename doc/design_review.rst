@@ -2,7 +2,7 @@
 Knickpoint-RCU design review
 =============================
 
-The plan of Knickpoint-RCU was reviewed before any design work, from the requirements and the plan alone, by working concrete cases through it step by step. Rows 1 to 11 come from the design review and rows 12 to 16 from a second review of the plan. Rows 17 to 19 are the cases worked through the three changes made for throughput after the first testbench runs. Rows 20 to 25 come from a review of those three changes and of the parked miss, made from the requirements and the changed specification alone. It found no fault in the ingress's choice of entries, the credits or the pacing beyond row 24, and none in the ordering of the park. Every fix is part of the Knickpoint-RCU specification and interface specification. The last column names the test, model or run that covers each fix and its result. Testbench results are those of the whole sign-off runs of both levels on commit 920d8f7, in which every testbench run passes on the RTL and on the final netlists (run record Whole sign-off), unless another run is named.
+The plan of Knickpoint-RCU was reviewed before any design work, from the requirements and the plan alone, by working concrete cases through it step by step. Rows 1 to 11 come from the design review and rows 12 to 16 from a second review of the plan. Rows 17 to 19 are the cases worked through the three changes made for throughput after the first testbench runs. Rows 20 to 25 come from a review of those three changes and of the parked miss, made from the requirements and the changed specification alone. It found no fault in the ingress's choice of entries, the credits or the pacing beyond row 24, and none in the ordering of the park. Rows 26 to 32 come from a review of the late change to FP32 max, made from the requirements and the changed specification alone, and rows 33 and 34 from the Murphi message model of that change. Every fix is part of the Knickpoint-RCU specification and interface specification. The last column names the test, model or run that covers each fix and its result. Testbench results are those of the whole sign-off runs of both levels on commit 920d8f7, in which every testbench run passes on the RTL and on the final netlists (run record Whole sign-off), unless another run is named.
 
 .. list-table::
    :header-rows: 1
@@ -138,3 +138,48 @@ The plan of Knickpoint-RCU was reviewed before any design work, from the require
      - low
      - The specification states the limit. The banks' twofold headroom absorbs it under even spread.
      - ``hazards`` passes, and the ``workload`` run meets 51.2 GB/s.
+   * - 26
+     - The change's text let the opcode compare act on every lookup, the parked miss's second lookup included. That lookup has no hit check, so the text gave no outcome for a compare there.
+     - high
+     - The opcode compare acts only on a hit of the queue head, and a lookup from the park has no hit. The specification states it in the tag unit's row of section Late change: FP32 max, and the ECO's RTL gates the hit with the park's pick.
+     - ``opcode_change`` parks misses of both opcodes beside changes of their address, and the Murphi message model with FP32 max checks that an update that changed the opcode creates no second item (Murphi models of the bank, section Message model with FP32 max). Both pass on the ECO's RTL.
+   * - 27
+     - A max passes its winner through stages 2 and 3 as a sum with a zero second operand. By the rule of add, a -0 winner plus +0 gives +0, so a max whose winner is -0 would have drained +0.
+     - medium
+     - In stage 1 a max registers the winner with a zero second operand, and the sign of a zero result is the winner's sign. The interface specification gives the zero rows of the max table in both orders.
+     - ``max_values`` sends the 1,000 max vectors, ±0 in both orders among them, in every lane of every bank, and compares each against the table and against a second max computed from real values.
+   * - 28
+     - The plan took the opcode registers of the lines, the park and stage A1 as present in the signed-off netlist. Before the change every line holds opcode 0, so synthesis could have removed them as constant, and the ECO would then have needed new flip-flops in the frozen clock tree and scan chains.
+     - medium
+     - Synthesis keeps every register of the RTL, and the specification states that the patch adds no flip-flop. The ECO stage checks that the scan chains are those of the signed-off layout and lists every clock sink that changed its gate.
+     - The ECO stage: scan chains identical, two clock sinks (the ``a1_opcode`` flip-flops) on another existing gate, and the bank ECO's sign-off with ``[frozen]`` placement (run record Late change: FP32 max ECO).
+   * - 29
+     - The verification plan for the change left the existing tests as they were: ``opcodes`` expected opcode 1 to be discarded, the age check would have taken an opcode-change drain for an early age drain, and the FP32 cross-check compared values, so it could not see a wrong zero sign or NaN.
+     - medium
+     - The ECO's testbench patch retargets ``opcodes``, counts an opcode change as the cause of a drain in the age check, predicts max from the interface table and compares it bit for bit with a second max, and adds ``opcode_change`` and ``max_values``.
+     - The patched testbench passes all twelve runs on the ECO's RTL, and three of them fail on the frozen RTL, where opcode 1 is discarded.
+   * - 30
+     - The plan did not say what the ECO must pass before it is accepted.
+     - medium
+     - The specification lists the steps: sign-off of both levels with the patched testbench and a ``[frozen]`` table, flat timing across both levels with the partition budgets, and the flat GDS before and after with an XOR confined to the bank outlines.
+     - The ECO's sign-off runs, flat timing and XOR (run record Late change: FP32 max ECO).
+   * - 31
+     - The change's text did not say what a probe to the address of a parked update of the other opcode does.
+     - low
+     - The specification states that a probe to the parked line address waits in L until the parked miss has taken its way, like any request to that address.
+     - ``opcode_change`` sends probes before, with and after a change, parked misses among them, and passes.
+   * - 32
+     - Several sentences of the change's sections named opcode 1 a reserved code, or gave the discard pulse for codes 1 to 3.
+     - low
+     - Corrected in both specifications.
+     - None needed, text only.
+   * - 33
+     - An opcode change that hits a line while the drain-order FIFO is full had no stated outcome.
+     - low
+     - The specification states that the update waits in L without marking, as every operation that would create a drain item does.
+     - The Murphi message model with FP32 max holds this rule and passes, and ``opcode_change`` fills the FIFO with the east port stalled before a change and passes.
+   * - 34
+     - Whether the drain of a line marked by an opcode change frees a way for a miss parked in the same set was unstated.
+     - low
+     - The specification states that such a line frees its way like any drained line, so its last drain read records the free way for the parked miss.
+     - The Murphi message model with FP32 max passes, and its seeded fault without that rule gave a deadlock (Murphi models of the bank, section Message model with FP32 max).
