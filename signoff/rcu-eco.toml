@@ -54,27 +54,9 @@ reason = "request addresses are sector aligned and probe addresses line aligned,
 
 [[mutants.keep]]
 module = "rcu_bank"
-reason = "the bank partition's own mutants are drawn and judged at its level, by signoff/rcu_bank.toml"
+reason = "the bank partition, with its submodules, has its own mutants drawn and judged at its level, by signoff/rcu_bank-eco.toml"
 
-[[mutants.keep]]
-module = "rcu_bank_queue"
-reason = "the bank partition's own mutants are drawn and judged at its level, by signoff/rcu_bank.toml"
 
-[[mutants.keep]]
-module = "rcu_bank_tags"
-reason = "the bank partition's own mutants are drawn and judged at its level, by signoff/rcu_bank.toml"
-
-[[mutants.keep]]
-module = "rcu_bank_pipe"
-reason = "the bank partition's own mutants are drawn and judged at its level, by signoff/rcu_bank.toml"
-
-[[mutants.keep]]
-module = "rcu_fp32_add"
-reason = "part of the bank partition, whose mutants are judged at its level"
-
-[[mutants.keep]]
-module = "rcu_sram_128x64"
-reason = "part of the bank partition, whose mutants are judged at its level"
 
 # the top itself is not touched by the bank's ECO
 [frozen]
