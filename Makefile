@@ -9,6 +9,7 @@ include flow/eco.mk
 include tools/equiv.mk
 include tools/sim.mk
 include tools/flat.mk
+include flow/handoff.mk
 
 JOBS ?= 4
 SIGNOFF := signoff run -j $(JOBS)
@@ -20,7 +21,9 @@ help:
 	@echo "make model       Murphi models of the ordering rules"
 	@echo "make bank-place  bank partition through placement"
 	@echo "make eco         the bank's functional ECO on its signed-off layout, with its views"
-	@echo "make signoff     every level to GDS, sign-off and the own checks"
+	@echo "make signoff     every level to GDS, the ECO, sign-off, the own checks and the hand-off views"
+	@echo "make flat-gds    assembly GDS before and after the ECO, and their XOR"
+	@echo "make handoff     hand-off views of both levels, before and after the ECO"
 
 # checks on every landing
 ci: test-model bench-rtl bench-bank bank-place bank-equiv early-bank early-top floorplan-check xcheck
@@ -59,6 +62,8 @@ signoff: layouts
 	$(MAKE) signoff-bank
 	$(MAKE) signoff-top
 	$(MAKE) own-checks
+	$(MAKE) signoff-eco
+	$(MAKE) handoff
 
 # RECORD=--record renews runs/signoff.csv from the run
 RECORD ?=
@@ -86,6 +91,7 @@ TOP_SIGNED_FILES := build/rcu/synth/rcu.v build/rcu/final/rcu.def build/rcu/plac
 signoff-eco:
 	$(MAKE) eco
 	$(MAKE) signoff-bank-eco
+	$(MAKE) flat-gds
 	$(MAKE) signoff-top-eco
 	$(MAKE) own-checks-eco
 

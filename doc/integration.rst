@@ -7,6 +7,22 @@ Knickpoint-RCU is delivered as a hardened top level ``rcu`` that contains four h
 Clocks
 ======
 
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ``func`` mode
+     - ``shift`` mode
+     - Domain
+   * - ``clk``
+     - 1.25 ns
+     - 10 ns
+     - Everything except the register port, and every bank
+   * - ``aclk``
+     - 2.5 ns, generated from ``clk``
+     - 10 ns
+     - AXI4-Lite slave and configuration registers
+
 ``clk`` runs at 800 MHz. ``aclk`` must be ``clk`` divided by two outside the unit, with every rising edge of ``aclk`` aligned with a rising edge of ``clk`` at the unit's pins. The two clocks are timed as one synchronous system with no synchronizer inside, so the skew between them at the pins must be balanced as for any pair of synchronous sinks. The constraints declare ``aclk`` as a clock generated from ``clk``, and the register port's budgets are given against ``aclk``. An integration that cannot deliver ``aclk`` in phase with ``clk`` must not use this unit unchanged.
 
 Resets
@@ -45,19 +61,150 @@ Port budgets
      - 5 ns
      - 5 ns
 
-Inputs are driven through a ``BUFx2_ASAP7_75t_R`` and outputs see a 10 fF load. The budgets between the top and its banks, and the figures that set them, are given in the Knickpoint-RCU specification, section Partition port budgets.
+Inputs are driven through a ``BUFx2_ASAP7_75t_R`` and outputs see a 10 fF load.
+
+Each bank is signed off with the share of the period that the top leaves it at its ports. Every bank input lands in a flip-flop at the pin and every output leaves one, and the minimum delays are 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank ports
+     - Mode
+     - Top's share of an input
+     - Top's share of an output
+   * - every port
+     - ``func``, 1.25 ns
+     - 750 ps
+     - 850 ps
+   * - every port
+     - ``shift``, 10 ns
+     - 5 ns
+     - 5.5 ns
+
+The bank's ports are driven through a ``BUFx2_ASAP7_75t_R`` and see a 10 fF load in its sign-off. The figures that set these shares, and flat timing across both levels that proves them, are given in the Knickpoint-RCU specification, section Partition port budgets.
 
 Hand-off views
 ==============
 
-The Makefile builds, from a clean checkout, the GDS, LEF, Liberty views for the slow and fast corners, the netlist, the SPEF and the SDC of both levels, and the flat GDS of the assembly. The Liberty views of the bank carry its clock insertion delay. The SRAM figures in every view rest on abstract models characterized at a typical corner, so timing and power that involve them are estimates.
+``make handoff`` collects the views of both levels in ``build/handoff``, one folder for each level and state. The folders ``rcu_bank`` and ``rcu`` hold the signed-off bank and top. ``rcu_bank-eco`` holds the bank after the late change (FP32 max), and ``rcu-eco`` the unchanged top with that bank. Every file is named after its module, and ``SHA256SUMS`` in each folder lists the checksums of its files. The target checks all of its inputs before it copies or writes anything, and fails with a list of those that are missing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+     - Built from
+   * - layout
+     - ``MODULE.gds``
+     - The final GDS of the level. The top's GDS holds the banks. In ``rcu-eco`` it is the assembly with the changed bank, see section Assembly GDS.
+   * - abstract
+     - ``MODULE.lef``
+     - The final layout, written by the router with the slow-corner view
+   * - timing
+     - ``MODULE_slow.lib``, ``MODULE_typical.lib``, ``MODULE_fast.lib``
+     - The final layout and its extracted wires, one corner in each session of the router
+   * - netlist
+     - ``MODULE.v``
+     - The final netlist of the layout flow
+   * - parasitics
+     - ``MODULE_slow.spef``, ``MODULE_typical.spef``, ``MODULE_fast.spef``
+     - The extraction of the sign-off command in the level's whole sign-off run
+   * - constraints
+     - ``MODULE_func.sdc``, ``MODULE_shift.sdc``
+     - The sign-off constraints of each mode
+
+The timing views of the bank are those that its own flow writes for the top (``build/rcu_bank/views`` and ``build/rcu_bank_eco/views``). The top's views are written from its final layout with ``constraints/rcu_views.sdc``, in which the clocks, the case analysis of the ``func`` mode and the derates are set but no driving cell, load or port delay, because those belong to the chip. Each bank instance is timed by the bank view of the same state and corner. Each view is written in a session that has only its own corner loaded, because with several corners loaded every view gets the slow delays. The timing views of the bank carry its clock insertion delay, so the top balances its own registers against the bank's port registers. Paths inside a bank are not in the top's view.
+
+ASAP7 has one set of extraction rules, so the sign-off command extracts each level once, and the three SPEF files of a level are that one extraction under the three corner names. The top's SPEF covers the top's own nets, and each bank's nets are in the bank's SPEF, to be read with ``-path`` at every instance. The top's netlist instantiates ``rcu_bank`` and ``fakeregfile_64x64``, and the bank's netlist instantiates ``fakeregfile_128x64``, so neither memory has a netlist or a GDS of its own. The SDC files take their port delays from the mean clock arrival at the registers and source ``/opt/signoff/sdc.tcl`` for it.
+
+The SRAMs are abstract models characterized at a typical corner only, and the constraints give them twice the derate of the cells. Every timing and power figure that involves them, in the views and in this document, is therefore an estimate.
+
+Assembly GDS
+============
+
+``make flat-gds`` builds the GDS of the whole unit before and after the ECO in ``build/flat_gds``. The top's final GDS already holds the bank cell, which the layout flow merged from the bank's GDS. ``scripts/flat_gds.py`` replaces the contents of that cell with the top cell of a bank GDS and keeps the cells that the two share by name only where they are drawn alike. It writes ``rcu.gds`` with the signed-off bank and ``rcu-eco.gds`` with the changed bank.
+
+``scripts/gds_xor.py`` then compares two layouts layer by layer, labels included, and finds the bank outlines from the bank abstract and the placement of ``u_bank0`` to ``u_bank3`` in the top's final DEF. It fails if any difference lies outside the four outlines. The target first compares ``rcu.gds`` with the top's own GDS, which must be the same on every layer (``merge.txt``), and then ``rcu.gds`` with ``rcu-eco.gds`` (``xor.txt``, with the differences drawn in ``xor.gds``). A failed comparison leaves its report as ``NAME.txt.new``. The hand-off of ``rcu-eco`` takes the assembly only after the second comparison has passed.
+
+``make flat-gds`` was run on the layouts of the whole sign-off run at commit @SIGNOFF_COMMIT@ and on the bank's ECO of the same commit. The rebuilt assembly equals the top's own GDS, and the XOR after the ECO differs on 23 layers, every difference inside a bank outline. Each bank shows the same changes, mirrored in the south banks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers
+     - Differences in each bank
+   * - Front end (well and substrate labels, fin cut, active, LIG, LISD, V0, SDT, LVT and SLVT implants)
+     - 35 to 6,690 shapes or labels a layer
+   * - M1 and its pin labels
+     - 4,870 to 4,894 shapes, 4,471 labels
+   * - M2 to M6 and V1 to V5
+     - 58 to 2,536 shapes a layer, and one M2 pin label
+   * - M7 to M9, and every shape of the top outside the banks
+     - none
 
 Scan
 ====
 
-The unit has nine chains. Chains 0 to 7 run on ``clk`` through the top's flip-flops and then through chain ``k`` of each bank in turn, and chain 8 holds the ``aclk`` flip-flops. Shift runs at 100 MHz with ``scan_en`` high, and ``scan_en`` must be held low in functional operation. The chain lengths are given in the Knickpoint-RCU specification, section Scan.
+The unit has nine chains. Chains 0 to 7 run on ``clk`` through the top's flip-flops and then through chain ``k`` of each bank in turn, and chain 8 holds the ``aclk`` flip-flops. Shift runs at 100 MHz with ``scan_en`` high, and ``scan_en`` must be held low in functional operation. The chain lengths are those that the floorplan check traced in the placed designs of the whole sign-off run at commit @SIGNOFF_COMMIT@.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flip-flops
+     - Polarity
+   * - 0 to 6, each
+     - ``clk``
+     - 4,750 (758 in the top, 998 in each bank)
+     - not inverting
+   * - 7
+     - ``clk``
+     - 4,745 (753 in the top, 998 in each bank)
+     - inverting
+   * - 8
+     - ``aclk``
+     - 69
+     - inverting
+
+The ECO stage checks that every chain of the bank stays as signed off, so the chains are the same after it.
 
 Power
 =====
 
-The supply is taken on the M8 and M9 grid over the whole die. The unit's static IR-drop limit of 3% per rail is divided as 1% inside each bank and 2% at the top, and it is measured from the unit's M9 straps, so the drop in the chip's grid up to those straps is budgeted separately. Total power, the banks' share and the SRAM share have not been measured yet, because the power analysis needs the activity of the ``workload`` testbench run.
+The supply is taken on the M8 and M9 grid over the whole die. The unit's static IR-drop limit of 3% per rail is divided as 1% inside each bank and 2% at the top, and it is measured from the unit's M9 straps, so the drop in the chip's grid up to those straps is budgeted separately.
+
+Power is that of the whole sign-off runs, on the activity of the ``workload`` testbench run at the typical corner and 800 MHz. The top's run counts each bank with the power of the bank's own run. The SRAM figures come from the typical-only abstract models, so they and every total that includes them are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before the ECO
+     - After the ECO
+   * - Unit, banks included (estimate)
+     - 176.0 mW
+     - @TOP_ECO_POWER@ mW
+   * - Each bank (estimate)
+     - 35.3 mW
+     - @BANK_ECO_POWER@ mW
+   * - Four banks (estimate)
+     - 141.2 mW, 80% of the unit
+     - @BANKS_ECO_SHARE@
+   * - SRAMs of one bank, four ``fakeregfile_128x64`` (estimate)
+     - 25.8 mW
+     - @BANK_ECO_SRAM_POWER@ mW
+   * - Staging SRAMs, four ``fakeregfile_64x64`` (estimate)
+     - 22.5 mW
+     - @STAGING_ECO_SRAM_POWER@ mW
+   * - SRAMs of the unit, 20 in all (estimate)
+     - 125.7 mW, 71% of the unit
+     - @UNIT_ECO_SRAM_POWER@
+   * - Static IR drop inside a bank, VDD and VSS (estimate)
+     - 0.53% and 0.53% (at most 1%)
+     - @BANK_ECO_IR@
+   * - Static IR drop at the top, VDD and VSS (estimate)
+     - 1.44% and 1.41% (at most 2%)
+     - @TOP_ECO_IR@
+
+An SRAM's power is its Liberty power at the workload's activity plus a fixed allowance that the sign-off configuration adds to each instance, 2.0 mW for ``fakeregfile_128x64`` and 1.2 mW for ``fakeregfile_64x64``. The 25.8 mW of one bank's SRAMs are 17.8 mW from Liberty and 8.0 mW of allowance, and the 22.5 mW of the staging SRAMs are 17.7 mW and 4.8 mW. The worst drop lies at a partial-sum SRAM inside the bank and at the middle of ``u_bank0`` and ``u_bank2`` at the top. The figures before the ECO are from the whole sign-off runs of ``rcu_bank`` and ``rcu`` at commit @SIGNOFF_COMMIT@, and those after it from the whole sign-off runs of ``rcu_bank-eco`` and ``rcu-eco`` on the same commit.

@@ -5,7 +5,7 @@ related_clocks = [["clk", "aclk"]]
 [files]
 synth = "build/rcu/synth/rcu.v"
 def = "build/rcu/final/rcu.def"
-gds = "build/rcu/final/rcu.gds"
+gds = "build/flat_gds/rcu-eco.gds"
 
 [[mode]]
 name = "func"
