@@ -2,7 +2,7 @@
 Knickpoint-RCU design review
 =============================
 
-The plan of Knickpoint-RCU was reviewed before any design work, from the requirements and the plan alone, by working concrete cases through it step by step. Rows 1 to 11 come from the design review and rows 12 to 16 from a second review of the plan. Rows 17 to 19 are the cases worked through the three changes made for throughput after the first testbench runs. Rows 20 to 25 come from a review of those three changes and of the parked miss, made from the requirements and the changed specification alone. It found no fault in the ingress's choice of entries, the credits or the pacing beyond row 24, and none in the ordering of the park. Rows 26 to 32 come from a review of the late change to FP32 max, made from the requirements and the changed specification alone, and rows 33 and 34 from the Murphi message model of that change. Every fix is part of the Knickpoint-RCU specification and interface specification. The last column names the test, model or run that covers each fix and its result. Testbench results are those of the whole sign-off runs of both levels on commit 920d8f7, in which every testbench run passes on the RTL and on the final netlists (run record Whole sign-off), unless another run is named.
+The plan of Knickpoint-RCU was reviewed before any design work, from the requirements and the plan alone, by working concrete cases through it step by step. Rows 1 to 11 come from the design review and rows 12 to 16 from a second review of the plan. Rows 17 to 19 are the cases worked through the three changes made for throughput after the first testbench runs. Rows 20 to 25 come from a review of those three changes and of the parked miss, made from the requirements and the changed specification alone. It found no fault in the ingress's choice of entries, the credits or the pacing beyond row 24, and none in the ordering of the park. Rows 26 to 32 come from a review of the late change to FP32 max, made from the requirements and the changed specification alone, and rows 33 and 34 from the Murphi message model of that change. Every fix is part of the Knickpoint-RCU specification and interface specification. The last column names the test, model or run that covers each fix and its result. Testbench results are those of the whole sign-off runs of both levels on commit ef1a0d2, in which every testbench run passes on the RTL and on the final netlists (run record Whole sign-off after the park), unless another run is named. Results of the late change come from its ECO's sign-off runs (run record Late change: FP32 max ECO).
 
 .. list-table::
    :header-rows: 1

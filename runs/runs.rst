@@ -216,6 +216,39 @@ Each row is one run of the layout flow. Setup WNS is at the slow corner and hold
      - 0
      - 5,315
      - 34,491
+   * - bank r9
+     - ``rcu_bank``
+     - d7e27ca
+     - final
+     - +61.2 (sign-off)
+     - 0
+     - +9.8 (sign-off)
+     - 2 on 2 edges
+     - 0
+     - 5,763
+     - 32,880
+   * - top r9
+     - ``rcu``
+     - d7e27ca
+     - final
+     - +142.1 (sign-off)
+     - 0
+     - +1.75 (sign-off)
+     - 29 on 29 edges
+     - 0
+     - 5,308
+     - 34,372
+   * - bank e1
+     - ``rcu_bank-eco``
+     - cd1a63e
+     - ECO on bank r9
+     - +27.4 (sign-off)
+     - 0
+     - +9.8 (sign-off)
+     - n/a
+     - 0
+     - 5,787
+     - 33,158
 
 Records
 =======
@@ -230,3 +263,6 @@ Records
 - Flat timing
 - Top scan gate and power grid
 - Whole sign-off
+- Throughput at its cause
+- Whole sign-off after the park
+- Late change: FP32 max ECO
