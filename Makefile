@@ -26,7 +26,11 @@ help:
 	@echo "make handoff     hand-off views of both levels, before and after the ECO"
 
 # checks on every landing
-ci: test-model bench-rtl bench-bank bank-place bank-equiv early-bank early-top floorplan-check xcheck
+# The bench runs go side by side. The flow's stages run one at a time, because its own make would
+# start the stages of one call together under a parallel parent.
+ci:
+	$(MAKE) -j 3 test-model bench-rtl bench-bank
+	$(MAKE) bank-place bank-equiv early-bank early-top floorplan-check xcheck
 
 test-model:
 	python3 -m pytest -q model scripts
