@@ -126,7 +126,7 @@ Assembly GDS
 
 ``scripts/gds_xor.py`` then compares two layouts layer by layer, labels included, and finds the bank outlines from the bank abstract and the placement of ``u_bank0`` to ``u_bank3`` in the top's final DEF. It fails if any difference lies outside the four outlines. The target first compares ``rcu.gds`` with the top's own GDS, which must be the same on every layer (``merge.txt``), and then ``rcu.gds`` with ``rcu-eco.gds`` (``xor.txt``, with the differences drawn in ``xor.gds``). A failed comparison leaves its report as ``NAME.txt.new``. The hand-off of ``rcu-eco`` takes the assembly only after the second comparison has passed.
 
-``make flat-gds`` was run on the layouts of the whole sign-off run at commit @SIGNOFF_COMMIT@ and on the bank's ECO of the same commit. The rebuilt assembly equals the top's own GDS, and the XOR after the ECO differs on 23 layers, every difference inside a bank outline. Each bank shows the same changes, mirrored in the south banks.
+``make flat-gds`` was run within the ECO's sign-off run on a fresh clone of commit cd1a63e, whose layouts of both levels are those of the whole sign-off run at commit ef1a0d2, since no input of the flow changed between them. The rebuilt assembly equals the top's own GDS, and the XOR after the ECO differs on 23 layers, every difference inside a bank outline. Each bank shows the same changes, mirrored in the south banks.
 
 .. list-table::
    :header-rows: 1
@@ -145,7 +145,7 @@ Assembly GDS
 Scan
 ====
 
-The unit has nine chains. Chains 0 to 7 run on ``clk`` through the top's flip-flops and then through chain ``k`` of each bank in turn, and chain 8 holds the ``aclk`` flip-flops. Shift runs at 100 MHz with ``scan_en`` high, and ``scan_en`` must be held low in functional operation. The chain lengths are those that the floorplan check traced in the placed designs of the whole sign-off run at commit @SIGNOFF_COMMIT@.
+The unit has nine chains. Chains 0 to 7 run on ``clk`` through the top's flip-flops and then through chain ``k`` of each bank in turn, and chain 8 holds the ``aclk`` flip-flops. Shift runs at 100 MHz with ``scan_en`` high, and ``scan_en`` must be held low in functional operation. The chain lengths are those that the floorplan check traced in the placed designs of the whole sign-off run at commit ef1a0d2.
 
 .. list-table::
    :header-rows: 1
@@ -184,27 +184,27 @@ Power is that of the whole sign-off runs, on the activity of the ``workload`` te
      - After the ECO
    * - Unit, banks included (estimate)
      - 176.0 mW
-     - @TOP_ECO_POWER@ mW
+     - 176.1 mW
    * - Each bank (estimate)
      - 35.3 mW
-     - @BANK_ECO_POWER@ mW
+     - 35.3 mW
    * - Four banks (estimate)
      - 141.2 mW, 80% of the unit
-     - @BANKS_ECO_SHARE@
+     - 141.3 mW, 80% of the unit
    * - SRAMs of one bank, four ``fakeregfile_128x64`` (estimate)
      - 25.8 mW
-     - @BANK_ECO_SRAM_POWER@ mW
+     - 25.8 mW
    * - Staging SRAMs, four ``fakeregfile_64x64`` (estimate)
      - 22.5 mW
-     - @STAGING_ECO_SRAM_POWER@ mW
+     - 22.5 mW
    * - SRAMs of the unit, 20 in all (estimate)
      - 125.7 mW, 71% of the unit
-     - @UNIT_ECO_SRAM_POWER@
+     - 125.7 mW, 71% of the unit
    * - Static IR drop inside a bank, VDD and VSS (estimate)
      - 0.53% and 0.53% (at most 1%)
-     - @BANK_ECO_IR@
+     - 0.53% and 0.53%
    * - Static IR drop at the top, VDD and VSS (estimate)
      - 1.44% and 1.41% (at most 2%)
-     - @TOP_ECO_IR@
+     - 1.44% and 1.41%
 
-An SRAM's power is its Liberty power at the workload's activity plus a fixed allowance that the sign-off configuration adds to each instance, 2.0 mW for ``fakeregfile_128x64`` and 1.2 mW for ``fakeregfile_64x64``. The 25.8 mW of one bank's SRAMs are 17.8 mW from Liberty and 8.0 mW of allowance, and the 22.5 mW of the staging SRAMs are 17.7 mW and 4.8 mW. The worst drop lies at a partial-sum SRAM inside the bank and at the middle of ``u_bank0`` and ``u_bank2`` at the top. The figures before the ECO are from the whole sign-off runs of ``rcu_bank`` and ``rcu`` at commit @SIGNOFF_COMMIT@, and those after it from the whole sign-off runs of ``rcu_bank-eco`` and ``rcu-eco`` on the same commit.
+An SRAM's power is its Liberty power at the workload's activity plus a fixed allowance that the sign-off configuration adds to each instance, 2.0 mW for ``fakeregfile_128x64`` and 1.2 mW for ``fakeregfile_64x64``. The 25.8 mW of one bank's SRAMs are 17.8 mW from Liberty and 8.0 mW of allowance, and the 22.5 mW of the staging SRAMs are 17.7 mW and 4.8 mW. The worst drop lies at a partial-sum SRAM inside the bank and at the middle of ``u_bank0`` and ``u_bank2`` at the top. The figures before the ECO are from the whole sign-off runs of ``rcu_bank`` and ``rcu`` at commit ef1a0d2, and those after it from the sign-off runs of ``rcu_bank-eco`` and ``rcu-eco`` in the ECO's run at commit cd1a63e (run record Late change: FP32 max ECO).

@@ -31,3 +31,35 @@ rcu_bank,setup_slack_ns,0.061227
 rcu_bank,synth_cells,27254
 rcu_bank,timed_endpoints,36120
 rcu_bank,wire_length_um,170971
+rcu-eco,bench_cycles,5173
+rcu-eco,bench_probe_latency_cycles,11
+rcu-eco,bench_random_throughput_gbps,51.2
+rcu-eco,bench_throughput_gbps,51.2
+rcu-eco,cell_area_um2,5307.99
+rcu-eco,core_area_um2,18822
+rcu-eco,die_area_um2,69150.3
+rcu-eco,excepted_endpoints,0
+rcu-eco,exceptions,2
+rcu-eco,hold_slack_ns,0.00175
+rcu-eco,period_ns,1.25
+rcu-eco,power_mw,176.116
+rcu-eco,setup_slack_ns,0.142098
+rcu-eco,synth_cells,17883
+rcu-eco,timed_endpoints,30386
+rcu-eco,wire_length_um,522890
+rcu_bank-eco,bench_cycles,5173
+rcu_bank-eco,bench_probe_latency_cycles,11
+rcu_bank-eco,bench_random_throughput_gbps,51.2
+rcu_bank-eco,bench_throughput_gbps,51.2
+rcu_bank-eco,cell_area_um2,5787.43
+rcu_bank-eco,core_area_um2,11531.6
+rcu_bank-eco,die_area_um2,11798.1
+rcu_bank-eco,excepted_endpoints,0
+rcu_bank-eco,exceptions,2
+rcu_bank-eco,hold_slack_ns,0.009813
+rcu_bank-eco,period_ns,1.25
+rcu_bank-eco,power_mw,35.33
+rcu_bank-eco,setup_slack_ns,0.027393
+rcu_bank-eco,synth_cells,27515
+rcu_bank-eco,timed_endpoints,36120
+rcu_bank-eco,wire_length_um,173058
