@@ -84,6 +84,15 @@ Sign-off
 
 The patched testbench runs the twelve runs of the frozen one, with ``opcodes`` retargeted and joined by ``opcode_change``, and ``fp_special`` joined by ``max_values``, which sends the 1,000 max vectors in every lane of every bank. On the frozen RTL, where opcode 1 is discarded, three of the twelve runs fail. The bank's mutants are 30 of 30 in all modules and 19 of 20 in control logic. The survivor holds ``a1_beat`` at 1 in the load of ``out_opcode``, which changes the bank's output only while ``out_valid`` is low.
 
+``signoff run --release`` then ran on both levels in the same clone, each with its own output folder:
+
+::
+
+    SIGNOFF PASS rcu_bank-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF FAIL rcu-eco (not signed off): 30 passed; failed: frozen; not applicable: antenna, rebuilt, faults
+
+A release run allows no open item, so the top's refused ``[frozen]`` check fails it. Every other check of the top passed.
+
 Own checks on the ECO'd assembly
 ================================
 

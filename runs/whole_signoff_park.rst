@@ -64,6 +64,16 @@ The bank's surviving control mutant holds ``a1_beat`` at 1 in the load of ``out_
 
 DRC is judged by the sign-off command on its own sample of windows of each die, and both levels passed on that sample.
 
+Release runs
+============
+
+``signoff run --release`` then ran on each level in the same clone, with its own output folder and the build of the run above. Nothing may be open in a release run, and the figures are compared with ``runs/signoff.csv`` as the run above recorded it.
+
+::
+
+    SIGNOFF PASS rcu_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rcu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 Own checks
 ==========
 
