@@ -352,7 +352,7 @@ class Check:
 
     # Utilization is the area of the logic cells (taps, end caps, fill and decap left out) over the
     # core area, which is the rows' bounding box less every macro with its halo.
-    def utilization(self):
+    def utilization(self, judged=True):
         core = self.core
         blocked = [self.grown(m) for m in self.macros]
         blocked = [(max(b[0], core[0]), max(b[1], core[1]), min(b[2], core[2]), min(b[3], core[3]))
@@ -363,8 +363,9 @@ class Check:
             return
         logic = sum((b[2] - b[0]) * (b[3] - b[1]) for n, b in self.boxes.items() if self.kind(n) == "logic")
         share = 100.0 * logic / free
-        print(f"utilization: {share:.1f}% ({logic:.1f} of {free:.1f} um2)")
-        if share > UTILIZATION_LIMIT:
+        note = "" if judged else ", limit not applied"
+        print(f"utilization: {share:.1f}% ({logic:.1f} of {free:.1f} um2){note}")
+        if judged and share > UTILIZATION_LIMIT:
             self.miss(f"utilization {share:.1f}% is over {UTILIZATION_LIMIT:g}%")
 
     def signal_pins(self):
@@ -621,6 +622,8 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--chains", help="write 'chain flops inverted' lines here; at the top, its own flops "
                         "and the inversion outside the banks")
+    parser.add_argument("--no-utilization-limit", action="store_true",
+                        help="report the bank's utilization without judging it, for a layout past placement")
     arguments = parser.parse_args()
 
     try:
@@ -635,7 +638,7 @@ def main():
         check = Check(arguments.level, design, settings, masters, sites, layers)
         check.keepouts()
         if arguments.level == "rcu_bank":
-            check.utilization()
+            check.utilization(judged=not arguments.no_utilization_limit)
             check.bank_pins()
             check.bank_macros()
         else:

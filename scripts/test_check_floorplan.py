@@ -1,4 +1,5 @@
 import pathlib
+import re
 import subprocess
 import sys
 
@@ -72,4 +73,39 @@ def test_no_chain_table_for_an_open_chain(tmp_path):
     table = tmp_path / "chains.txt"
     subprocess.run([sys.executable, str(SCRIPT), "--level", "rcu", "--def", str(CASES / "top_chain_gate.def"),
                     "--config", str(CASES / "rcu.mk"), "--chains", str(table)], capture_output=True, text=True)
+    assert not table.exists()
+
+
+def trace(tmp_path, def_file, *options):
+    table = tmp_path / "chains.txt"
+    table.unlink(missing_ok=True)
+    result = subprocess.run([sys.executable, str(SCRIPT), "--level", "rcu_bank", "--def", str(def_file),
+                             "--config", str(CASES / "rcu_bank.mk"), "--chains", str(table), *options],
+                            capture_output=True, text=True)
+    return result.returncode, result.stdout + result.stderr, table
+
+
+def test_utilization_limit_left_out_only_on_request(tmp_path):
+    status, output, table = trace(tmp_path, CASES / "bank_full.def")
+    assert status == 1, output
+    assert "MISS: utilization 74.0% is over 54%" in output
+
+    status, output, table = trace(tmp_path, CASES / "bank_full.def", "--no-utilization-limit")
+    assert status == 0, output
+    assert "utilization: 74.0%" in output and "MISS" not in output
+    assert table.read_text().splitlines() == ["0 2 1"] + ["%d 1 1" % k for k in range(1, 8)]
+
+
+def test_open_chain_fails_without_the_utilization_limit(tmp_path):
+    # the tied chain of bank_chain_open.def in the crowded rows of bank_full.def
+    rows = re.search(r"^ROW .*$", (CASES / "bank_full.def").read_text(), re.M).group(0)
+    crowded = tmp_path / "bank_chain_open_full.def"
+    crowded.write_text(re.sub(r"^ROW .*$", rows, (CASES / "bank_chain_open.def").read_text(), flags=re.M))
+
+    status, output, table = trace(tmp_path, crowded, "--no-utilization-limit")
+    assert status == 1, output
+    assert "utilization: 74.0%" in output and "is over 54%" not in output
+    assert "MISS: chain 3: tied to a constant by scan_tie (TIELOx1_ASAP7_75t_R), not stitched" in output
+    assert "MISS: 1 scan flops are on no chain (flop_3)" in output
+    assert "FAIL: rcu_bank floorplan, 2 misses" in output
     assert not table.exists()
