@@ -35,8 +35,12 @@ simulate = mkdir -p $(dir $(1)) && $(SIMULATOR) sim $(SIM_FLAGS) $(2) --top $(3)
 xcheck:
 	@$(call simulate,$(SIM)/xcheck_rtl.log,$(SIM_RTL) tb/rcu_xcheck_tb.sv,rcu_xcheck_tb)
 
-xcheck-netlist: $(TOP_NETLIST) $(BANK_NETLIST) $(SIM_CELLS)
-	@$(call simulate,$(SIM)/xcheck_netlist.log,-nospecify $(TOP_NETLIST) $(BANK_NETLIST) \
+# Give another bank netlist as XCHECK_BANK_NETLIST, not BANK_NETLIST: on a sub-make's command line
+# that would make the bank's synthesis rule a second recipe for the other netlist.
+XCHECK_BANK_NETLIST ?= $(BANK_NETLIST)
+
+xcheck-netlist: $(TOP_NETLIST) $(XCHECK_BANK_NETLIST) $(SIM_CELLS)
+	@$(call simulate,$(SIM)/xcheck_netlist.log,-nospecify $(TOP_NETLIST) $(XCHECK_BANK_NETLIST) \
 	  $(sort $(wildcard macros/*.sv)) $(SIM_CELLS) tb/rcu_xcheck_tb.sv,rcu_xcheck_tb)
 
 # the bank's stitched netlist after global placement, and its chains as the layout holds them
@@ -48,12 +52,15 @@ $(SIM)/rcu_bank_place.v: $(SCAN_BANK_PLACED) tools/equiv/write_netlist.tcl
 	ODB_FILE=$(abspath $<) NETLIST_FILE=$(abspath $@) $(PLACER) -threads 4 -exit tools/equiv/write_netlist.tcl \
 	  > $(SIM)/rcu_bank_place.log 2>&1 || { tail -20 $(SIM)/rcu_bank_place.log; exit 1; }
 
+# The trace does not judge utilization, whose limit binds the starting placement, because the ECO's
+# checks trace the final DEF. A failed trace removes its table, so that the next run traces again.
 $(SIM)/rcu_bank_chains.txt: $(SCAN_BANK_DEF) scripts/check_floorplan.py
 	@mkdir -p $(@D)
 	@rm -f $@
-	-@python3 scripts/check_floorplan.py --level rcu_bank --def $< --config $(BANK_CONFIG) --chains $@ \
-	  > $(SIM)/rcu_bank_chains.log 2>&1
-	@grep -E '^(chain|MISS: chain|MISS: .*scan)' $(SIM)/rcu_bank_chains.log || true
+	@python3 scripts/check_floorplan.py --level rcu_bank --def $< --config $(BANK_CONFIG) --chains $@ \
+	  --no-utilization-limit > $(SIM)/rcu_bank_chains.log 2>&1; status=$$?; \
+	  grep -E '^(chain|MISS|FAIL)' $(SIM)/rcu_bank_chains.log; \
+	  [ $$status -eq 0 ] || { rm -f $@; echo "FAIL: see $(SIM)/rcu_bank_chains.log"; exit $$status; }
 	@test -s $@ || { echo "FAIL: the chains of $< could not be traced"; exit 1; }
 
 # the top's stitched netlist after global placement, and its own part of each chain
@@ -69,9 +76,10 @@ $(SIM)/rcu_place.v: $(SCAN_TOP_PLACED) tools/equiv/write_netlist.tcl
 $(SIM)/rcu_chains.txt: $(SCAN_TOP_DEF) scripts/check_floorplan.py
 	@mkdir -p $(@D)
 	@rm -f $@
-	-@python3 scripts/check_floorplan.py --level rcu --def $< --config $(SCAN_TOP_CONFIG) --chains $@ \
-	  > $(SIM)/rcu_chains.log 2>&1
-	@grep -E '^(chain|MISS: chain|MISS: .*scan)' $(SIM)/rcu_chains.log || true
+	@python3 scripts/check_floorplan.py --level rcu --def $< --config $(SCAN_TOP_CONFIG) --chains $@ \
+	  --no-utilization-limit > $(SIM)/rcu_chains.log 2>&1; status=$$?; \
+	  grep -E '^(chain|MISS|FAIL)' $(SIM)/rcu_chains.log; \
+	  [ $$status -eq 0 ] || { rm -f $@; echo "FAIL: see $(SIM)/rcu_chains.log"; exit $$status; }
 	@test -s $@ || { echo "FAIL: the chains of $< could not be traced"; exit 1; }
 
 # Expected length and inversion of each chain as plusargs. Chains 0 to 7 of the top cross four
