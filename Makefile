@@ -109,6 +109,6 @@ own-checks-eco:
 	sha256sum --check build/signoff/rcu_files.sha256
 	python3 scripts/vt_share.py build/rcu_bank_eco/final/rcu_bank.def build/rcu/final/rcu.def
 	$(MAKE) flat-timing FLAT=build/flat_eco FLAT_BANK_SIGNOFF=build/signoff/rcu_bank-eco FLAT_TOP_SIGNOFF=build/signoff/rcu-eco
-	$(MAKE) xcheck-netlist SIM=build/sim_eco BANK_NETLIST=build/eco/synth/rcu_bank.v
+	$(MAKE) xcheck-netlist SIM=build/sim_eco XCHECK_BANK_NETLIST=build/eco/synth/rcu_bank.v
 	$(MAKE) scan-shift SIM=build/sim_eco SCAN_BANK_PLACED=$(abspath build/rcu_bank_eco/orfs/results/asap7/rcu_bank/base/6_final.odb) \
 	  SCAN_BANK_DEF=build/rcu_bank_eco/final/rcu_bank.def
