@@ -6,6 +6,8 @@ include tools/eco.mk
 include flow/rcu_bank.mk
 include flow/rcu.mk
 include flow/eco.mk
+include flow/rcu_bank_900.mk
+include flow/rcu_900.mk
 include tools/equiv.mk
 include tools/sim.mk
 include tools/flat.mk

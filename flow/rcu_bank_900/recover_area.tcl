@@ -1,0 +1,97 @@
+# With the FP32 max logic in it the bank would start over 54%, so logic gates that keep more than
+# 15% of the period in hand are taken down in drive, a step a round, before legalization. A gate goes back where
+# that left it under 10% of the period. Flip-flops, clock gates, ties and the lanes' critical
+# cones, which keep less, stay as they are.
+estimate_parasitics -placement
+set period [get_property [get_clocks clk] period]
+set keep [expr {0.15 * $period}]
+set least [expr {0.10 * $period}]
+
+proc drive_value {text} {
+  expr {double([string map {p .} [expr {[string index $text 0] eq "p" ? "0$text" : $text}]])}
+}
+
+proc barred {name} {
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $name]} { return 1 }
+  }
+  return 0
+}
+
+# the next smaller drive of the same kind and threshold
+proc smaller_cell {cell} {
+  set name [get_name $cell]
+  if {![regexp {^(.+)x([0-9p]+)(f?)_ASAP7_75t_(R|L|SL)$} $name -> kind drive fast vt]} { return "" }
+  set own [drive_value $drive]
+  set best ""
+  set best_drive 0.0
+  foreach other [sta::find_equiv_cells $cell] {
+    set other_name [get_name $other]
+    if {![regexp {^(.+)x([0-9p]+)(f?)_ASAP7_75t_(R|L|SL)$} $other_name -> other_kind other_drive other_fast other_vt]} continue
+    if {$other_kind ne $kind || $other_fast ne $fast || $other_vt ne $vt || [barred $other_name]} continue
+    set value [drive_value $other_drive]
+    if {$value < $own && $value > $best_drive} {
+      set best $other
+      set best_drive $value
+    }
+  }
+  return $best
+}
+
+proc worst_output_slack {inst} {
+  set worst ""
+  foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+    set slack [get_property $pin slack_max]
+    if {$slack eq "" || $slack > 1e20} continue
+    if {$worst eq "" || $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+
+# one drive down a round, until no gate keeps enough in hand
+proc recover_round {keep least} {
+  set changed {}
+  foreach inst [get_cells *] {
+    set cell [get_lib_cells -of_objects $inst]
+    if {$cell eq "" || [regexp {^(SDF|DFF|ICG|TAP|FILL|DECAP|TIE)} [get_name $cell]]} continue
+    set slack [worst_output_slack $inst]
+    if {$slack eq "" || $slack < $keep} continue
+    set target [smaller_cell $cell]
+    if {$target eq ""} continue
+    lappend changed [list [get_full_name $inst] [get_full_name $cell] [get_full_name $target] \
+      [expr {[get_property $cell area] - [get_property $target area]}]]
+  }
+  foreach change $changed {
+    lassign $change inst - target
+    replace_cell $inst $target
+  }
+
+  # gates whose slack fell too far take their cell back
+  set restored 0
+  set saved 0.0
+  foreach change $changed {
+    lassign $change inst cell - gain
+    set slack [worst_output_slack [get_cells $inst]]
+    if {$slack ne "" && $slack < $least} {
+      replace_cell $inst $cell
+      incr restored
+    } else {
+      set saved [expr {$saved + $gain}]
+    }
+  }
+  list [expr {[llength $changed] - $restored}] $restored $saved
+}
+
+set total_changed 0
+set total_restored 0
+set total_saved 0.0
+for {set round 0} {$round < 4} {incr round} {
+  lassign [recover_round $keep $least] changed restored saved
+  incr total_changed $changed
+  incr total_restored $restored
+  set total_saved [expr {$total_saved + $saved}]
+  if {$changed == 0} break
+}
+utl::info FLW 940 [format "Area recovery in %d rounds: %d drive steps down, %d put back, %.1f um2 saved; setup WNS %.1f ps." \
+  $round $total_changed $total_restored $total_saved [sta::worst_slack -max]]
+source [file dirname [info script]]/../rcu_bank/utilization.tcl
