@@ -26,6 +26,7 @@ foreach vt {RVT LVT SLVT} {
 }
 lappend libraries $kit/fakeregfile_64x64.lib $kit/fakeregfile_128x64.lib
 set sdc constraints/rcu_$mode.sdc
+if {[info exists ::env(SDC_$mode)] && $::env(SDC_$mode) ne ""} { set sdc $::env(SDC_$mode) }
 set inputs [list {*}$libraries $::env(BANK_NETLIST) $::env(TOP_NETLIST) $::env(TOP_SPEF) $::env(BANK_SPEF) $sdc]
 foreach file $inputs {
     if {![file readable $file]} { stop "missing $file" }
@@ -174,6 +175,14 @@ if {$hold_wns < 0} { fail "hold WNS [format %.2f $hold_wns]" }
 # bank port budgets of its sign-off, and the setup uncertainty of the constraints
 set period [get_property [get_clocks clk] period]
 set budgets [dict get {func {input 750 output 850} shift {input 5000 output 5500}} $mode]
+
+# budgets of single pin groups, as DIRECTION/GROUP BUDGET pairs, where a grade sets them apart
+set group_budgets {}
+if {[info exists ::env(GROUP_BUDGETS_$mode)]} { set group_budgets $::env(GROUP_BUDGETS_$mode) }
+proc budget_of {direction group} {
+    if {[dict exists $::group_budgets $direction/$group]} { return [dict get $::group_budgets $direction/$group] }
+    return [dict get $::budgets $direction]
+}
 set setup_uncertainty 40
 
 set out [open $reports/boundary.rpt w]
@@ -243,7 +252,7 @@ foreach bank $banks {
         }
         dict for {group figures} $groups {
             lassign $figures relative used pin
-            set margin [expr {[dict get $budgets $direction] - $used}]
+            set margin [expr {[budget_of $direction $group] - $used}]
             lappend budget_rows [list $bank $direction $group $relative $used $margin $pin]
             if {$margin < 0} { fail "$pin over its budget by [format %.2f [expr {-$margin}]] ps" }
         }
@@ -259,6 +268,7 @@ foreach row $budget_rows {
 }
 dict for {bank time} $clock_means { puts $out [format "mean clock arrival at the registers of %s: %.2f ps" $bank $time] }
 puts $out [format "budget %g ps in and %g ps out, period %g ps, setup uncertainty %g ps" [dict get $budgets input] [dict get $budgets output] $period $setup_uncertainty]
+dict for {key value} $group_budgets { puts $out [format "budget of %s: %g ps" $key $value] }
 close $out
 
 # summary
