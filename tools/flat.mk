@@ -5,6 +5,11 @@ FLAT_MODES ?= func shift
 FLAT_CORNERS ?= slow fast
 FLAT_THREADS ?= 4
 
+# a grade's constraints of each mode and budgets of single pin groups; empty for release 1.0's
+FLAT_SDC_func ?=
+FLAT_SDC_shift ?=
+FLAT_GROUP_BUDGETS_func ?=
+
 # final netlists and extracted parasitics, as each level's sign-off run wrote them
 FLAT_TOP_SIGNOFF ?= build/signoff/rcu
 FLAT_BANK_SIGNOFF ?= build/signoff/rcu_bank
@@ -19,6 +24,7 @@ flat-timing: scripts/flat_timing.tcl
 	  case $$corner in slow) tag=SS ;; fast) tag=FF ;; *) tag=TT ;; esac; \
 	  reports=$(FLAT)/$${mode}_$$corner; mkdir -p $$reports; \
 	  MODE=$$mode CORNER=$$corner REPORTS=$$reports \
+	  SDC_func='$(FLAT_SDC_func)' SDC_shift='$(FLAT_SDC_shift)' GROUP_BUDGETS_func='$(FLAT_GROUP_BUDGETS_func)' \
 	  TOP_NETLIST=$${TOP_NETLIST:-$(FLAT_TOP_SIGNOFF)/layout/final.v} \
 	  TOP_SPEF=$${TOP_SPEF:-$(FLAT_TOP_SIGNOFF)/parasitics/$$tag.spef} \
 	  BANK_NETLIST=$${BANK_NETLIST:-$(FLAT_BANK_SIGNOFF)/layout/final.v} \

@@ -35,12 +35,13 @@ simulate = mkdir -p $(dir $(1)) && $(SIMULATOR) sim $(SIM_FLAGS) $(2) --top $(3)
 xcheck:
 	@$(call simulate,$(SIM)/xcheck_rtl.log,$(SIM_RTL) tb/rcu_xcheck_tb.sv,rcu_xcheck_tb)
 
-# Give another bank netlist as XCHECK_BANK_NETLIST, not BANK_NETLIST: on a sub-make's command line
-# that would make the bank's synthesis rule a second recipe for the other netlist.
+# Give other netlists as XCHECK_BANK_NETLIST and XCHECK_TOP_NETLIST, not BANK_NETLIST and
+# TOP_NETLIST: on a sub-make's command line those would make a synthesis rule a second recipe.
 XCHECK_BANK_NETLIST ?= $(BANK_NETLIST)
+XCHECK_TOP_NETLIST ?= $(TOP_NETLIST)
 
-xcheck-netlist: $(TOP_NETLIST) $(XCHECK_BANK_NETLIST) $(SIM_CELLS)
-	@$(call simulate,$(SIM)/xcheck_netlist.log,-nospecify $(TOP_NETLIST) $(XCHECK_BANK_NETLIST) \
+xcheck-netlist: $(XCHECK_TOP_NETLIST) $(XCHECK_BANK_NETLIST) $(SIM_CELLS)
+	@$(call simulate,$(SIM)/xcheck_netlist.log,-nospecify $(XCHECK_TOP_NETLIST) $(XCHECK_BANK_NETLIST) \
 	  $(sort $(wildcard macros/*.sv)) $(SIM_CELLS) tb/rcu_xcheck_tb.sv,rcu_xcheck_tb)
 
 # the bank's stitched netlist after global placement, and its chains as the layout holds them
