@@ -12,11 +12,13 @@ include tools/equiv.mk
 include tools/sim.mk
 include tools/flat.mk
 include flow/handoff.mk
+include flow/handoff_900.mk
 
 JOBS ?= 4
 SIGNOFF := signoff run -j $(JOBS)
 
-.PHONY: help ci test-model bench-rtl bench-bank early-bank early-top floorplan-check model
+.PHONY: help ci test-model bench-rtl bench-bank bench-900 early-bank early-top early-bank-900 early-top-900 \
+  floorplan-check floorplan-check-900 model
 
 help:
 	@echo "make ci          checks run on every landing"
@@ -26,13 +28,15 @@ help:
 	@echo "make signoff     every level to GDS, the ECO, sign-off, the own checks and the hand-off views"
 	@echo "make flat-gds    assembly GDS before and after the ECO, and their XOR"
 	@echo "make handoff     hand-off views of both levels, before and after the ECO"
+	@echo "make signoff-900 the 900 MHz grade: both levels to GDS, sign-off, own checks and hand-off views"
 
 # checks on every landing
 # The bench runs go side by side. The flow's stages run one at a time, because its own make would
 # start the stages of one call together under a parallel parent.
 ci:
-	$(MAKE) -j 3 test-model bench-rtl bench-bank
+	$(MAKE) -j 4 test-model bench-rtl bench-bank bench-900
 	$(MAKE) bank-place bank-equiv early-bank early-top floorplan-check xcheck
+	$(MAKE) bank-900-place early-bank-900 early-top-900 floorplan-check-900
 
 test-model:
 	python3 -m pytest -q model scripts
@@ -42,6 +46,19 @@ bench-rtl:
 
 bench-bank:
 	$(SIGNOFF) signoff/rcu_bank.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_rcu_bank
+
+# the 900 MHz grade: its bench at 1.111 ns, its bank through placement and both levels' constraints
+bench-900: eco-tb eco-rtl
+	$(SIGNOFF) signoff/rcu_900.toml --only lock,design,bench --out build/signoff/ci_rcu_900
+
+early-bank-900: $(GRADE_BANK)/place.def
+	$(SIGNOFF) signoff/rcu_bank_900.toml --early $(GRADE_BANK)/place.def --out build/signoff/early_rcu_bank_900
+
+early-top-900: $(GRADE_TOP_NETLIST)
+	$(SIGNOFF) signoff/rcu_900.toml --early $(GRADE_TOP_NETLIST) --out build/signoff/early_rcu_900
+
+floorplan-check-900: $(GRADE_BANK)/place.def
+	python3 scripts/check_floorplan.py --level rcu_bank --def $(GRADE_BANK)/place.def --config $(GRADE_BANK_CONFIG)
 
 early-bank: $(BANK)/place.def
 	$(SIGNOFF) signoff/rcu_bank.toml --early $(BANK)/place.def --out build/signoff/early_rcu_bank
@@ -114,3 +131,38 @@ own-checks-eco:
 	$(MAKE) xcheck-netlist SIM=build/sim_eco XCHECK_BANK_NETLIST=build/eco/synth/rcu_bank.v
 	$(MAKE) scan-shift SIM=build/sim_eco SCAN_BANK_PLACED=$(abspath build/rcu_bank_eco/orfs/results/asap7/rcu_bank/base/6_final.odb) \
 	  SCAN_BANK_DEF=build/rcu_bank_eco/final/rcu_bank.def
+
+# The 900 MHz grade beside release 1.0: both levels to GDS, the sign-off command on each, the own
+# checks at the grade and its hand-off views. Outside CI.
+.PHONY: layouts-900 signoff-900 signoff-bank-900 signoff-top-900 own-checks-900
+
+layouts-900:
+	$(MAKE) bank-900-final bank-900-views bank-900-place bank-900-pictures
+	$(MAKE) top-900-final top-900-place
+
+signoff-900: layouts-900
+	$(MAKE) signoff-bank-900
+	$(MAKE) signoff-top-900
+	$(MAKE) own-checks-900
+	$(MAKE) handoff-900
+
+signoff-bank-900:
+	$(SIGNOFF) signoff/rcu_bank_900.toml $(RECORD)
+
+signoff-top-900:
+	$(SIGNOFF) signoff/rcu_900.toml $(RECORD)
+
+GRADE_SIM := build/sim_900
+GRADE_SIM_RTL = $(patsubst rtl/%,$(ECO)/rtl/%,$(sort $(wildcard rtl/*.sv))) $(sort $(wildcard macros/*.sv))
+
+own-checks-900: eco-rtl
+	python3 scripts/check_floorplan.py --level rcu_bank --def $(GRADE_BANK)/place.def --config $(GRADE_BANK_CONFIG)
+	python3 scripts/check_floorplan.py --level rcu --def $(GRADE_TOP)/place.def --config $(GRADE_TOP_CONFIG)
+	python3 scripts/vt_share.py $(GRADE_BANK)/final/rcu_bank.def $(GRADE_TOP)/final/rcu.def
+	$(MAKE) flat-timing FLAT=build/flat_900 FLAT_BANK_SIGNOFF=build/signoff/rcu_bank_900 FLAT_TOP_SIGNOFF=build/signoff/rcu_900 \
+	  FLAT_SDC_func=constraints/rcu_900_func.sdc 'FLAT_GROUP_BUDGETS_func=output/scan_out 790'
+	$(MAKE) xcheck SIM=$(GRADE_SIM) 'SIM_RTL=$(GRADE_SIM_RTL)'
+	$(MAKE) xcheck-netlist SIM=$(GRADE_SIM) XCHECK_TOP_NETLIST=$(GRADE_TOP_NETLIST) XCHECK_BANK_NETLIST=$(GRADE_BANK_NETLIST)
+	$(MAKE) scan-shift SIM=$(GRADE_SIM) SCAN_BANK_PLACED=$(abspath $(GRADE_BANK_RESULTS)/3_place.odb) \
+	  SCAN_BANK_DEF=$(GRADE_BANK)/place.def SCAN_TOP_PLACED=$(abspath $(GRADE_TOP_RESULTS)/3_place.odb) \
+	  SCAN_TOP_DEF=$(GRADE_TOP)/place.def SCAN_TOP_CONFIG=$(GRADE_TOP_CONFIG)
