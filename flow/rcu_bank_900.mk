@@ -98,3 +98,19 @@ $(GRADE_BANK_VIEW_FILES) &: $(GRADE_BANK_RESULTS)/6_final.odb flow/rcu_bank/view
 	    VIEW_SDC=$(abspath constraints/rcu_bank_900_views.sdc) VIEW_DIR=$(abspath $(GRADE_BANK_VIEWS)) \
 	    CORNERS=$$corner RUN_LOG_NAME_STEM=7_views_$$corner run) > $(GRADE_BANK)/views_$$corner.log 2>&1 || exit 1; \
 	done
+
+# worst slack of the lanes' stages and of the forwarding loop at each stage of the layout
+.PHONY: bank-900-paths
+GRADE_BANK_PATH_STAGES := 3_place 4_cts 5_1_grt 6_final
+
+bank-900-paths: $(GRADE_BANK)/path_groups.txt
+
+$(GRADE_BANK)/path_groups.txt: $(addprefix $(GRADE_BANK_RESULTS)/,$(addsuffix .odb,$(GRADE_BANK_PATH_STAGES))) flow/rcu_bank_900/path_groups.tcl
+	@rm -f $@.new
+	@for stage in $(GRADE_BANK_PATH_STAGES); do \
+	  $(call grade_bank_orfs,RUN_SCRIPT=$(abspath flow/rcu_bank_900/path_groups.tcl) RUN_LOG_NAME_STEM=paths_$$stage PATH_STAGE=$$stage run) \
+	    > $(GRADE_BANK)/paths_$$stage.log 2>&1 || { tail -5 $(GRADE_BANK)/paths_$$stage.log; exit 1; }; \
+	  sed -n '/^stage /,/^whole bank/p' $(GRADE_BANK)/paths_$$stage.log >> $@.new; \
+	done
+	@mv $@.new $@
+	@cat $@
