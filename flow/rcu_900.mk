@@ -91,3 +91,19 @@ $(GRADE_TOP)/place.png $(GRADE_TOP)/place_congestion.png &: $(GRADE_TOP)/place.d
 
 $(GRADE_TOP)/route.png: $(GRADE_TOP)/final/rcu.def flow/rcu/picture.tcl
 	$(call grade_top_picture,$<,$@,) > $(GRADE_TOP)/route_picture.log 2>&1
+
+# worst slack of the named path groups of the grade's top at each stage of the layout
+.PHONY: top-900-paths
+GRADE_TOP_PATH_STAGES := 3_place 4_cts 5_1_grt 6_final
+
+top-900-paths: $(GRADE_TOP)/path_groups.txt
+
+$(GRADE_TOP)/path_groups.txt: $(addprefix $(GRADE_TOP_RESULTS)/,$(addsuffix .odb,$(GRADE_TOP_PATH_STAGES))) flow/rcu_900/path_groups.tcl
+	@rm -f $@.new
+	@for stage in $(GRADE_TOP_PATH_STAGES); do \
+	  $(call grade_top_orfs,RUN_SCRIPT=$(abspath flow/rcu_900/path_groups.tcl) RUN_LOG_NAME_STEM=paths_$$stage PATH_STAGE=$$stage run) \
+	    > $(GRADE_TOP)/paths_$$stage.log 2>&1 || { tail -5 $(GRADE_TOP)/paths_$$stage.log; exit 1; }; \
+	  sed -n '/^stage /,/^whole top, hold/p' $(GRADE_TOP)/paths_$$stage.log | grep -v '^\[' >> $@.new; \
+	done
+	@mv $@.new $@
+	@cat $@
