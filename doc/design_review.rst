@@ -2,7 +2,7 @@
 Knickpoint-RCU design review
 =============================
 
-The plan of Knickpoint-RCU was reviewed before any design work, from the requirements and the plan alone, by working concrete cases through it step by step. Rows 1 to 11 come from the design review and rows 12 to 16 from a second review of the plan. Rows 17 to 19 are the cases worked through the three changes made for throughput after the first testbench runs. Rows 20 to 25 come from a review of those three changes and of the parked miss, made from the requirements and the changed specification alone. It found no fault in the ingress's choice of entries, the credits or the pacing beyond row 24, and none in the ordering of the park. Rows 26 to 32 come from a review of the late change to FP32 max, made from the requirements and the changed specification alone, and rows 33 and 34 from the Murphi message model of that change. Every fix is part of the Knickpoint-RCU specification and interface specification. The last column names the test, model or run that covers each fix and its result. Testbench results are those of the whole sign-off runs of both levels on commit ef1a0d2, in which every testbench run passes on the RTL and on the final netlists (run record Whole sign-off after the park), unless another run is named. Results of the late change come from its ECO's sign-off runs (run record Late change: FP32 max ECO).
+The plan of Knickpoint-RCU was reviewed before any design work, from the requirements and the plan alone, by working concrete cases through it step by step. Rows 1 to 11 come from the design review and rows 12 to 16 from a second review of the plan. Rows 17 to 19 are the cases worked through the three changes made for throughput after the first testbench runs. Rows 20 to 25 come from a review of those three changes and of the parked miss, made from the requirements and the changed specification alone. It found no fault in the ingress's choice of entries, the credits or the pacing beyond row 24, and none in the ordering of the park. Rows 26 to 32 come from a review of the late change to FP32 max, made from the requirements and the changed specification alone, and rows 33 and 34 from the Murphi message model of that change. Rows 35 to 37 come from a review of the 900 MHz speed grade, made from the requirements and the grade's plan alone, which recomputed the scaled slacks of about -78, -112 and +3 ps and found the port budgets, the SRAM timing, hold, the SLVT room, the IR-drop share, the probe cycles and the divided clock sound. Every fix is part of the Knickpoint-RCU specification and interface specification. The last column names the test, model or run that covers each fix and its result. Testbench results are those of the whole sign-off runs of both levels on commit ef1a0d2, in which every testbench run passes on the RTL and on the final netlists (run record Whole sign-off after the park), unless another run is named. Results of the late change come from its ECO's sign-off runs (run record Late change: FP32 max ECO).
 
 .. list-table::
    :header-rows: 1
@@ -183,3 +183,18 @@ The plan of Knickpoint-RCU was reviewed before any design work, from the require
      - low
      - The specification states that such a line frees its way like any drained line, so its last drain read records the free way for the parked miss.
      - The Murphi message model with FP32 max passes, and its seeded fault without that rule gave a deadlock (Murphi models of the bank, section Message model with FP32 max).
+   * - 35
+     - The bank cannot start at 54% once FP32 max is in its RTL. The frozen bank placed 5,258.0 of 9,770.4 um² (53.8%), which leaves 18.0 um² to 54%. The max logic adds about 21.5 um², which gives 54.04%, and synthesis at 1.111 ns can only add to it.
+     - medium
+     - The area budget of the Knickpoint-RCU specification, section Area budget of the grade's bank, recovers area outside the lanes' critical cones before detailed placement.
+     - The floorplan check on the grade's placed bank reads 53.97% (5,273.6 of 9,770.4 um²) after 17.0 um² recovered (run record 900 MHz grade).
+   * - 36
+     - No single output budget across the bank boundary closes at 1.111 ns. Release 1.0's flat timing gave the top's side of the outputs up to 839 ps and the bank's side of ``scan_out[1]`` about 275 ps, and the two share 1,071 ps. With 850 ps outside, ``scan_out[1]`` fails inside the bank by 54 ps, and with 275 ps inside, flat timing's budget test fails by 43 ps.
+     - medium
+     - The outputs are budgeted by pin group, with 850 ps outside for ``drain_req`` and ``out_*`` and 790 ps for ``scan_out`` (Knickpoint-RCU specification, section Partition port budgets at the grade).
+     - The bank is signed off at 1.111 ns with these budgets, and flat timing across both levels at 1.111 ns checks the budget margins (run record 900 MHz grade).
+   * - 37
+     - A throughput goal of 57.6 GB/s accepts one lost sector. With 5,999 sectors in the window of 3,000 cycles the testbench prints 57.60, which met that goal, while release 1.0's goal rejected the same case.
+     - low
+     - The locked goal is 57.605 GB/s, so only two sectors in every cycle (printed 57.61) meet it.
+     - The ``workload`` run at the grade measures 57.61 GB/s, with ``random_banks`` at 57.61 GB/s and a probe latency of 11 cycles, in the grade's testbench run through the sign-off command (run record 900 MHz grade).

@@ -119,6 +119,35 @@ ASAP7 has one set of extraction rules, so the sign-off command extracts each lev
 
 The SRAMs are abstract models characterized at a typical corner only, and the constraints give them twice the derate of the cells. Every timing and power figure that involves them, in the views and in this document, is therefore an estimate.
 
+Speed grade of 900 MHz
+----------------------
+
+The 900 MHz grade (``clk`` at 1.111 ns, ``aclk`` at 2.222 ns) is delivered as the levels ``rcu_bank_900`` and ``rcu_900``, whose modules keep the names ``rcu_bank`` and ``rcu``. ``make signoff-900`` builds both levels and signs them off, and ``make handoff-900`` collects their views in ``build/handoff_900/rcu_bank_900`` and ``build/handoff_900/rcu_900``. Each folder holds the views of the table above under the same file names: GDS, LEF, Liberty of the slow, typical and fast corners, SPEF of each corner from the sign-off run, netlist, and the SDC of the ``func`` and ``shift`` modes, with a ``SHA256SUMS`` file. The ``func`` SDC is the grade's, and the ``shift`` SDC is that of release 1.0. The top's views are timed with the grade's bank views. The unit's port budgets of section Port budgets hold at the grade in ns.
+
+The grade's bank is signed off with output budgets by pin group, because the chain ends leave it from flip-flops spread along its width.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank ports
+     - Mode
+     - Top's share of an input
+     - Top's share of an output
+   * - every port except ``scan_out``
+     - ``func``, 1.111 ns
+     - 750 ps
+     - 850 ps
+   * - ``scan_out``
+     - ``func``, 1.111 ns
+     -
+     - 790 ps
+   * - every port
+     - ``shift``, 10 ns
+     - 5 ns
+     - 5.5 ns
+
+The figures that set these shares are given in the Knickpoint-RCU specification, section Partition port budgets at the grade.
+
 Assembly GDS
 ============
 

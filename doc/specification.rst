@@ -724,3 +724,92 @@ Layout steps
 The ECO stage starts from the signed-off routed bank. The patched RTL is synthesized with the frozen bank's script and constraints, the changed registers' fan-in cones are brought into the database, the cells that still serve keep their places, and new cells are placed and legalized near their logic. The changed nets are then routed incrementally, setup and hold are repaired at the slow and fast corners, and fill, GDS and the bank's views for every corner are written. The top keeps its netlist and layout and takes the changed bank's views.
 
 The changed design is signed off like the frozen one. Each level has its own sign-off configuration with the same limits, a ``[frozen]`` table against the signed-off database and the ECO's own goals, and runs the patched testbench. Flat timing then runs across both levels on the changed bank's extracted parasitics, in every mode at the slow and fast corners, and must still meet the partition port budgets of section Partition port budgets. The flat GDS of the assembly is built before and after the ECO, and an XOR of the two must show differences only inside the four bank outlines.
+
+Speed grade of 900 MHz
+======================
+
+A faster speed grade of the unit runs ``clk`` at 1.111 ns (900 MHz) and ``aclk`` at 2.222 ns. ``aclk`` is still ``clk`` divided by two outside the unit, and the two clocks are timed as one synchronous system. The grade is signed off as two separate levels, each with a sign-off configuration and locked limits, while the modules keep their names. Its RTL is that of release 1.0 with the FP32 max change, taken from the ECO's patched copy of the RTL, so release 1.0 still builds from its sources. The flow variant of each level runs release 1.0's hooks with the grade's constraints in a separate build folder, and release 1.0's flow and databases are left untouched.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Sign-off configuration
+     - Build folder
+     - ``func`` constraints
+   * - ``rcu_bank_900``
+     - ``rcu_bank``
+     - ``signoff/rcu_bank_900.toml``
+     - ``build/rcu_bank_900``
+     - ``constraints/rcu_bank_900_func.sdc``
+   * - ``rcu_900``
+     - ``rcu``
+     - ``signoff/rcu_900.toml``
+     - ``build/rcu_900``
+     - ``constraints/rcu_900_func.sdc``
+
+The cycle latencies, the outlines and die areas, the pin sides and pin plan, the macro places, the SRAMs and the scan chains are those of release 1.0. So are the modes, with ``shift`` at 100 MHz under release 1.0's shift constraints, the slow, typical and fast corners, OCV of 5% with 10% on the SRAMs' typical-only view, and the uncertainty of 40 ps for setup and 10 ps for hold. The routing layers and the IR-drop split of 1% in the bank and 2% at the top do not change either. The starting utilization of the bank stays 54%, SLVT cells are at most 35% of the cells at every level, and the plain channels are at most 12 um wide.
+
+The port budgets of the unit stay in ns, because they are wire delays to the crossbar, the data array and the register master.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget outside the unit
+   * - ``req0_*``, ``req1_*``, ``probe_*``, ``rst_n``, ``arst_n``
+     - ``clk`` (``aclk`` for ``arst_n``)
+     - 600 ps of 1,111 ps
+   * - ``drain_*``
+     - ``clk``
+     - 450 ps of 1,111 ps
+   * - ``s_axi_*``
+     - ``aclk``
+     - 1.1 ns of 2.222 ns
+
+Throughput and probe latency at the grade
+-----------------------------------------
+
+Two sectors of 32 bytes per 1.111 ns cycle give 57.606 GB/s. The locked goal of the ``workload`` run is 57.605 GB/s, so a single lost sector in the measured window (printed as 57.60) fails it. The first beat of a probe must leave within 12 cycles. The latency in cycles is that of release 1.0, which measures 11 cycles.
+
+Partition port budgets at the grade
+-----------------------------------
+
+In release 1.0's flat timing the top's side of the bank outputs took at most 839 ps, on ``drain_req`` and the output data of the west banks, whose paths run through the drain unit's arbitration and staging logic. The bank's side of ``scan_out[1]`` took about 275 ps, because each chain ends at a flip-flop in its strip of the bank while all ``scan_out`` pins lie at the centre of the pin edge. At 1.111 ns the two sides share 1,071 ps, the period less the setup uncertainty of 40 ps, and no single output budget serves every pin. With 850 ps outside the bank, ``scan_out[1]`` fails inside it by about 54 ps. With 275 ps inside, the top's side of the drain outputs fails by about 43 ps. The outputs are therefore budgeted by pin group. Inputs keep 750 ps outside, which leaves the bank 321 ps from the pin to the bank input register at the pin. The minimum delays stay 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin group
+     - Outside the bank
+     - Inside the bank
+   * - ``drain_req``, ``out_*``, ``credit_return``, ``evt_discard`` (all outputs except ``scan_out``)
+     - 850 ps
+     - 221 ps
+   * - ``scan_out``
+     - 790 ps
+     - 281 ps
+   * - inputs
+     - 750 ps
+     - 321 ps
+
+The bank's ``func`` constraints and its sign-off configuration state these budgets. Flat timing across both levels at 1.111 ns proves them, with the ``scan_out`` group held to its 790 ps (run record 900 MHz grade). The ``shift`` mode keeps 5 ns of each input and 5.5 ns of each output outside the bank. Placing the last flip-flop of each chain beside its ``scan_out`` pin was the alternative, and it was not taken.
+
+Area budget of the grade's bank
+-------------------------------
+
+The frozen bank started at 53.8%, with 5,258.0 of the 9,770.4 um² of free core that the floorplan check counts. With the FP32 max logic and synthesis at 1.111 ns, the grade's bank came to 54.1% (5,290.5 um²) at its first placement. Two steps bring it back within 54%:
+
+#. The list of barred cells (``DONT_USE_CELLS``) is set before the gate sizing of the floorplan step, because that sizing runs before any stage reads the list. In release 1.0's bank the sizing put in 382 barred RVT XOR2 and XNOR2 cells and 2,308 xp cells, of which 232 and 1,367 stayed to the final layout. This step does not change the area by itself.
+#. After global placement and the electrical repair, each logic gate whose worst setup slack exceeds 15% of the period is taken one drive strength down. Flip-flops, clock gates and ties are excluded. The step is repeated in rounds, at most four, and stops when no gate qualifies. A gate whose slack then falls under 10% of the period takes its cell back. The paths of the lanes' critical cones keep less than 15% and are not touched.
+
+The first run took 1,534 drive steps down in four rounds, put 13 back and saved 17.0 um². The bank therefore starts at 53.97% (5,273.6 of 9,770.4 um²), which the floorplan check passes (run record 900 MHz grade).
+
+Timing closure at the grade
+---------------------------
+
+The named paths were read from the first placement: adder stage 1 to stage 2, the A1 operand select and max select into stage 1, the loop of SRAM read, add, forwarding and write, the west inputs, and ``drain_ready`` into the drain prefetch register. Synthesis at 1.111 ns and the flow's repair by sizing and by threshold voltage, chosen by slack, closed them with SLVT cells at about 3% of each level. Neither useful skew nor an RTL change was needed. The slacks and cell shares are given in the run record 900 MHz grade.
+
+The grade's top repairs hold to a margin of 10 ps, that of the bank's flow. Release 1.0's top repaired hold to 5 ps and kept +1.75 ps on the register port's write data at the fast corner.
