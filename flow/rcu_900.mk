@@ -98,7 +98,7 @@ GRADE_TOP_PATH_STAGES := 3_place 4_cts 5_1_grt 6_final
 
 top-900-paths: $(GRADE_TOP)/path_groups.txt
 
-$(GRADE_TOP)/path_groups.txt: $(addprefix $(GRADE_TOP_RESULTS)/,$(addsuffix .odb,$(GRADE_TOP_PATH_STAGES))) flow/rcu_900/path_groups.tcl
+$(GRADE_TOP)/path_groups.txt: $(addprefix $(GRADE_TOP_RESULTS)/,$(addsuffix .odb,$(GRADE_TOP_PATH_STAGES))) flow/rcu_900/path_groups.tcl flow/stage_paths.tcl
 	@rm -f $@.new
 	@for stage in $(GRADE_TOP_PATH_STAGES); do \
 	  $(call grade_top_orfs,RUN_SCRIPT=$(abspath flow/rcu_900/path_groups.tcl) RUN_LOG_NAME_STEM=paths_$$stage PATH_STAGE=$$stage run) \

@@ -105,12 +105,12 @@ GRADE_BANK_PATH_STAGES := 3_place 4_cts 5_1_grt 6_final
 
 bank-900-paths: $(GRADE_BANK)/path_groups.txt
 
-$(GRADE_BANK)/path_groups.txt: $(addprefix $(GRADE_BANK_RESULTS)/,$(addsuffix .odb,$(GRADE_BANK_PATH_STAGES))) flow/rcu_bank_900/path_groups.tcl
+$(GRADE_BANK)/path_groups.txt: $(addprefix $(GRADE_BANK_RESULTS)/,$(addsuffix .odb,$(GRADE_BANK_PATH_STAGES))) flow/rcu_bank_900/path_groups.tcl flow/stage_paths.tcl
 	@rm -f $@.new
 	@for stage in $(GRADE_BANK_PATH_STAGES); do \
 	  $(call grade_bank_orfs,RUN_SCRIPT=$(abspath flow/rcu_bank_900/path_groups.tcl) RUN_LOG_NAME_STEM=paths_$$stage PATH_STAGE=$$stage run) \
 	    > $(GRADE_BANK)/paths_$$stage.log 2>&1 || { tail -5 $(GRADE_BANK)/paths_$$stage.log; exit 1; }; \
-	  sed -n '/^stage /,/^whole bank/p' $(GRADE_BANK)/paths_$$stage.log >> $@.new; \
+	  sed -n '/^stage /,/^whole bank/p' $(GRADE_BANK)/paths_$$stage.log | grep -v '^\[' >> $@.new; \
 	done
 	@mv $@.new $@
 	@cat $@

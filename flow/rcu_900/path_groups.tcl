@@ -1,38 +1,11 @@
-# Worst slack of the grade top's named path groups at one stage: the west inputs, drain_ready into
-# the drain unit, and the register port, whose write data had the least hold in release 1.0.
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(PATH_STAGE).odb $::env(PATH_STAGE).sdc
-source $::env(LAYER_PARASITICS_FILE)
-set spef $::env(RESULTS_DIR)/$::env(PATH_STAGE).spef
-if {[file exists $spef]} {
-  foreach scene [lmap scene [sta::scenes] { $scene name }] { read_spef -corner $scene $spef }
-  set wires extracted
-} elseif {$::env(PATH_STAGE) eq "5_1_grt"} {
-  estimate_parasitics -global_routing
-  set wires "global routes"
-} else {
-  estimate_parasitics -placement
-  set wires placement
-}
-if {$::env(PATH_STAGE) ne "3_place"} { set_propagated_clock [all_clocks] }
+# Worst slack of the grade top's west inputs, drain_ready paths and register port at one stage.
+# The register port's write data had the least hold in release 1.0.
+source [file dirname [info script]]/../stage_paths.tcl
 
-proc worst {label side scene args} {
-  set paths [find_timing_paths -path_delay $side -sort_by_slack -group_path_count 1 -scene $scene {*}$args]
-  if {![llength $paths]} {
-    puts [format "%-40s no path" $label]
-    return
-  }
-  set path [lindex $paths 0]
-  puts [format "%-40s %8.1f ps  %s -> %s" $label [expr {[$path slack] * 1e12}] \
-    [get_full_name [$path startpoint]] [get_full_name [$path pin]]]
-}
-
-set west [get_ports -filter "direction == input" {req0_* req1_* probe_*}]
-set axi [get_ports -filter "direction == input" s_axi_*]
 puts "stage $::env(PATH_STAGE), wires from $wires"
-worst "west inputs, setup, slow" max slow -from $west
+worst "west inputs, setup, slow" max slow -from [get_ports -filter "direction == input" {req0_* req1_* probe_*}]
 worst "drain_ready, setup, slow" max slow -from [get_ports drain_ready]
-worst "register port inputs, hold, fast" min fast -from $axi
+worst "register port inputs, hold, fast" min fast -from [get_ports -filter "direction == input" s_axi_*]
 worst "register port write data, hold, fast" min fast -from [get_ports s_axi_wdata*]
 worst "whole top, setup, slow" max slow
 worst "whole top, hold, fast" min fast

@@ -1,7 +1,7 @@
 # With the FP32 max logic in it the bank would start over 54%, so logic gates that keep more than
-# 15% of the period in hand are taken down in drive, a step a round, before legalization. A gate goes back where
-# that left it under 10% of the period. Flip-flops, clock gates, ties and the lanes' critical
-# cones, which keep less, stay as they are.
+# 15% of the period in hand are taken down in drive before legalization, a step a round for up to
+# four rounds. A gate goes back where that left it under 10% of the period. Flip-flops, clock
+# gates, ties and the lanes' critical cones, which keep less, stay as they are.
 estimate_parasitics -placement
 set period [get_property [get_clocks clk] period]
 set keep [expr {0.15 * $period}]
@@ -48,7 +48,7 @@ proc worst_output_slack {inst} {
   return $worst
 }
 
-# one drive down a round, until no gate keeps enough in hand
+# one drive down a round
 proc recover_round {keep least} {
   set changed {}
   foreach inst [get_cells *] {
