@@ -146,10 +146,11 @@ signoff-900: layouts-900
 	$(MAKE) own-checks-900
 	$(MAKE) handoff-900
 
-signoff-bank-900:
+# both levels run the patched testbench and RTL
+signoff-bank-900: eco-rtl eco-tb
 	$(SIGNOFF) signoff/rcu_bank_900.toml $(RECORD)
 
-signoff-top-900:
+signoff-top-900: eco-rtl eco-tb
 	$(SIGNOFF) signoff/rcu_900.toml $(RECORD)
 
 GRADE_SIM := build/sim_900
