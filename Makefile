@@ -137,7 +137,7 @@ own-checks-eco:
 .PHONY: layouts-900 signoff-900 signoff-bank-900 signoff-top-900 own-checks-900
 
 layouts-900:
-	$(MAKE) bank-900-final bank-900-views bank-900-place bank-900-pictures
+	$(MAKE) bank-900-final bank-900-views bank-900-place
 	$(MAKE) top-900-final top-900-place
 
 signoff-900: layouts-900
