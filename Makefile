@@ -18,7 +18,7 @@ JOBS ?= 4
 SIGNOFF := signoff run -j $(JOBS)
 
 .PHONY: help ci test-model bench-rtl bench-bank bench-900 early-bank early-top early-bank-900 early-top-900 \
-  floorplan-check floorplan-check-900 model
+  bank-900-equiv floorplan-check floorplan-check-900 model
 
 help:
 	@echo "make ci          checks run on every landing"
@@ -36,7 +36,7 @@ help:
 ci:
 	$(MAKE) -j 4 test-model bench-rtl bench-bank bench-900
 	$(MAKE) bank-place bank-equiv early-bank early-top floorplan-check xcheck
-	$(MAKE) bank-900-place early-bank-900 early-top-900 floorplan-check-900
+	$(MAKE) bank-900-place bank-900-equiv early-bank-900 early-top-900 floorplan-check-900
 
 test-model:
 	python3 -m pytest -q model scripts
@@ -56,6 +56,12 @@ early-bank-900: $(GRADE_BANK)/place.def
 
 early-top-900: $(GRADE_TOP_NETLIST)
 	$(SIGNOFF) signoff/rcu_900.toml --early $(GRADE_TOP_NETLIST) --out build/signoff/early_rcu_900
+
+# the grade's placed bank against the patched RTL
+bank-900-equiv: $(GRADE_BANK)/place.def eco-rtl
+	$(MAKE) bank-equiv EQUIV_BANK=$(shell realpath -m build)/equiv/rcu_bank_900 \
+	  EQUIV_BANK_PLACED=$(GRADE_BANK_RESULTS)/3_place.odb EQUIV_BANK_STAGES=$(GRADE_BANK)/synth/stages \
+	  'BANK_RTL=$(GRADE_BANK_RTL)'
 
 floorplan-check-900: $(GRADE_BANK)/place.def
 	python3 scripts/check_floorplan.py --level rcu_bank --def $(GRADE_BANK)/place.def --config $(GRADE_BANK_CONFIG)
