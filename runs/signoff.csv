@@ -15,22 +15,6 @@ rcu,setup_slack_ns,0.142098
 rcu,synth_cells,17883
 rcu,timed_endpoints,30386
 rcu,wire_length_um,522890
-rcu_bank,bench_cycles,5173
-rcu_bank,bench_probe_latency_cycles,11
-rcu_bank,bench_random_throughput_gbps,51.2
-rcu_bank,bench_throughput_gbps,51.2
-rcu_bank,cell_area_um2,5763.26
-rcu_bank,core_area_um2,11531.6
-rcu_bank,die_area_um2,11798.1
-rcu_bank,excepted_endpoints,0
-rcu_bank,exceptions,2
-rcu_bank,hold_slack_ns,0.009813
-rcu_bank,period_ns,1.25
-rcu_bank,power_mw,35.2991
-rcu_bank,setup_slack_ns,0.061227
-rcu_bank,synth_cells,27254
-rcu_bank,timed_endpoints,36120
-rcu_bank,wire_length_um,170971
 rcu-eco,bench_cycles,5173
 rcu-eco,bench_probe_latency_cycles,11
 rcu-eco,bench_random_throughput_gbps,51.2
@@ -47,6 +31,38 @@ rcu-eco,setup_slack_ns,0.142098
 rcu-eco,synth_cells,17883
 rcu-eco,timed_endpoints,30386
 rcu-eco,wire_length_um,522890
+rcu_900,bench_cycles,5173
+rcu_900,bench_probe_latency_cycles,11
+rcu_900,bench_random_throughput_gbps,57.61
+rcu_900,bench_throughput_gbps,57.61
+rcu_900,cell_area_um2,5432.92
+rcu_900,core_area_um2,18822
+rcu_900,die_area_um2,69150.3
+rcu_900,excepted_endpoints,0
+rcu_900,exceptions,2
+rcu_900,hold_slack_ns,0.008858
+rcu_900,period_ns,1.111
+rcu_900,power_mw,193.593
+rcu_900,setup_slack_ns,0.052107
+rcu_900,synth_cells,17857
+rcu_900,timed_endpoints,30386
+rcu_900,wire_length_um,530281
+rcu_bank,bench_cycles,5173
+rcu_bank,bench_probe_latency_cycles,11
+rcu_bank,bench_random_throughput_gbps,51.2
+rcu_bank,bench_throughput_gbps,51.2
+rcu_bank,cell_area_um2,5763.26
+rcu_bank,core_area_um2,11531.6
+rcu_bank,die_area_um2,11798.1
+rcu_bank,excepted_endpoints,0
+rcu_bank,exceptions,2
+rcu_bank,hold_slack_ns,0.009813
+rcu_bank,period_ns,1.25
+rcu_bank,power_mw,35.2991
+rcu_bank,setup_slack_ns,0.061227
+rcu_bank,synth_cells,27254
+rcu_bank,timed_endpoints,36120
+rcu_bank,wire_length_um,170971
 rcu_bank-eco,bench_cycles,5173
 rcu_bank-eco,bench_probe_latency_cycles,11
 rcu_bank-eco,bench_random_throughput_gbps,51.2
@@ -63,3 +79,19 @@ rcu_bank-eco,setup_slack_ns,0.027393
 rcu_bank-eco,synth_cells,27515
 rcu_bank-eco,timed_endpoints,36120
 rcu_bank-eco,wire_length_um,173058
+rcu_bank_900,bench_cycles,5173
+rcu_bank_900,bench_probe_latency_cycles,11
+rcu_bank_900,bench_random_throughput_gbps,57.61
+rcu_bank_900,bench_throughput_gbps,57.61
+rcu_bank_900,cell_area_um2,5830.26
+rcu_bank_900,core_area_um2,11531.6
+rcu_bank_900,die_area_um2,11798.1
+rcu_bank_900,excepted_endpoints,0
+rcu_bank_900,exceptions,2
+rcu_bank_900,hold_slack_ns,0.008227
+rcu_bank_900,period_ns,1.111
+rcu_bank_900,power_mw,38.7338
+rcu_bank_900,setup_slack_ns,0.01917
+rcu_bank_900,synth_cells,27388
+rcu_bank_900,timed_endpoints,36120
+rcu_bank_900,wire_length_um,179743
