@@ -2,7 +2,7 @@
 Runs
 ====
 
-Each row is one run of the layout flow. Setup WNS is at the slow corner and hold WNS at the fast one. Bank r8 and top r6 are the layouts of the RTL changed for throughput, with the bank widened to 3,400 sites; their figures are the flow's own on extracted wires until the sign-off runs give theirs. Placement figures use ideal clocks; later stages use the propagated tree, estimated wires up to global routing and extracted wires after detailed routing. Overflow counts global-routing tracks over the capacity left after the 0.25 layer adjustment. DRC is the detailed router's count. Area is standard-cell area without fill and taps. Commit is the first commit that holds the run's scripts; runs r1 to r6 of the bank and r1 to r4 of the top were made on scripts committed with the run that followed them. A record of each run that decided something is listed below the table.
+Each row is one run of the layout flow. Setup WNS is at the slow corner and hold WNS at the fast one. Runs g1 of the bank and the top are the 900 MHz grade at 1.111 ns, whose slack counts against that period. Bank r8 and top r6 are the layouts of the RTL changed for throughput, with the bank widened to 3,400 sites; their figures are the flow's own on extracted wires until the sign-off runs give theirs. Placement figures use ideal clocks; later stages use the propagated tree, estimated wires up to global routing and extracted wires after detailed routing. Overflow counts global-routing tracks over the capacity left after the 0.25 layer adjustment. DRC is the detailed router's count. Area is standard-cell area without fill and taps. Commit is the first commit that holds the run's scripts; runs r1 to r6 of the bank and r1 to r4 of the top were made on scripts committed with the run that followed them. A record of each run that decided something is listed below the table.
 
 .. list-table::
    :header-rows: 1
@@ -249,6 +249,28 @@ Each row is one run of the layout flow. Setup WNS is at the slow corner and hold
      - 0
      - 5,787
      - 33,158
+   * - bank g1
+     - ``rcu_bank_900``
+     - 9d73cad
+     - final
+     - +19.2 (sign-off)
+     - 0
+     - +8.2 (sign-off)
+     - 4 on 4 edges
+     - 0
+     - 5,830
+     - 33,608
+   * - top g1
+     - ``rcu_900``
+     - 9d73cad
+     - final
+     - +52.1 (sign-off)
+     - 0
+     - +8.9 (sign-off)
+     - 32 on 32 edges
+     - 0
+     - 5,433
+     - 36,077
 
 Records
 =======
@@ -266,3 +288,5 @@ Records
 - Throughput at its cause
 - Whole sign-off after the park
 - Late change: FP32 max ECO
+- Release 1.0 rebuilt in one call
+- 900 MHz grade
