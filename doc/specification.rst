@@ -795,7 +795,29 @@ In release 1.0's flat timing the top's side of the bank outputs took at most 839
      - 750 ps
      - 321 ps
 
-The bank's ``func`` constraints and its sign-off configuration state these budgets. Flat timing across both levels at 1.111 ns proves them, with the ``scan_out`` group held to its 790 ps (run record 900 MHz grade). The ``shift`` mode keeps 5 ns of each input and 5.5 ns of each output outside the bank. Placing the last flip-flop of each chain beside its ``scan_out`` pin was the alternative, and it was not taken.
+The bank's ``func`` constraints and its sign-off configuration state these budgets. Flat timing across both levels at 1.111 ns proves them on the grade's routed levels, with the ``scan_out`` group held to its 790 ps, and measures the top's side of each group at the slow corner as follows (run record 900 MHz grade).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin group
+     - Worst pin
+     - Top's side
+     - Margin
+   * - ``scan_out``
+     - ``scan_out[7]`` of ``u_bank3``
+     - 765.6 ps
+     - +24.4 ps
+   * - other outputs
+     - ``out_valid`` of ``u_bank2``
+     - 783.7 ps
+     - +66.3 ps
+   * - inputs
+     - ``in_mask[4]`` of ``u_bank1``
+     - 664.0 ps
+     - +86.0 ps
+
+The top's side of a chain end runs to the unit's ``scan_out`` port or to the next bank's chain input and takes up to 765.6 ps, so the 790 ps outside serves the top as well as the bank. The ``shift`` mode keeps 5 ns of each input and 5.5 ns of each output outside the bank. Placing the last flip-flop of each chain beside its ``scan_out`` pin was the alternative, and it was not taken.
 
 Area budget of the grade's bank
 -------------------------------
