@@ -198,6 +198,20 @@ Release runs
 
 The ``record`` check passed 18 of 18 items at both levels, and ``lock`` compared the 12 locked files at both.
 
+Release 1.0 from the same checkout
+==================================
+
+``make signoff JOBS=4`` ran in the same clone of commit 9d73cad, with the locked files beside it, from 13:53 to 17:01 (3 h 7 min, exit 0), beside the grade's run and its release runs. It rebuilt release 1.0 from its own sources and gave its verdicts:
+
+::
+
+    SIGNOFF PASS rcu_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rcu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS rcu_bank-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF OPEN rcu-eco (not signed off): 30 passed; open: frozen; not applicable: antenna, rebuilt, faults
+
+``lock`` and ``record`` passed at all four levels, and every own check passed with release 1.0's figures (run record Release 1.0 rebuilt in one call): flat timing of the ECO'd assembly at +26.74 ps setup and +1.78 ps hold, the checksums of the top's files ``OK``, and the XOR with 23 layers different, none outside the bank outlines. The mended chain traces ran without an ignored error, no target got a second recipe, and 44 hand-off files were written.
+
 Not covered by this run
 =======================
 
