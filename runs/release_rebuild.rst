@@ -97,11 +97,7 @@ An earlier run of this commit had shown three faults in the own checks, which th
 XOR2 and XNOR2 arcs at the fast corner
 --------------------------------------
 
-The bank's flow prints 22 warnings STA-1122, one for each RVT ``XOR2x1``, ``XOR2x2``, ``XNOR2x1`` and ``XNOR2x2`` that a stage loads (four at the floorplan and at global placement, two at each later stage):
-
-::
-
-    [WARNING STA-1122] asap7sc7p5t_SIMPLE_RVT_FF_nldm_250407/XOR2x2_ASAP7_75t_R A to Y: the linked cell has no such group, so it is passed by.
+The bank's flow prints 22 warnings of the timer of its placer and router, one for each RVT ``XOR2x1``, ``XOR2x2``, ``XNOR2x1`` and ``XNOR2x2`` of the fast library that a stage loads (four at the floorplan and at global placement, two at each later stage), each saying that a group of timing arcs from A to Y of the fast view has no partner in the linked cell and is passed by (Team tools, section XOR2 and XNOR2 arcs at the fast corner).
 
 The slow view of these cells times A to Y by two conditional groups, positive unate with B low and negative unate with B high. The fast view has the same two groups and a third, unconditional non-unate one between them. Every stage of the flow loads the slow and the fast corner in one session and links the slow view, so the third group has no partner and is left out, and the fast corner is timed by the two conditional groups with the fast view's delays. The sign-off command reads one corner a session, so its fast corner links the fast view alone and times all three groups. The timer's edges of the XOR2x2 cell ``_28084_`` of the released bank, read in a flow session and in a session with the fast corner alone, are:
 
