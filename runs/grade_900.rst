@@ -215,4 +215,4 @@ Release 1.0 from the same checkout
 Not covered by this run
 =======================
 
-Every figure that involves the SRAMs rests on their typical-only models and is an estimate. The grade's bank was not given a bench of its own beyond the top's, as at 800 MHz. The testbench's clock runs at 1.112 ns, because its half period rounds to the picosecond of its time unit, against the 1.111 ns that the constraints sign off. Its throughput counts sectors per cycle and is given at 1.111 ns.
+DRC ran on the sign-off command's sample of windows, 36 of the bank's 133 and 145 of the top's 722, and passed there. Every figure that involves the SRAMs rests on their typical-only models and is an estimate. The grade's bank was not given a bench of its own beyond the top's, as at 800 MHz. The testbench's clock runs at 1.112 ns, because its half period rounds to the picosecond of its time unit, against the 1.111 ns that the constraints sign off. Its throughput counts sectors per cycle and is given at 1.111 ns.
