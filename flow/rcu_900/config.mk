@@ -11,3 +11,13 @@ export PRE_FLOORPLAN_TCL = $(GRADE_TOP_FLOW)/pre_floorplan.tcl
 # Hold is repaired to the bank's 10 ps, since release 1.0's 5 ps left the register port's write
 # data at +1.75 ps at the fast corner.
 export HOLD_SLACK_MARGIN = 10
+
+# Spare gate groups, two rows along the spine, placed after the grid and before the other cells.
+# The register block's group sits under the north channel and the drain unit's between its SRAM
+# pairs.
+export RCU_SPARE_CELLS   = INVx2 INVx2 NAND2x1 NAND2x1 NOR2x1 NOR2x1 AOI22x1 OAI22x1 AND2x2 OR2x2 BUFx2
+export RCU_SPARE_TIE     = TIELOx1
+export RCU_SPARE_COLUMNS = 15
+export RCU_SPARE_ROWS    = 0.25 0.75
+export RCU_SPARE_MAX_GAP = 30
+export POST_PDN_TCL      = $(GRADE_TOP_FLOW)/post_pdn.tcl
