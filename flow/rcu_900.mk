@@ -32,7 +32,7 @@ $(eval $(call top_stamp,$(GRADE_TOP)/stamps/synth,$(TOP_RTL) $(GRADE_TOP_SDC) to
 $(eval $(call top_stamp,$(GRADE_TOP)/stamps/floorplan,$(GRADE_TOP_NETLIST) $(GRADE_TOP_SDC) $(TOP_CONFIG) $(GRADE_TOP_CONFIG) $(GRADE_TOP_FLOOR_HOOKS) $(GRADE_TOP_BANK_FILES) tools/tools.mk,$(shell $(PLACER) --version),$(GRADE_TOP_NETLIST)))
 $(eval $(call top_stamp,$(GRADE_TOP)/stamps/place,$(GRADE_TOP)/stamps/floorplan $(TOP_PLACE_HOOKS),,$(GRADE_TOP_RESULTS)/2_floorplan.odb))
 $(eval $(call top_stamp,$(GRADE_TOP)/stamps/cts,$(GRADE_TOP)/stamps/place $(TOP_CTS_HOOKS),,$(GRADE_TOP_RESULTS)/3_place.odb))
-$(eval $(call top_stamp,$(GRADE_TOP)/stamps/grt,$(GRADE_TOP)/stamps/cts $(TOP_GRT_HOOKS),,$(GRADE_TOP_RESULTS)/4_cts.odb))
+$(eval $(call top_stamp,$(GRADE_TOP)/stamps/grt,$(GRADE_TOP)/stamps/cts $(TOP_GRT_HOOKS) flow/rcu_900/pre_global_route.tcl,,$(GRADE_TOP_RESULTS)/4_cts.odb))
 $(eval $(call top_stamp,$(GRADE_TOP)/stamps/route,$(GRADE_TOP)/stamps/grt $(TOP_ROUTE_HOOKS),,$(GRADE_TOP_RESULTS)/5_1_grt.odb))
 $(eval $(call top_stamp,$(GRADE_TOP)/stamps/eco,$(GRADE_TOP)/stamps/route $(TOP_ECO_HOOKS),,$(GRADE_TOP_RESULTS)/5_3_fillcell.odb))
 $(eval $(call top_stamp,$(GRADE_TOP)/stamps/final,$(GRADE_TOP)/stamps/eco $(TOP_FINAL_HOOKS) $(GRADE_TOP_BANK_GDS),,$(GRADE_TOP_RESULTS)/5_4_eco.odb))

@@ -21,3 +21,6 @@ export RCU_SPARE_COLUMNS = 15
 export RCU_SPARE_ROWS    = 0.25 0.75
 export RCU_SPARE_MAX_GAP = 30
 export POST_PDN_TCL      = $(GRADE_TOP_FLOW)/post_pdn.tcl
+
+# global route, with the grade's SRAM lead aim
+export PRE_GLOBAL_ROUTE_TCL = $(GRADE_TOP_FLOW)/pre_global_route.tcl
