@@ -24,3 +24,8 @@ export POST_PDN_TCL      = $(GRADE_TOP_FLOW)/post_pdn.tcl
 
 # global route, with the grade's SRAM lead aim
 export PRE_GLOBAL_ROUTE_TCL = $(GRADE_TOP_FLOW)/pre_global_route.tcl
+
+# Global placement aims the routes at 90% of the adjusted capacity where it swells cells, since the
+# clock tree and the repairs that follow add demand: aimed at 100%, the global route ended 1 to 2
+# tracks over on 34 edges, on the spine's long repeater rows and at the channel mouths.
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9
