@@ -13,6 +13,7 @@ include tools/sim.mk
 include tools/flat.mk
 include flow/handoff.mk
 include flow/handoff_900.mk
+include flow/rcu_900_metal.mk
 
 JOBS ?= 4
 SIGNOFF := signoff run -j $(JOBS)

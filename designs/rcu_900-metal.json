@@ -1,0 +1,90 @@
+{
+ "top": "rcu",
+ "files": [
+  "build/metal/rtl/rcu_fp32_add.sv",
+  "build/metal/rtl/rcu_sram_128x64.sv",
+  "build/metal/rtl/rcu_bank_queue.sv",
+  "build/metal/rtl/rcu_bank_tags.sv",
+  "build/metal/rtl/rcu_bank_pipe.sv",
+  "build/metal/rtl/rcu_bank.sv",
+  "build/metal/rtl/rcu_sram_64x64.sv",
+  "build/metal/rtl/rcu_ingress.sv",
+  "build/metal/rtl/rcu_drain.sv",
+  "build/metal/rtl/rcu_regs.sv",
+  "build/metal/rtl/rcu.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "clk",
+   "period_ns": 1.111,
+   "target_ns": 1.111
+  },
+  {
+   "port": "aclk",
+   "period_ns": 2.222,
+   "target_ns": 2.222
+  }
+ ],
+ "reset": {
+  "port": "rst_n",
+  "active": "low",
+  "sync": true
+ },
+ "more_resets": [
+  {
+   "port": "arst_n",
+   "active": "low",
+   "sync": true
+  }
+ ],
+ "bench": {
+  "top": "rcu_tb",
+  "files": [
+   "build/metal/tb/rcu_tb_pkg.sv",
+   "build/metal/tb/rcu_tb.sv"
+  ],
+  "inc": [],
+  "data": [
+   "tests/cases/fp32_add_vectors.hex",
+   "tests/cases/fp32_max_vectors.hex"
+  ],
+  "seconds": 40,
+  "plusargs": [
+   "+test=workload +seed=1",
+   "+test=random_banks +seed=2",
+   "+test=probe +seed=3",
+   "+test=hazards +seed=4",
+   "+test=set_thrash +seed=5",
+   "+test=age_hot +seed=6",
+   "+test=backpressure +seed=7",
+   "+test=opcodes+opcode_change +seed=8",
+   "+test=axi +seed=9",
+   "+test=resets +seed=10",
+   "+test=fp_special+max_values +seed=11",
+   "+test=model_cases +seed=12"
+  ]
+ },
+ "spec": "doc/interface.rst",
+ "model": "model/rcu_model.py",
+ "macros": [
+  "fakeregfile_128x64",
+  "fakeregfile_64x64",
+  "rcu_bank"
+ ],
+ "platform": "asap7",
+ "flow": {
+  "config": "flow/rcu_900/config.mk",
+  "sdc": [
+   "constraints/rcu_900_flow.sdc"
+  ]
+ },
+ "goal": {
+  "figure": "bench_throughput_gbps",
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}
