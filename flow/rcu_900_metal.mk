@@ -53,3 +53,45 @@ $(eval $(call stamp,$(METAL)/stamps/synth,$(METAL)/stamps/rtl_sources $(GRADE_TO
 $(METAL_NETLIST): $(METAL)/stamps/synth
 	@mkdir -p $(@D)
 	@$(call synthesize,rcu,$(@D),$(GRADE_TOP_SDC),$(METAL_TOP_RTL)) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+
+# the change, found on the signed-off top's netlist: one spare gate in front of one pin
+METAL_TOP := build/rcu_900_metal
+METAL_RESULTS := $(METAL_TOP)/orfs/results/asap7/rcu/base
+METAL_REPORTS := $(METAL_TOP)/orfs/reports/asap7/rcu/base
+METAL_PLAN := $(METAL_TOP)/change.txt
+METAL_LIBERTY = $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,$(foreach vt,RVT LVT SLVT,'asap7sc7p5t_*_$(vt)_SS_nldm_*.lib*') \
+  fakeregfile_64x64.lib) $(GRADE_BANK_VIEWS)/rcu_bank_slow.lib
+METAL_SPARES = $(addsuffix _ASAP7_75t_R,$(shell sed -n 's/^export RCU_SPARE_CELLS *= *//p' $(GRADE_TOP_CONFIG)))
+
+.PHONY: metal-plan metal-layout metal-final
+metal-plan: $(METAL_PLAN)
+metal-layout: $(METAL_RESULTS)/5_route.odb
+metal-final: $(METAL_TOP)/final/rcu.def $(METAL_TOP)/final/rcu.gds $(METAL_TOP)/final/rcu.v
+
+$(METAL_PLAN): $(GRADE_TOP_RESULTS)/6_final.v $(METAL_NETLIST) $(GRADE_BANK_VIEWS)/rcu_bank_slow.lib \
+  flow/rcu_900_metal/find_change.py $(GRADE_TOP_CONFIG)
+	@mkdir -p $(@D)
+	python3 flow/rcu_900_metal/find_change.py --routed $(GRADE_TOP_RESULTS)/6_final.v --patched $(METAL_NETLIST) \
+	  --liberty $(METAL_LIBERTY) --spares $(METAL_SPARES) --out $@.new > $(METAL_TOP)/change.log 2>&1 \
+	  || { cat $(METAL_TOP)/change.log; exit 1; }
+	@cat $(METAL_TOP)/change.log
+	@mv $@.new $@
+
+# The signed-off database is read as it stands, by its absolute path, so that its own rules are
+# never asked to rebuild it from here.
+METAL_START := $(abspath $(GRADE_TOP_RESULTS))
+metal_orfs = $(call orfs,$(GRADE_TOP_CONFIG),$(GRADE_TOP_NETLIST),$(METAL_TOP)/orfs,$(GRADE_TOP_ARGS) $(1))
+
+$(METAL_RESULTS)/5_route.odb: $(METAL_PLAN) $(METAL_START)/6_final.odb $(METAL_START)/6_final.sdc flow/rcu_900_metal/metal_eco.tcl
+	@mkdir -p $(METAL_TOP)
+	@$(call metal_orfs,RUN_SCRIPT=$(abspath flow/rcu_900_metal/metal_eco.tcl) RUN_LOG_NAME_STEM=5_4_metal \
+	  METAL_START_ODB=$(METAL_START)/6_final.odb METAL_START_SDC=$(METAL_START)/6_final.sdc \
+	  METAL_PLAN=$(abspath $(METAL_PLAN)) run) > $(METAL_TOP)/metal.log 2>&1 || { tail -20 $(METAL_TOP)/metal.log; exit 1; }
+	@grep -h 'FLW-096[35]' $(METAL_TOP)/metal.log
+
+$(METAL_RESULTS)/6_final.odb: $(METAL_RESULTS)/5_route.odb
+	@$(call metal_orfs,do-finish do-gds) > $(METAL_TOP)/final.log 2>&1 || { tail -20 $(METAL_TOP)/final.log; exit 1; }
+
+$(METAL_TOP)/final/rcu.def $(METAL_TOP)/final/rcu.gds $(METAL_TOP)/final/rcu.v &: $(METAL_RESULTS)/6_final.odb
+	@mkdir -p $(@D)
+	$(foreach kind,def gds v,cp $(METAL_RESULTS)/6_final.$(kind) $(METAL_TOP)/final/rcu.$(kind);)
