@@ -29,7 +29,8 @@ help:
 	@echo "make signoff     every level to GDS, the ECO, sign-off, the own checks and the hand-off views"
 	@echo "make flat-gds    assembly GDS before and after the ECO, and their XOR"
 	@echo "make handoff     hand-off views of both levels, before and after the ECO"
-	@echo "make signoff-900 the 900 MHz grade: both levels to GDS, sign-off, own checks and hand-off views"
+	@echo "make signoff-900 the 900 MHz grade: both levels to GDS, the metal-only change of its top, sign-off,"
+	@echo "                 own checks and hand-off views"
 
 # checks on every landing
 # The bench runs go side by side. The flow's stages run one at a time, because its own make would
@@ -140,8 +141,9 @@ own-checks-eco:
 	  SCAN_BANK_DEF=build/rcu_bank_eco/final/rcu_bank.def
 
 # The 900 MHz grade beside release 1.0: both levels to GDS, the sign-off command on each, the own
-# checks at the grade and its hand-off views. Outside CI.
-.PHONY: layouts-900 signoff-900 signoff-bank-900 signoff-top-900 own-checks-900
+# checks at the grade and its hand-off views, then the metal-only change of the top on its
+# signed-off layout, with its own sign-off, checks and views. Outside CI.
+.PHONY: layouts-900 signoff-900 signoff-bank-900 signoff-top-900 own-checks-900 signoff-metal signoff-top-metal
 
 layouts-900:
 	$(MAKE) bank-900-final bank-900-views bank-900-place
@@ -152,6 +154,7 @@ signoff-900: layouts-900
 	$(MAKE) signoff-top-900
 	$(MAKE) own-checks-900
 	$(MAKE) handoff-900
+	$(MAKE) signoff-metal
 
 # both levels run the patched testbench and RTL
 signoff-bank-900: eco-rtl eco-tb
@@ -159,6 +162,20 @@ signoff-bank-900: eco-rtl eco-tb
 
 signoff-top-900: eco-rtl eco-tb
 	$(SIGNOFF) signoff/rcu_900.toml $(RECORD)
+	sha256sum $(GRADE_TOP_SIGNED_FILES) > build/signoff/rcu_900_files.sha256
+
+# the grade top's files that its signed-off run judged, which the metal-only change reads and keeps
+GRADE_TOP_SIGNED_FILES := $(GRADE_TOP)/synth/rcu.v $(GRADE_TOP)/final/rcu.def $(GRADE_TOP)/final/rcu.gds \
+  $(GRADE_TOP_RESULTS)/6_final.odb $(GRADE_TOP)/place.def
+
+signoff-metal:
+	$(MAKE) metal-final
+	$(MAKE) signoff-top-metal
+	$(MAKE) own-checks-metal
+	$(MAKE) handoff-metal
+
+signoff-top-metal: metal-rtl metal-tb metal-synth
+	$(SIGNOFF) signoff/rcu_900-metal.toml $(RECORD)
 
 GRADE_SIM := build/sim_900
 GRADE_SIM_RTL = $(patsubst rtl/%,$(ECO)/rtl/%,$(sort $(wildcard rtl/*.sv))) $(sort $(wildcard macros/*.sv))
@@ -166,6 +183,8 @@ GRADE_SIM_RTL = $(patsubst rtl/%,$(ECO)/rtl/%,$(sort $(wildcard rtl/*.sv))) $(so
 own-checks-900: eco-rtl
 	python3 scripts/check_floorplan.py --level rcu_bank --def $(GRADE_BANK)/place.def --config $(GRADE_BANK_CONFIG)
 	python3 scripts/check_floorplan.py --level rcu --def $(GRADE_TOP)/place.def --config $(GRADE_TOP_CONFIG)
+	python3 scripts/check_spares.py --def $(GRADE_TOP)/place.def --config $(GRADE_TOP_CONFIG)
+	python3 scripts/check_spares.py --def $(GRADE_TOP)/final/rcu.def --config $(GRADE_TOP_CONFIG)
 	python3 scripts/vt_share.py $(GRADE_BANK)/final/rcu_bank.def $(GRADE_TOP)/final/rcu.def
 	$(MAKE) flat-timing FLAT=build/flat_900 FLAT_BANK_SIGNOFF=build/signoff/rcu_bank_900 FLAT_TOP_SIGNOFF=build/signoff/rcu_900 \
 	  FLAT_SDC_func=constraints/rcu_900_func.sdc 'FLAT_GROUP_BUDGETS_func=output/scan_out 790'

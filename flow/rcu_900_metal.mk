@@ -95,3 +95,98 @@ $(METAL_RESULTS)/6_final.odb: $(METAL_RESULTS)/5_route.odb
 $(METAL_TOP)/final/rcu.def $(METAL_TOP)/final/rcu.gds $(METAL_TOP)/final/rcu.v &: $(METAL_RESULTS)/6_final.odb
 	@mkdir -p $(@D)
 	$(foreach kind,def gds v,cp $(METAL_RESULTS)/6_final.$(kind) $(METAL_TOP)/final/rcu.$(kind);)
+
+# Assembly GDS before and after the change, both with the grade bank's own GDS, and their XOR: the
+# change may differ only on metal and via layers, and only outside the bank outlines.
+METAL_FLAT := $(METAL_TOP)/flat
+METAL_XOR_LAYERS := (M[1-9]|V[1-8]) .*
+METAL_FLAT_INPUTS := $(abspath $(GRADE_TOP)/final/rcu.gds $(GRADE_TOP)/final/rcu.def $(METAL_TOP)/final/rcu.gds \
+  $(GRADE_BANK)/final/rcu_bank.gds $(GRADE_BANK)/final/rcu_bank.def $(GRADE_BANK_VIEWS)/rcu_bank.lef)
+
+.PHONY: metal-xor
+metal-xor: $(METAL_FLAT)/xor.txt
+
+$(METAL_FLAT)/rcu_900.gds: $(abspath $(GRADE_TOP)/final/rcu.gds $(GRADE_BANK)/final/rcu_bank.gds) scripts/flat_gds.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/flat_gds.py --top $(word 1,$^) --bank $(word 2,$^) --out $@ > $(@:.gds=.log) 2>&1 \
+	  || { cat $(@:.gds=.log); rm -f $@; exit 1; }
+
+$(METAL_FLAT)/rcu_900-metal.gds: $(abspath $(METAL_TOP)/final/rcu.gds $(GRADE_BANK)/final/rcu_bank.gds) scripts/flat_gds.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/flat_gds.py --top $(word 1,$^) --bank $(word 2,$^) --out $@ > $(@:.gds=.log) 2>&1 \
+	  || { cat $(@:.gds=.log); rm -f $@; exit 1; }
+
+# A failed XOR leaves its report as xor.txt.new and no xor.txt.
+$(METAL_FLAT)/xor.txt: $(METAL_FLAT)/rcu_900.gds $(METAL_FLAT)/rcu_900-metal.gds $(METAL_FLAT_INPUTS) scripts/gds_xor.py
+	$(PYTHON_EXE) scripts/gds_xor.py --top-def $(abspath $(GRADE_TOP)/final/rcu.def) \
+	  --bank-lef $(abspath $(GRADE_BANK_VIEWS)/rcu_bank.lef) --bank-def $(abspath $(GRADE_BANK)/final/rcu_bank.def) \
+	  --layers $(FLAT_LAYERS) --outside-on '$(METAL_XOR_LAYERS)' --diff-gds $(METAL_FLAT)/xor.gds \
+	  --report $@.new $(METAL_FLAT)/rcu_900.gds $(METAL_FLAT)/rcu_900-metal.gds
+	@mv $@.new $@
+
+# own checks of the changed top, with the grade's bank and budgets
+METAL_SIM := build/sim_metal
+METAL_USED = $(shell sed -n 's/^spares used: //p' $(METAL_REPORTS)/5_4_metal_changes.txt)
+
+.PHONY: own-checks-metal
+own-checks-metal: metal-rtl
+	sha256sum --check build/signoff/rcu_900_files.sha256
+	python3 scripts/check_floorplan.py --level rcu --def $(METAL_TOP)/final/rcu.def --config $(GRADE_TOP_CONFIG)
+	test -n "$(METAL_USED)"
+	python3 scripts/check_spares.py --def $(METAL_TOP)/final/rcu.def --config $(GRADE_TOP_CONFIG) $(addprefix --used ,$(METAL_USED))
+	python3 scripts/vt_share.py $(GRADE_BANK)/final/rcu_bank.def $(METAL_TOP)/final/rcu.def
+	$(MAKE) flat-timing FLAT=build/flat_metal FLAT_BANK_SIGNOFF=build/signoff/rcu_bank_900 FLAT_TOP_SIGNOFF=build/signoff/rcu_900-metal \
+	  FLAT_SDC_func=constraints/rcu_900_func.sdc 'FLAT_GROUP_BUDGETS_func=output/scan_out 790'
+	$(MAKE) xcheck-netlist SIM=$(METAL_SIM) XCHECK_TOP_NETLIST=$(METAL_TOP)/final/rcu.v XCHECK_BANK_NETLIST=$(GRADE_BANK_NETLIST)
+	$(MAKE) scan-shift SIM=$(METAL_SIM) SCAN_BANK_PLACED=$(abspath $(GRADE_BANK_RESULTS)/3_place.odb) \
+	  SCAN_BANK_DEF=$(GRADE_BANK)/place.def SCAN_TOP_PLACED=$(abspath $(METAL_RESULTS)/6_final.odb) \
+	  SCAN_TOP_DEF=$(METAL_TOP)/final/rcu.def SCAN_TOP_CONFIG=$(GRADE_TOP_CONFIG)
+	$(MAKE) metal-xor
+
+# hand-off views after the change, in a list of their own
+METAL_HANDOFF := $(GRADE_HANDOFF)/rcu_900-metal
+METAL_HANDOFF_INPUTS :=
+METAL_HANDOFF_FILES :=
+
+define metal_handoff_copy
+$(METAL_HANDOFF)/$(1): $(abspath $(2))
+	@mkdir -p $$(@D)
+	cp $(abspath $(2)) $$@
+METAL_HANDOFF_INPUTS += $(abspath $(2))
+METAL_HANDOFF_FILES += $(METAL_HANDOFF)/$(1)
+endef
+
+$(eval $(call metal_handoff_copy,rcu.gds,$(METAL_TOP)/final/rcu.gds))
+$(eval $(call metal_handoff_copy,rcu.v,$(METAL_TOP)/final/rcu.v))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call metal_handoff_copy,rcu_$(corner).spef,$(HANDOFF_SIGNOFF)/rcu_900-metal/parasitics/$(HANDOFF_SPEF_$(corner)).spef)))
+$(eval $(call metal_handoff_copy,rcu_func.sdc,constraints/rcu_900_func.sdc))
+$(eval $(call metal_handoff_copy,rcu_shift.sdc,constraints/rcu_shift.sdc))
+
+METAL_VIEW_INPUTS := $(abspath $(METAL_RESULTS)/6_final.odb $(METAL_RESULTS)/6_final.spef \
+  $(addprefix $(GRADE_BANK_VIEWS)/,rcu_bank.lef rcu_bank_slow.lib rcu_bank_typical.lib rcu_bank_fast.lib))
+METAL_VIEW_FILES := $(addprefix $(METAL_HANDOFF)/,rcu.lef rcu_slow.lib rcu_typical.lib rcu_fast.lib)
+METAL_HANDOFF_INPUTS += $(METAL_VIEW_INPUTS)
+METAL_HANDOFF_FILES += $(METAL_VIEW_FILES)
+
+$(METAL_VIEW_FILES) &: $(METAL_VIEW_INPUTS) flow/rcu/views.tcl constraints/rcu_900_views.sdc
+	@mkdir -p $(METAL_HANDOFF)
+	@start=$$(date +%s); for corner in $(HANDOFF_CORNERS); do \
+	  $(call orfs,$(GRADE_TOP_CONFIG),$(GRADE_TOP_NETLIST),$(METAL_TOP)/views,RUN_SCRIPT=$(abspath flow/rcu/views.tcl) \
+	    RCU_BANK_VIEWS=$(abspath $(GRADE_BANK_VIEWS)) 'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(RCU_FIFO_LIB) $(abspath $(GRADE_BANK_VIEWS))/rcu_bank_typical.lib' \
+	    VIEW_ODB=$(abspath $(METAL_RESULTS)/6_final.odb) VIEW_SPEF=$(abspath $(METAL_RESULTS)/6_final.spef) \
+	    VIEW_SDC=$(abspath constraints/rcu_900_views.sdc) VIEW_DIR=$(abspath $(METAL_HANDOFF)) \
+	    CORNERS=$$corner RUN_LOG_NAME_STEM=views_$$corner run) > $(METAL_HANDOFF)/views_$$corner.log 2>&1 \
+	    || { tail -20 $(METAL_HANDOFF)/views_$$corner.log; exit 1; }; \
+	done; echo "rcu_900-metal views $$(( $$(date +%s) - start )) s"
+
+$(METAL_HANDOFF)/SHA256SUMS: FORCE
+	@cd $(@D) && sha256sum $(sort $(notdir $(METAL_HANDOFF_FILES))) > SHA256SUMS.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: handoff-metal handoff-metal-files
+handoff-metal:
+	@$(call check_inputs,handoff-metal,$(METAL_HANDOFF_INPUTS))
+	@start=$$(date +%s); $(MAKE) --no-print-directory handoff-metal-files && $(MAKE) --no-print-directory $(METAL_HANDOFF)/SHA256SUMS \
+	  && echo "handoff-metal $$(( $$(date +%s) - start )) s: $(words $(METAL_HANDOFF_FILES)) files in $(METAL_HANDOFF)"
+
+handoff-metal-files: $(METAL_HANDOFF_FILES)

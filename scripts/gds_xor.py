@@ -1,6 +1,8 @@
 """XOR of two layouts of the assembly, layer by layer, judged against the banks' outlines.
 
 Exits 1 when a difference lies outside every bank outline, and with --expect-same on any difference.
+With --outside-on, the change is one of the top alone: it exits 1 when a difference lies inside a
+bank outline or on a layer whose name the pattern does not match.
 """
 import argparse
 import re
@@ -125,6 +127,8 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--expect-same", action="store_true",
                         help="fail on any difference, also inside the bank outlines")
+    parser.add_argument("--outside-on", metavar="REGEX",
+                        help="differences must lie outside every bank outline, on layers whose name matches")
     args = parser.parse_args()
 
     # bank outlines in the top, in microns
@@ -166,6 +170,8 @@ def main():
     infos = {(i.layer, i.datatype) for layout in (before, after) for i in layout.layer_infos()}
     rows = []
     outside = []
+    inside = []
+    other_layers = []
     all_differences = db.Region()
     text_marks = db.Region()
     for key in sorted(infos):
@@ -185,6 +191,9 @@ def main():
             shapes.append((owner(box), box))
             text_marks.insert(db.Box(x - 200, y - 200, x + 200, y + 200))
         outside += [(key, box) for name, box in shapes if name is None]
+        inside += [(key, box) for name, box in shapes if name is not None]
+        if args.outside_on and not re.fullmatch(args.outside_on, names.get(key, "")):
+            other_layers.append(key)
         rows.append((key, difference.count(), len(changed_texts), shapes))
 
     with open(args.report, "w") as report:
@@ -206,7 +215,18 @@ def main():
             report.write(f"  {key[0]}/{key[1]} {name}: {count} shapes, {text_count} labels, "
                          f"within {box_text(total)}, in {', '.join(banks)}\n")
 
-        if outside:
+        if args.outside_on:
+            failed = bool(inside or other_layers)
+            if inside:
+                report.write(f"\nFAIL: {len(inside)} differences lie inside a bank outline:\n")
+                for key, box in inside[:LISTED]:
+                    report.write(f"  {key[0]}/{key[1]} {box_text(box)}\n")
+            if other_layers:
+                report.write(f"\nFAIL: layers other than {args.outside_on} differ: "
+                             f"{', '.join(f'{k[0]}/{k[1]} {names.get(k, chr(63))}' for k in other_layers)}\n")
+            if not failed:
+                report.write(f"\nPASS: every difference lies outside the bank outlines, on {args.outside_on}.\n")
+        elif outside:
             report.write(f"\nFAIL: {len(outside)} differences lie outside every bank outline:\n")
             for key, box in outside[:LISTED]:
                 report.write(f"  {key[0]}/{key[1]} {box_text(box)}\n")
@@ -241,7 +261,10 @@ def main():
         cell.shapes(picture.layer(2, 0)).insert(text_marks)
         picture.write(args.diff_gds)
 
-    print(f"{args.report}: {len(rows)} layers differ, {len(outside)} differences outside the bank outlines")
+    print(f"{args.report}: {len(rows)} layers differ, {len(outside)} differences outside the bank outlines, "
+          f"{len(inside)} inside")
+    if args.outside_on:
+        sys.exit(1 if inside or other_layers else 0)
     sys.exit(1 if outside or (rows and args.expect_same) else 0)
 
 
