@@ -18,8 +18,8 @@ include flow/rcu_900_metal.mk
 JOBS ?= 4
 SIGNOFF := signoff run -j $(JOBS)
 
-.PHONY: help ci test-model bench-rtl bench-bank bench-900 early-bank early-top early-bank-900 early-top-900 \
-  bank-900-equiv floorplan-check floorplan-check-900 model
+.PHONY: help ci test-model bench-rtl bench-bank bench-900 bench-metal early-bank early-top early-bank-900 early-top-900 \
+  bank-900-equiv floorplan-check floorplan-check-900 spares-check-900 model
 
 help:
 	@echo "make ci          checks run on every landing"
@@ -36,9 +36,10 @@ help:
 # The bench runs go side by side. The flow's stages run one at a time, because its own make would
 # start the stages of one call together under a parallel parent.
 ci:
-	$(MAKE) -j 4 test-model bench-rtl bench-bank bench-900
+	$(MAKE) -j 4 test-model test-metal-model bench-rtl bench-bank bench-900 bench-metal
 	$(MAKE) bank-place bank-equiv early-bank early-top floorplan-check xcheck
 	$(MAKE) bank-900-place bank-900-equiv early-bank-900 early-top-900 floorplan-check-900
+	$(MAKE) spares-check-900
 
 test-model:
 	python3 -m pytest -q model scripts
@@ -52,6 +53,16 @@ bench-bank:
 # the 900 MHz grade: its bench at 1.111 ns, its bank through placement and both levels' constraints
 bench-900: eco-tb eco-rtl
 	$(SIGNOFF) signoff/rcu_900.toml --only lock,design,bench --out build/signoff/ci_rcu_900
+
+# the metal-only change's patched testbench on its patched RTL
+bench-metal: metal-tb metal-rtl
+	$(SIGNOFF) signoff/rcu_900-metal.toml --only lock,design,bench --out build/signoff/ci_rcu_900_metal
+
+# the grade's top placed with its spare groups, which needs the grade's bank to its views
+spares-check-900:
+	$(MAKE) bank-900-final bank-900-views
+	$(MAKE) top-900-place
+	python3 scripts/check_spares.py --def $(GRADE_TOP)/place.def --config $(GRADE_TOP_CONFIG)
 
 early-bank-900: $(GRADE_BANK)/place.def
 	$(SIGNOFF) signoff/rcu_bank_900.toml --early $(GRADE_BANK)/place.def --out build/signoff/early_rcu_bank_900

@@ -26,7 +26,7 @@ top-900-cts: $(GRADE_TOP_RESULTS)/4_cts.odb
 top-900-grt: $(GRADE_TOP_RESULTS)/5_1_grt.odb
 top-900-route: $(GRADE_TOP_RESULTS)/5_3_fillcell.odb
 top-900-eco: $(GRADE_TOP_RESULTS)/5_4_eco.odb
-top-900-final: $(GRADE_TOP)/final/rcu.def $(GRADE_TOP)/final/rcu.gds $(GRADE_TOP)/route.png
+top-900-final: $(GRADE_TOP)/final/rcu.def $(GRADE_TOP)/final/rcu.gds $(GRADE_TOP)/route.png $(GRADE_TOP)/spares.png
 
 $(eval $(call top_stamp,$(GRADE_TOP)/stamps/synth,$(TOP_RTL) $(GRADE_TOP_SDC) tools/synth.tcl,$(shell $(SYNTHESIZER) --version)))
 $(eval $(call top_stamp,$(GRADE_TOP)/stamps/floorplan,$(GRADE_TOP_NETLIST) $(GRADE_TOP_SDC) $(TOP_CONFIG) $(GRADE_TOP_CONFIG) $(GRADE_TOP_FLOOR_HOOKS) $(GRADE_TOP_BANK_FILES) tools/tools.mk,$(shell $(PLACER) --version),$(GRADE_TOP_NETLIST)))
@@ -108,3 +108,16 @@ $(GRADE_TOP)/path_groups.txt: $(addprefix $(GRADE_TOP_RESULTS)/,$(addsuffix .odb
 	done
 	@mv $@.new $@
 	@cat $@
+
+# the placed top with its spare groups marked, and crosses on the gcell edges that the global
+# route left over the adjusted capacity
+$(GRADE_TOP)/overflow.txt: $(GRADE_TOP_RESULTS)/5_1_grt.odb
+	sed -n 's/.*bbox = (\([0-9.]*\), \([0-9.]*\)) - (\([0-9.]*\), \([0-9.]*\)).*/\1 \2 \3 \4/p' \
+	  $(GRADE_TOP_REPORTS)/congestion.rpt | awk '{ printf "%.2f %.2f\n", ($$1 + $$3) / 2, ($$2 + $$4) / 2 }' > $@
+
+spare_picture = QT_QPA_PLATFORM=offscreen RCU_PICTURE_LEFS="$(GRADE_TOP_PICTURE_LEFS)" RCU_PICTURE_DEF=$(abspath $(1)) \
+  RCU_PICTURE_PNG=$(abspath $(2)) $(3) openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/rcu_900/picture_spares.tcl
+
+$(GRADE_TOP)/spares.png: $(GRADE_TOP)/place.def $(GRADE_TOP)/overflow.txt flow/rcu_900/picture_spares.tcl
+	$(call spare_picture,$<,$@,RCU_PICTURE_USED= RCU_PICTURE_MARKS=$(abspath $(GRADE_TOP)/overflow.txt)) \
+	  > $(GRADE_TOP)/spares_picture.log 2>&1

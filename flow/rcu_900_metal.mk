@@ -66,7 +66,7 @@ METAL_SPARES = $(addsuffix _ASAP7_75t_R,$(shell sed -n 's/^export RCU_SPARE_CELL
 .PHONY: metal-plan metal-layout metal-final
 metal-plan: $(METAL_PLAN)
 metal-layout: $(METAL_RESULTS)/5_route.odb
-metal-final: $(METAL_TOP)/final/rcu.def $(METAL_TOP)/final/rcu.gds $(METAL_TOP)/final/rcu.v
+metal-final: $(METAL_TOP)/final/rcu.def $(METAL_TOP)/final/rcu.gds $(METAL_TOP)/final/rcu.v metal-pictures
 
 $(METAL_PLAN): $(GRADE_TOP_RESULTS)/6_final.v $(METAL_NETLIST) $(GRADE_BANK_VIEWS)/rcu_bank_slow.lib \
   flow/rcu_900_metal/find_change.py $(GRADE_TOP_CONFIG)
@@ -190,3 +190,13 @@ handoff-metal:
 	  && echo "handoff-metal $$(( $$(date +%s) - start )) s: $(words $(METAL_HANDOFF_FILES)) files in $(METAL_HANDOFF)"
 
 handoff-metal-files: $(METAL_HANDOFF_FILES)
+
+# pictures of the changed top: its layout, and its cells with the spare groups and the used gates
+.PHONY: metal-pictures
+metal-pictures: $(METAL_TOP)/route.png $(METAL_TOP)/spares.png
+
+$(METAL_TOP)/route.png: $(METAL_TOP)/final/rcu.def flow/rcu/picture.tcl
+	$(call grade_top_picture,$<,$@,) > $(METAL_TOP)/route_picture.log 2>&1
+
+$(METAL_TOP)/spares.png: $(METAL_TOP)/final/rcu.def flow/rcu_900/picture_spares.tcl
+	$(call spare_picture,$<,$@,RCU_PICTURE_USED="$(METAL_USED)") > $(METAL_TOP)/spares_picture.log 2>&1
