@@ -132,5 +132,31 @@ if {[llength $added] || $removed || [llength $moved]} {
   utl::error FLW 966 "The metal change altered cells, see $reports/5_4_metal_changes.txt."
 }
 
+# the changed registers' paths on extracted wires, at each corner on its own
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $results/5_4_metal.spef
+set_propagated_clock [all_clocks]
+set out [open $reports/5_4_metal_paths.rpt w]
+foreach scene [lmap scene [sta::scenes] { $scene name }] {
+  read_spef -corner $scene $results/5_4_metal.spef
+}
+set plan [open $::env(METAL_PLAN)]
+while {[gets $plan line] >= 0} {
+  if {[lindex $line 0] ne "change"} continue
+  set pin [get_pins [lindex $line 1]/D]
+  foreach scene [lmap scene [sta::scenes] { $scene name }] {
+    foreach side {max min} {
+      set path [lindex [find_timing_paths -to $pin -path_delay $side -corner $scene] 0]
+      set slack [get_property $path slack]
+      puts $out [format "%s %s %s: %.1f ps from %s" [lindex $line 1] $scene [dict get {max setup min hold} $side] \
+        $slack [get_full_name [get_property $path startpoint]]]
+      utl::info FLW 967 [format "%s, %s at %s: %.1f ps." [lindex $line 1] [dict get {max setup min hold} $side] $scene $slack]
+    }
+  }
+}
+close $plan
+close $out
+
 orfs_write_db $results/5_route.odb
 orfs_write_sdc $results/5_route.sdc
