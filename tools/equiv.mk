@@ -49,3 +49,37 @@ bank-equiv: $(EQUIV_BANK)/in/ref.v $(EQUIV_BANK)/in/netlist.v tools/equiv/rcu_ba
 	  if [ $$status -ne 0 ] || ! grep -q 'Verdict: EQUIVALENT' eqcheck.out; then \
 	    echo "FAIL: bank equivalence (exit $$status), see $(EQUIV_BANK)/eqcheck.out"; exit 1; fi; \
 	  echo "PASS: bank equivalence"
+
+# The grade top after its metal-only change against the patched RTL, with the banks and the FIFO
+# SRAMs as boxes compared at their pins. Two clocks, so the rule on control inputs is off.
+.PHONY: metal-equiv
+EQUIV_METAL := $(shell realpath -m build)/equiv/rcu_900_metal
+EQUIV_METAL_RTL ?= $(METAL_TOP_RTL)
+EQUIV_METAL_ODB ?= build/rcu_900_metal/orfs/results/asap7/rcu/base/6_final.odb
+EQUIV_METAL_STAGES ?= build/metal/synth/stages
+EQUIV_TOP_LIBS := $(filter-out %/$(EQUIV_BANK_SRAM).lib,$(EQUIV_LIBS)) $(EQUIV_LIB_DIR)/fakeregfile_64x64.lib
+
+$(EQUIV_METAL)/in/ref.v: build/metal/stamps/rtl tools/equiv.mk
+	@mkdir -p $(@D)
+	$(SYNTHESIZER) ref --top rcu $(addprefix --lib ,$(EQUIV_TOP_LIBS)) --blackbox rcu_bank --blackbox fakeregfile_64x64 \
+	  --remove-port scan_out --findings $(@D)/findings.txt -o $@ $(EQUIV_METAL_RTL) > $(EQUIV_METAL)/ref.log 2>&1 \
+	  || { tail -20 $(EQUIV_METAL)/ref.log; exit 1; }
+
+$(EQUIV_METAL)/in/netlist.v: $(EQUIV_METAL_ODB) tools/equiv/write_netlist.tcl tools/equiv/drop_ports.py
+	@mkdir -p $(@D)
+	ODB_FILE=$(abspath $<) NETLIST_FILE=$(EQUIV_METAL)/final.v \
+	  $(PLACER) -threads 4 -exit tools/equiv/write_netlist.tcl > $(EQUIV_METAL)/netlist.log 2>&1 \
+	  || { tail -20 $(EQUIV_METAL)/netlist.log; exit 1; }
+	python3 tools/equiv/drop_ports.py $(EQUIV_METAL)/final.v $@ rcu scan_out
+
+metal-equiv: $(EQUIV_METAL)/in/ref.v $(EQUIV_METAL)/in/netlist.v tools/equiv/rcu_900_metal.job
+	rm -rf $(EQUIV_METAL)/in/stages
+	cp -r $(EQUIV_METAL_STAGES) $(EQUIV_METAL)/in/stages
+	sed -e "s|@LIBERTY@|$(subst $(space),$(comma)$(space),$(foreach lib,$(EQUIV_TOP_LIBS),'$(lib)'))|" \
+	  tools/equiv/rcu_900_metal.job > $(EQUIV_METAL)/job.yaml
+	@echo "cd $(EQUIV_METAL) && $(EQUIVALENCE) --config job.yaml"
+	@cd $(EQUIV_METAL) && $(EQUIVALENCE) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+	  grep -h 'Verdict:' eqcheck.out || tail -20 eqcheck.out; \
+	  if [ $$status -ne 0 ] || ! grep -q 'Verdict: EQUIVALENT' eqcheck.out; then \
+	    echo "FAIL: metal change equivalence (exit $$status), see $(EQUIV_METAL)/eqcheck.out"; exit 1; fi; \
+	  echo "PASS: metal change equivalence"
