@@ -135,6 +135,7 @@ own-checks-metal: metal-rtl
 	test -n "$(METAL_USED)"
 	python3 scripts/check_spares.py --def $(METAL_TOP)/final/rcu.def --config $(GRADE_TOP_CONFIG) $(addprefix --used ,$(METAL_USED))
 	python3 scripts/vt_share.py $(GRADE_BANK)/final/rcu_bank.def $(METAL_TOP)/final/rcu.def
+	$(MAKE) metal-equiv
 	$(MAKE) flat-timing FLAT=build/flat_metal FLAT_BANK_SIGNOFF=build/signoff/rcu_bank_900 FLAT_TOP_SIGNOFF=build/signoff/rcu_900-metal \
 	  FLAT_SDC_func=constraints/rcu_900_func.sdc 'FLAT_GROUP_BUDGETS_func=output/scan_out 790'
 	$(MAKE) xcheck-netlist SIM=$(METAL_SIM) XCHECK_TOP_NETLIST=$(METAL_TOP)/final/rcu.v XCHECK_BANK_NETLIST=$(GRADE_BANK_NETLIST)
