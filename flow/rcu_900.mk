@@ -110,10 +110,10 @@ $(GRADE_TOP)/path_groups.txt: $(addprefix $(GRADE_TOP_RESULTS)/,$(addsuffix .odb
 	@cat $@
 
 # the placed top with its spare groups marked, and crosses on the gcell edges that the global
-# route left over the adjusted capacity
+# route's last report, after the repairs, leaves over the adjusted capacity
 $(GRADE_TOP)/overflow.txt: $(GRADE_TOP_RESULTS)/5_1_grt.odb
 	sed -n 's/.*bbox = (\([0-9.]*\), \([0-9.]*\)) - (\([0-9.]*\), \([0-9.]*\)).*/\1 \2 \3 \4/p' \
-	  $(GRADE_TOP_REPORTS)/congestion.rpt | awk '{ printf "%.2f %.2f\n", ($$1 + $$3) / 2, ($$2 + $$4) / 2 }' > $@
+	  $(GRADE_TOP_REPORTS)/congestion_post_recover_power.rpt | awk '{ printf "%.2f %.2f\n", ($$1 + $$3) / 2, ($$2 + $$4) / 2 }' > $@
 
 spare_picture = QT_QPA_PLATFORM=offscreen RCU_PICTURE_LEFS="$(GRADE_TOP_PICTURE_LEFS)" RCU_PICTURE_DEF=$(abspath $(1)) \
   RCU_PICTURE_PNG=$(abspath $(2)) $(3) openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/rcu_900/picture_spares.tcl
