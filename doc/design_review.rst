@@ -2,7 +2,7 @@
 Knickpoint-RCU design review
 =============================
 
-The plan of Knickpoint-RCU was reviewed before any design work, from the requirements and the plan alone, by working concrete cases through it step by step. Rows 1 to 11 come from the design review and rows 12 to 16 from a second review of the plan. Rows 17 to 19 are the cases worked through the three changes made for throughput after the first testbench runs. Rows 20 to 25 come from a review of those three changes and of the parked miss, made from the requirements and the changed specification alone. It found no fault in the ingress's choice of entries, the credits or the pacing beyond row 24, and none in the ordering of the park. Rows 26 to 32 come from a review of the late change to FP32 max, made from the requirements and the changed specification alone, and rows 33 and 34 from the Murphi message model of that change. Rows 35 to 37 come from a review of the 900 MHz speed grade, made from the requirements and the grade's plan alone, which recomputed the scaled slacks of about -78, -112 and +3 ps and found the port budgets, the SRAM timing, hold, the SLVT room, the IR-drop share, the probe cycles and the divided clock sound. Every fix is part of the Knickpoint-RCU specification and interface specification. The last column names the test, model or run that covers each fix and its result. Testbench results are those of the whole sign-off runs of both levels on commit ef1a0d2, in which every testbench run passes on the RTL and on the final netlists (run record Whole sign-off after the park), unless another run is named. Results of the late change come from its ECO's sign-off runs (run record Late change: FP32 max ECO).
+The plan of Knickpoint-RCU was reviewed before any design work, from the requirements and the plan alone, by working concrete cases through it step by step. Rows 1 to 11 come from the design review and rows 12 to 16 from a second review of the plan. Rows 17 to 19 are the cases worked through the three changes made for throughput after the first testbench runs. Rows 20 to 25 come from a review of those three changes and of the parked miss, made from the requirements and the changed specification alone. It found no fault in the ingress's choice of entries, the credits or the pacing beyond row 24, and none in the ordering of the park. Rows 26 to 32 come from a review of the late change to FP32 max, made from the requirements and the changed specification alone, and rows 33 and 34 from the Murphi message model of that change. Rows 35 to 37 come from a review of the 900 MHz speed grade, made from the requirements and the grade's plan alone, which recomputed the scaled slacks of about -78, -112 and +3 ps and found the port budgets, the SRAM timing, hold, the SLVT room, the IR-drop share, the probe cycles and the divided clock sound. Rows 38 and 39 come from a review of the plan's section on the spare cells and the metal-only change of release 1.2. Every fix is part of the Knickpoint-RCU specification and interface specification. The last column names the test, model or run that covers each fix and its result. Testbench results are those of the whole sign-off runs of both levels on commit ef1a0d2, in which every testbench run passes on the RTL and on the final netlists (run record Whole sign-off after the park), unless another run is named. Results of the late change come from its ECO's sign-off runs (run record Late change: FP32 max ECO).
 
 .. list-table::
    :header-rows: 1
@@ -198,3 +198,13 @@ The plan of Knickpoint-RCU was reviewed before any design work, from the require
      - low
      - The locked goal is 57.605 GB/s, so only two sectors in every cycle (printed 57.61) meet it.
      - The ``workload`` run at the grade measures 57.61 GB/s, with ``random_banks`` at 57.61 GB/s and a probe latency of 11 cycles, in the grade's testbench run through the sign-off command (run record 900 MHz grade).
+   * - 38
+     - Spare cells in the bank take its starting utilization over 54%. The grade's bank starts at 5,273.6 of 9,770.4 um² (53.97%), 2.4 um² under the limit. Twenty groups of 1.05 um² add 21.0 um² and give 54.19%. Inserting them after the measured placement would only hide planned content from the figure.
+     - medium
+     - The bank has no spare cells in release 1.2. Bank spares, when they are planned, count in the starting utilization, after about 19 um² more has been recovered outside the lanes' critical cones. Until then a change in the bank is made on all layers (Knickpoint-RCU specification, section No spare cells in the bank).
+     - The floorplan check on the grade's bank, which is unchanged from release 1.1, reads 53.97% (5,273.6 of 9,770.4 um²) in the run record 900 MHz grade.
+   * - 39
+     - A bank laid out again breaks the rest of the plan. With the bank rebuilt, the views of release 1.1 would not match its GDS, so the sign-off command's levels check fails, and an XOR between assemblies with different bank layouts shows base-layer differences inside every bank outline.
+     - medium
+     - The bank stays the layout of release 1.1, built by the same scripts, and both sides of the XOR use the same bank GDS (Knickpoint-RCU specification, section Spare cells and the metal-only change).
+     - The levels check of ``rcu_900`` and ``rcu_900-metal``, and the XOR of the assembly GDS before and after the change (run record Spare cells and the metal-only change).

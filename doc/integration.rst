@@ -148,6 +148,11 @@ The grade's bank is signed off with output budgets by pin group, because the cha
 
 The figures that set these shares are given in the Knickpoint-RCU specification, section Partition port budgets at the grade.
 
+Release 1.2
+-----------
+
+Release 1.2 delivers the grade's top after a change made in metal only, as the level ``rcu_900-metal`` (module ``rcu``). A write to one of the four read-only counters is answered SLVERR instead of OKAY (interface specification, section Writes to the counters (release 1.2)), and nothing else at the ports changes. Its outline, pins, cells and their places, clock tree and base layers are those of ``rcu_900`` of release 1.2, which is the grade's top laid out again with 30 groups of spare cells (Knickpoint-RCU specification, section Spare cells and the metal-only change). The bank is that of release 1.1 in both tops, so the bank views of ``build/handoff_900/rcu_bank_900`` serve both. ``make signoff-900`` builds the change after the grade's sign-off and signs it off, and ``make handoff-metal`` collects its views in ``build/handoff_900/rcu_900-metal``, under the file names of the grade's top. The spare groups are part of the top's GDS, LEF obstructions and netlist: their outputs are open and their inputs tied low inside the top.
+
 Assembly GDS
 ============
 

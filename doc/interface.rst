@@ -318,7 +318,7 @@ Registers
      - 0
      - Requests discarded for their opcode
 
-Writes honour ``wstrb``, so a write with ``wstrb[0]`` clear leaves ``CTRL`` and ``AGE_THRESHOLD`` unchanged. A write to a read-only register is ignored and answered OKAY. Every other offset, including an offset that is not a multiple of 4, reads 0 and answers SLVERR (``2'b10``) to reads and writes. All other responses are OKAY.
+Writes honour ``wstrb``, so a write with ``wstrb[0]`` clear leaves ``CTRL`` and ``AGE_THRESHOLD`` unchanged. A write to a read-only register is ignored and answered OKAY. After the metal-only change of release 1.2 it is answered SLVERR instead (section Writes to the counters (release 1.2)). Every other offset, including an offset that is not a multiple of 4, reads 0 and answers SLVERR (``2'b10``) to reads and writes. All other responses are OKAY.
 
 The counters are 32 bits wide, wrap, and count in the ``clk`` domain. They are cleared by a ``clk`` reset and are not affected by an ``aclk`` reset. A discarded request is counted when its bank reaches it, some cycles after it was accepted. A read of a counter returns a value that the counter held in one of the cycles from the read address handshake to the rise of ``rvalid``.
 
@@ -561,3 +561,49 @@ Requests that meet after the late change
      - No effect, and the later update still drains the line
    * - A probe to an address with no open line
      - A probe-miss reply with ``drain_opcode`` 0
+
+Writes to the counters (release 1.2)
+====================================
+
+Release 1.2 changes one response of the register port. A write to one of the read-only counters ``REQUESTS``, ``PROBES``, ``LINES`` and ``DISCARDS`` (offsets 0x10 to 0x1C) is still ignored, but it is answered SLVERR (``2'b10``) instead of OKAY, whatever its ``wstrb``. Every other write response, every read and its response, and every register value are as section Registers gives them. The change is made in metal only on the signed-off top of the 900 MHz grade, so the ports, the register map and the handshakes of section Handshakes do not change.
+
+.. list-table:: Response to a write to a counter, by release
+   :header-rows: 1
+
+   * - Release
+     - Level
+     - Response
+   * - 1.0 (800 MHz), before and after the FP32 max ECO
+     - ``rcu``, ``rcu-eco``
+     - OKAY
+   * - 1.1 (900 MHz)
+     - ``rcu_900``
+     - OKAY
+   * - 1.2, before the change
+     - ``rcu_900``
+     - OKAY
+   * - 1.2
+     - ``rcu_900-metal``
+     - SLVERR
+
+.. list-table:: Write responses by offset
+   :header-rows: 1
+
+   * - Offset
+     - Effect of the write
+     - Releases 1.0 and 1.1
+     - Release 1.2 (``rcu_900-metal``)
+   * - 0x00 (``CTRL``), 0x04 (``AGE_THRESHOLD``)
+     - Written if ``wstrb[0]`` is set
+     - OKAY
+     - OKAY
+   * - 0x10, 0x14, 0x18, 0x1C (counters)
+     - None
+     - OKAY
+     - SLVERR
+   * - Any other offset, including one that is not a multiple of 4
+     - None
+     - SLVERR
+     - SLVERR
+
+A write cannot clear or load a counter in any release, and in release 1.2 the response shows it.

@@ -835,3 +835,148 @@ Timing closure at the grade
 The named paths were read from the first placement: adder stage 1 to stage 2, the A1 operand select and max select into stage 1, the loop of SRAM read, add, forwarding and write, the west inputs, and ``drain_ready`` into the drain prefetch register. Synthesis at 1.111 ns and the flow's repair by sizing and by threshold voltage, chosen by slack, closed them with SLVT cells at about 3% of each level. Neither useful skew nor an RTL change was needed. The slacks and cell shares are given in the run record 900 MHz grade.
 
 The grade's top repairs hold to a margin of 10 ps, that of the bank's flow. Release 1.0's top repaired hold to 5 ps and kept +1.75 ps on the register port's write data at the fast corner.
+
+Spare cells and the metal-only change
+=====================================
+
+Release 1.2 lays out the grade's top ``rcu_900`` again with spare cells and signs it off. It then makes one change to the register port in metal only, on that signed-off routed top, and the result is the level ``rcu_900-metal``. The new layout keeps the constraints, outline, pins, macro places, scan chains and clock plan of release 1.1. The bank ``rcu_bank_900`` stays the layout of release 1.1, built by the same scripts, and its views and GDS serve both tops. Release 1.0 at 800 MHz and its FP32 max change are not touched.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Layout
+     - Sign-off configuration
+   * - ``rcu_bank_900``
+     - ``rcu_bank``
+     - That of release 1.1, without spare cells
+     - ``signoff/rcu_bank_900.toml``
+   * - ``rcu_900``
+     - ``rcu``
+     - Laid out again with 30 groups of spare cells
+     - ``signoff/rcu_900.toml``
+   * - ``rcu_900-metal``
+     - ``rcu``
+     - ``rcu_900`` with the register-port change in metal
+     - ``signoff/rcu_900-metal.toml``
+
+Spare cell groups
+-----------------
+
+A group is eleven RVT gates and a tie cell, abutted in one row. The gates are combinational, and the ``TIELOx1`` drives all 23 of their inputs. The outputs are left open. A group takes 72 sites (3.888 um) of one row, which is 1.05 um².
+
+.. list-table::
+   :header-rows: 1
+
+   * - Master
+     - Count
+     - Width (um)
+     - Inputs tied low
+   * - ``INVx2_ASAP7_75t_R``
+     - 2
+     - 0.216
+     - 2
+   * - ``NAND2x1_ASAP7_75t_R``
+     - 2
+     - 0.324
+     - 4
+   * - ``NOR2x1_ASAP7_75t_R``
+     - 2
+     - 0.324
+     - 4
+   * - ``AOI22x1_ASAP7_75t_R``
+     - 1
+     - 0.540
+     - 4
+   * - ``OAI22x1_ASAP7_75t_R``
+     - 1
+     - 0.540
+     - 4
+   * - ``AND2x2_ASAP7_75t_R``
+     - 1
+     - 0.324
+     - 2
+   * - ``OR2x2_ASAP7_75t_R``
+     - 1
+     - 0.324
+     - 2
+   * - ``BUFx2_ASAP7_75t_R``
+     - 1
+     - 0.270
+     - 1
+   * - ``TIELOx1_ASAP7_75t_R``
+     - 1
+     - 0.162
+     - none
+   * - Group
+     - 12
+     - 3.888
+     - 23
+
+The gates of group ``nn`` (``00`` to ``29``) are named ``spare_g<nn>_c00`` to ``spare_g<nn>_c10`` in the order of the table, its tie cell ``spare_g<nn>_tie`` and the tie's net ``spare_g<nn>_lo``. A hook at the end of the floorplan stage inserts the groups once the macros, taps and power grid are in place, before any other cell of the top is placed. Every cell of a group is placed FIXED and marked don't-touch, so that gate sizing, buffering and timing repair leave it alone. The groups hold no flip-flop and no clock pin, so the scan chains keep the lengths of section Scan and the clock trees are built as in release 1.1.
+
+Places of the groups
+--------------------
+
+The top holds 30 groups, which are 330 spare gates and 30 ties (360 cells, 31.5 um²). That is 1.3% of the top's 28,292 placed logic cells, taps and fill left out (run record Spare cells and the metal-only change). The groups stand in two rows along the spine, 15 in each, at a quarter and at three quarters of the spine's height. These rows lie 50 and 150 rows (13.5 and 40.5 um) above the spine's south edge, so every point of the spine is within 13.5 um in y of one of them. Each row is divided into 15 columns of about 25.3 um (378.864 / 15 = 25.26 um) with one group to a column, so every point of the spine is within about 13 um in x of a group in each row, and within 18 um at the east end of the south row, which is shifted (below). Away from the staging SRAMs, a gate anywhere in the spine therefore has a group within about 26 um of Manhattan wire.
+
+The columns of a row are one pitch apart, and each row is shifted so that one column meets the unit that it serves. The units of section Outline each get a group close by:
+
+- The register block at the centre of the spine has the north-row group under the north channel, where the AXI pins come in. The channel lies at the centre of the die, so the north row needs no shift.
+- The drain unit has a south-row group in the 19 um gap between its two SRAM pairs. The gap's centre lies 7.6 um west of the nearest column, so the south row is shifted by that much, and its first group stands 5.3 um from the west edge.
+- The ingress has the groups of the first two columns of both rows, at the west end beside the request pins.
+
+A group that would overlap a macro, its halo, a tap or another group is moved to the nearest free sites of its row or of the rows beside it. The hook finds every place by query from the floorplan: the spine from the banks, the register block's group from the middle of the north channel and the drain unit's gap from the staging SRAMs. The floorplan check holds the placed and the final top to these rules: 30 groups of the cells above, fixed, tied, no output on a net, the groups of a row at most 30 um apart and at most 30 um from the spine's ends, and a group inside the register block, the ingress and the drain unit.
+
+What a metal-only change can use
+--------------------------------
+
+A change made in metal only can use the following:
+
+- the gates of the groups, rewired to the nets of the change,
+- a constant 0 from a group's tie,
+- a constant 1 from one of a group's two inverters, whose input then stays tied low.
+
+It cannot add a flip-flop, because a flip-flop outside the scan chains would break full scan and its clock pin would change the clock tree. It cannot add a clock or a clock gate either, or take more constants of 1 than the groups' inverters give. A change that needs new state is therefore not made in metal in this layout, but on all layers.
+
+No spare cells in the bank
+--------------------------
+
+The bank has no spare cells in release 1.2. Spare cells are planned content, so they must count in the starting utilization that the floorplan check measures at placement. Inserting them after that placement would only hide them from the figure. The grade's bank starts at 53.97% (5,273.6 of 9,770.4 um²), which is 2.4 um² under the 5,276.0 um² that 54% allows (section Area budget of the grade's bank). Twenty groups would add 21.0 um² and give 54.19%. Bank spares therefore wait until about 19 um² more, 21.0 less 2.4, is recovered outside the lanes' critical cones. Until then a change in the bank is made on all layers, as FP32 max was (section Late change: FP32 max).
+
+Register-port change
+--------------------
+
+A write to one of the four read-only counters is still ignored, but is now answered SLVERR instead of OKAY. Every other response, every read and every register value stay as they are. The rules are given in the interface specification, section Writes to the counters (release 1.2).
+
+In ``rcu_regs`` the write error ``write_error_q`` loads the complement of the write decode ``write_mapped`` when a write commits. The decode covered all six registers, and now covers ``CTRL`` and ``AGE_THRESHOLD`` alone. The two configuration registers lie at 0x00 and 0x04 and the counters at 0x10 to 0x1C, so the new decode is the old one with bit 4 of the write address clear. The change is therefore about one gate in front of the error flip-flop, which takes the old decode and ``write_address_q[4]``, on an ``aclk`` path of 2.222 ns. That path keeps 1,705 ps of setup slack at the slow corner after the change, by the flow's extraction (run record Spare cells and the metal-only change).
+
+As for FP32 max, the change is a patch (``metal/rtl.patch``) to a copy of the grade's RTL, and the testbench and the Python reference model are patched beside it to expect SLVERR. The sources of release 1.0 and of the grade are left as they are.
+
+Metal-only ECO stage
+--------------------
+
+The change is made by a scripted stage on the signed-off routed database of ``rcu_900``:
+
+#. The registers whose next state differs between the signed-off netlist and the netlist synthesized from the patched RTL are found by simulation (``write_error_q`` alone). For each, a spare gate is sought in front of one pin of its fan-in cone that gives the patched next state for every value of the cone's inputs, on a pin whose fan-out reaches no other register. Here that is an AND of the old decode's net and the inverted output of ``write_address_q[4]``, in front of the decode's pin of the error logic.
+#. The stage takes the nearest free spare gate of that kind, found by query in the database.
+#. It takes the gate's inputs off its group's tie net and connects them to the two nets, and connects the gate's output, on a new net, to the pin that the old decode drove.
+#. A gate that loses its loads stays in place with its inputs connected, so that the nets feeding it keep their routes.
+#. Only the changed nets are routed. Fill, placement and every base layer are left as they are, and the database, DEF, netlist, extracted parasitics and GDS of ``rcu_900-metal`` are written. The flow extracts with the kit's one set of rules for every corner, and the hand-off takes each corner's SPEF from the sign-off run, as for the other levels.
+
+Four nets change their connections:
+
+- the old decode's net, which gives up the pin of the error logic and takes one input of the spare gate,
+- the net of ``write_address_q[4]``, which takes the other input,
+- the spare gate's output net, which is new and runs to the pin that the gate now drives,
+- the group's tie net ``spare_g<nn>_lo``, which gives up the used gate's inputs.
+
+Only these four lose their wires and are routed again, around the wires that are already there. The bound on nets rerouted is therefore four. A neighbour that the router moved to make way would count as a fifth net and fail the bound, and a change that needs more room is then made on all layers instead.
+
+Sign-off of the change
+----------------------
+
+``rcu_900-metal`` is signed off against the same limits as ``rcu_900``, with the patched testbench, and its final netlist is proved equal to the patched RTL. Its ``[frozen]`` table compares the final layout with the signed-off layout of ``rcu_900`` and keeps the base layers, ports, pins, outline and clock tree. Its goals are no cell added, no cell moved and at most four nets rerouted. The levels check of each top requires a passing sign-off run of the bank on the bank GDS and RTL that the top uses. The bank keeps the layout of release 1.1, so one bank run serves ``rcu_900`` and ``rcu_900-metal``.
+
+The project's own checks then run on the changed assembly. Flat timing across both levels uses the grade's bank and partition budgets (section Partition port budgets at the grade). The flat GDS of the assembly is built before and after the change, both times with the same bank GDS, and an XOR of the two must show differences only on metal and via layers and only outside the four bank outlines.
