@@ -35,18 +35,34 @@ rcu_900,bench_cycles,5173
 rcu_900,bench_probe_latency_cycles,11
 rcu_900,bench_random_throughput_gbps,57.61
 rcu_900,bench_throughput_gbps,57.61
-rcu_900,cell_area_um2,5432.92
+rcu_900,cell_area_um2,5476.89
 rcu_900,core_area_um2,18822
 rcu_900,die_area_um2,69150.3
 rcu_900,excepted_endpoints,0
 rcu_900,exceptions,2
-rcu_900,hold_slack_ns,0.008858
+rcu_900,hold_slack_ns,0.008451
 rcu_900,period_ns,1.111
-rcu_900,power_mw,193.593
-rcu_900,setup_slack_ns,0.052107
+rcu_900,power_mw,193.764
+rcu_900,setup_slack_ns,0.056876
 rcu_900,synth_cells,17857
 rcu_900,timed_endpoints,30386
-rcu_900,wire_length_um,530281
+rcu_900,wire_length_um,530667
+rcu_900-metal,bench_cycles,5173
+rcu_900-metal,bench_probe_latency_cycles,11
+rcu_900-metal,bench_random_throughput_gbps,57.61
+rcu_900-metal,bench_throughput_gbps,57.61
+rcu_900-metal,cell_area_um2,5476.89
+rcu_900-metal,core_area_um2,18822
+rcu_900-metal,die_area_um2,69150.3
+rcu_900-metal,excepted_endpoints,0
+rcu_900-metal,exceptions,2
+rcu_900-metal,hold_slack_ns,0.008427
+rcu_900-metal,period_ns,1.111
+rcu_900-metal,power_mw,193.764
+rcu_900-metal,setup_slack_ns,0.056876
+rcu_900-metal,synth_cells,17877
+rcu_900-metal,timed_endpoints,30386
+rcu_900-metal,wire_length_um,530719
 rcu_bank,bench_cycles,5173
 rcu_bank,bench_probe_latency_cycles,11
 rcu_bank,bench_random_throughput_gbps,51.2
