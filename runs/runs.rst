@@ -2,7 +2,7 @@
 Runs
 ====
 
-Each row is one run of the layout flow. Setup WNS is at the slow corner and hold WNS at the fast one. Runs g1 of the bank and the top are the 900 MHz grade at 1.111 ns, whose slack counts against that period. Bank r8 and top r6 are the layouts of the RTL changed for throughput, with the bank widened to 3,400 sites; their figures are the flow's own on extracted wires until the sign-off runs give theirs. Placement figures use ideal clocks; later stages use the propagated tree, estimated wires up to global routing and extracted wires after detailed routing. Overflow counts global-routing tracks over the capacity left after the 0.25 layer adjustment. DRC is the detailed router's count. Area is standard-cell area without fill and taps. Commit is the first commit that holds the run's scripts; runs r1 to r6 of the bank and r1 to r4 of the top were made on scripts committed with the run that followed them. A record of each run that decided something is listed below the table.
+Each row is one run of the layout flow. Setup WNS is at the slow corner and hold WNS at the fast one. Runs g1 of the bank and the top are the 900 MHz grade at 1.111 ns, whose slack counts against that period, and runs s1 to s4 of the top and m1 and m2 of the changed top are release 1.2's layouts at the same period; s1 to s3 ran on scripts that changed before their commit, which holds the change that each run led to, and m1 is the first ECO run, whose spare gate kept one input on its tie. Bank r8 and top r6 are the layouts of the RTL changed for throughput, with the bank widened to 3,400 sites; their figures are the flow's own on extracted wires until the sign-off runs give theirs. Placement figures use ideal clocks; later stages use the propagated tree, estimated wires up to global routing and extracted wires after detailed routing. Overflow counts global-routing tracks over the capacity left after the 0.25 layer adjustment. DRC is the detailed router's count. Area is standard-cell area without fill and taps. Commit is the first commit that holds the run's scripts; runs r1 to r6 of the bank and r1 to r4 of the top were made on scripts committed with the run that followed them. A record of each run that decided something is listed below the table.
 
 .. list-table::
    :header-rows: 1
@@ -272,6 +272,161 @@ Each row is one run of the layout flow. Setup WNS is at the slow corner and hold
      - 5,433
      - 36,077
 
+   * - top s1
+     - ``rcu_900``
+     - 18e8a9f
+     - global route
+     - n/a
+     - n/a
+     - n/a
+     - stopped, SRAM lead 134.7 ps
+     - n/a
+     - n/a
+     - n/a
+   * - top s2
+     - ``rcu_900``
+     - 42a7af0
+     - global route
+     - n/a
+     - 0
+     - n/a
+     - 34 on 34 edges
+     - n/a
+     - n/a
+     - n/a
+   * - top s3
+     - ``rcu_900``
+     - 65430a3
+     - global route
+     - +47.1
+     - 0
+     - n/a
+     - 26 on 26 edges
+     - n/a
+     - n/a
+     - n/a
+   * - top s4
+     - ``rcu_900``
+     - 8aa242f
+     - global route
+     - +58.0
+     - 0
+     - +10.2
+     - 25 on 25 edges
+     - n/a
+     - n/a
+     - n/a
+   * - top s4
+     - ``rcu_900``
+     - 8aa242f
+     - final
+     - +56.9 (sign-off)
+     - 0
+     - +8.5 (sign-off)
+     - 25 on 25 edges
+     - 0
+     - 5,477
+     - 36,275
+   * - metal m1
+     - ``rcu_900-metal``
+     - 4ab3265
+     - ECO
+     - n/a
+     - n/a
+     - n/a
+     - 4 nets rerouted
+     - 0
+     - 5,477
+     - 36,275
+   * - metal m2
+     - ``rcu_900-metal``
+     - 8aa242f
+     - final
+     - +56.9 (sign-off)
+     - 0
+     - +8.4 (sign-off)
+     - 4 nets rerouted
+     - 0
+     - 5,477
+     - 36,275
+   * - top s1
+     - ``rcu_900``
+     - 18e8a9f
+     - global route
+     - n/a
+     - n/a
+     - n/a
+     - stopped, SRAM lead 134.7 ps
+     - n/a
+     - n/a
+     - n/a
+   * - top s2
+     - ``rcu_900``
+     - 42a7af0
+     - global route
+     - n/a
+     - 0
+     - n/a
+     - 34 on 34 edges
+     - n/a
+     - n/a
+     - n/a
+   * - top s3
+     - ``rcu_900``
+     - 65430a3
+     - global route
+     - +47.1
+     - 0
+     - n/a
+     - 26 on 26 edges
+     - n/a
+     - n/a
+     - n/a
+   * - top s4
+     - ``rcu_900``
+     - 8aa242f
+     - global route
+     - +58.0
+     - 0
+     - +10.2
+     - 25 on 25 edges
+     - n/a
+     - n/a
+     - n/a
+   * - top s4
+     - ``rcu_900``
+     - 8aa242f
+     - final
+     - +56.9 (sign-off)
+     - 0
+     - +8.5 (sign-off)
+     - 25 on 25 edges
+     - 0
+     - 5,477
+     - 36,275
+   * - metal m1
+     - ``rcu_900-metal``
+     - 4ab3265
+     - ECO
+     - n/a
+     - n/a
+     - n/a
+     - 4 nets rerouted
+     - 0
+     - 5,477
+     - 36,275
+   * - metal m2
+     - ``rcu_900-metal``
+     - 8aa242f
+     - final
+     - +56.9 (sign-off)
+     - 0
+     - +8.4 (sign-off)
+     - 4 nets rerouted
+     - 0
+     - 5,477
+     - 36,275
+
 Records
 =======
 
@@ -290,3 +445,4 @@ Records
 - Late change: FP32 max ECO
 - Release 1.0 rebuilt in one call
 - 900 MHz grade
+- Spare cells and the metal-only change
