@@ -290,6 +290,38 @@ Release 1.2 changes files that release 1.0's ``make signoff`` reads: the Makefil
 
 ``lock`` and ``record`` passed at all four levels. The ``[frozen]`` check of ``rcu-eco``, tried again, still stops with ``frozen.start is the final layout itself`` (``signoff/pending``), and the checksum stand-in passed. Every own check passed with release 1.0's figures: flat timing before the ECO setup +60.47 ps and hold +11.97 ps slow and +1.78 ps fast, budgets in +124.87 ps and out +11.01 ps; after it setup +26.74 ps; the assembly GDS equal to the top's own (0 layers differ) and the ECO's XOR with 23 layers, all 179,616 differences inside the bank outlines; 44 hand-off files.
 
+Rebuilt on a new machine
+========================
+
+The build machine was replaced after the runs above, and its build folders were lost. ``make signoff-900 RECORD=--record JOBS=4`` ran again on a fresh clone of commit faca448, which adds only documents and run records to commit 8aa242f, with an empty build folder; it ended with exit 0 after 2 h 2 min (7,322 s)::
+
+    SIGNOFF PASS rcu_bank_900: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS rcu_900: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS rcu_900-metal: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The locked files were put beside the clone only once the run had started, so ``lock`` was not applicable at the first two levels and passed at ``rcu_900-metal`` and in the release runs below. ``record`` left runs/signoff.csv unchanged: every figure of the three levels came out as in the run of commit 8aa242f. The own checks gave the same results as well: 330 spare cells and 30 ties on the placed and final top; flat timing before the change setup +18.83 ps, hold +15.50 ps slow and +8.52 ps fast, budgets in +116.16 and out +11.45 ps; after it the same with hold +8.49 ps fast; the change on ``spare_g22_c08`` (AND2, A on ``_12533_``, B on ``_06125_``), proved equivalent to the patched RTL; the four-state simulations and the scan shift through all chains; the XOR with 8 layers, 114 differences outside the bank outlines and none inside; 22 and 11 hand-off files.
+
+``signoff run --release`` then ran on the three levels in turn in the same checkout::
+
+    SIGNOFF PASS rcu_bank_900: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rcu_900: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS rcu_900-metal: 31 passed; not applicable: antenna, rebuilt, faults
+
+``lock`` and ``record`` passed at each level, and ``levels`` at both tops.
+
+Release 1.0's ``make signoff JOBS=4`` ran beside it on a second fresh clone of commit faca448, so that the 'tool:' row of ``rcu-eco`` was tried again on a fresh build. It ended with exit 0 after 2 h 27 min (8,812 s)::
+
+    SIGNOFF PASS rcu_bank: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rcu: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF PASS rcu_bank-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF OPEN rcu-eco (not signed off): 30 passed; open: frozen; not applicable: antenna, rebuilt, faults
+
+``lock`` was not applicable at the first two levels for the same reason, and passed at the other two. The ``[frozen]`` check of ``rcu-eco`` still stops with ``frozen.start is the final layout itself`` under signoff 1.6d, so its 'tool:' row stays, and the checksum stand-in passed (the top's netlist, routed DEF and placed DEF). Every own check passed with release 1.0's figures: flat timing before the ECO setup +60.47 ps, hold +11.97 ps slow and +1.78 ps fast, budgets in +124.87 and out +11.01 ps; after it setup +26.74 ps; the assembly GDS equal to the top's own and the ECO's XOR with 23 layers, all 179,616 differences inside the bank outlines; 44 hand-off files.
+
+``.ci/run`` on a third fresh clone of commit faca448, with an empty environment and HOME, ended with exit 0 after 11 min 39 s, beside the two runs above.
+
+The timing views of the banks, which the tops read, are written one corner a session from an SDC without a driving cell on the inputs (``make bank-900-views``, and ``make bank-views`` for release 1.0), as the sign-off command's notes on closing now ask. In this run's grade bank views, the first clock-to-output table starts at 411.7 ps in the slow view, 282.2 ps in the typical one and 210.7 ps in the fast one, so the fast view holds the fast delays.
+
 Not checked
 ===========
 
