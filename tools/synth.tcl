@@ -50,7 +50,9 @@ set_clock_gating -cells ICGx1_ASAP7_75t_R
 read_rtl -top $top -ignore_assertions {*}[expr {$top eq "rcu" ? "-blackbox rcu_bank" : ""}] {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
-synthesize -effort medium -stages $out/stages
+set effort medium
+if {[info exists env(SYNTH_EFFORT)]} { set effort $env(SYNTH_EFFORT) }
+synthesize -effort $effort -stages $out/stages
 write_hints $out/hints
 
 report_results > $out/results.txt

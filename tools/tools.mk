@@ -14,6 +14,11 @@ tool-versions:
 # $(call synthesize,TOP,FOLDER,SDC,SOURCES)
 synthesize = NUM_CORES=$(NUM_CORES) $(SYNTHESIZER) tools/synth.tcl $(1) $(2) $(3) $(4)
 
+# The longest search, for the least area at the clock. It also builds at the two shorter efforts and
+# keeps the best, in about ten times the time.
+# $(call synthesize_for_area,TOP,FOLDER,SDC,SOURCES)
+synthesize_for_area = SYNTH_EFFORT=max $(call synthesize,$(1),$(2),$(3),$(4))
+
 # The stock ORFS flow runs on the placer and starts from the synthesized netlist. Under NO_GUESS
 # the placer stops where it drops or guesses, so that an SDC name matching nothing ends the run.
 # $(call orfs,CONFIG,NETLIST,FOLDER,TARGETS)
