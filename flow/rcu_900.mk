@@ -15,7 +15,7 @@ GRADE_TOP_BANK_FILES = $(addprefix $(GRADE_TOP_BANK_VIEWS)/,rcu_bank.lef rcu_ban
 GRADE_TOP_ARGS = SDC_FILE=$(abspath $(GRADE_TOP_SDC)) RCU_BANK_VIEWS=$(abspath $(GRADE_TOP_BANK_VIEWS)) \
   RCU_BANK_GDS=$(abspath $(GRADE_TOP_BANK_GDS))
 GRADE_TOP_FLOOR_HOOKS := $(TOP_FLOORPLAN_HOOKS) flow/rcu_900/pre_floorplan.tcl flow/rcu_900/post_pdn.tcl \
-  flow/rcu_900/spares.tcl
+  flow/rcu_900/spares.tcl flow/spares.tcl
 
 .PHONY: top-900-synth top-900-floorplan top-900-place top-900-cts top-900-grt top-900-route top-900-eco top-900-final
 
