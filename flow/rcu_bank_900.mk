@@ -8,7 +8,8 @@ GRADE_BANK_NETLIST := $(GRADE_BANK)/synth/rcu_bank.v
 GRADE_BANK_RESULTS := $(GRADE_BANK)/orfs/results/asap7/rcu_bank/base
 GRADE_BANK_REPORTS := $(GRADE_BANK)/orfs/reports/asap7/rcu_bank/base
 GRADE_BANK_TIMES := $(GRADE_BANK)/stage_times.txt
-GRADE_BANK_FLOOR_HOOKS := $(FLOORPLAN_HOOKS) flow/rcu_bank_900/dont_use.tcl
+GRADE_BANK_FLOOR_HOOKS := $(FLOORPLAN_HOOKS) flow/rcu_bank_900/dont_use.tcl flow/rcu_bank_900/post_pdn.tcl \
+  flow/rcu_bank_900/spares.tcl flow/spares.tcl
 GRADE_BANK_PLACE_HOOKS := $(PLACE_HOOKS) flow/rcu_bank_900/recover_area.tcl
 
 .PHONY: bank-900-synth bank-900-floorplan bank-900-place bank-900-cts bank-900-grt bank-900-route bank-900-eco \
@@ -24,7 +25,7 @@ bank-900-eco: $(GRADE_BANK_RESULTS)/5_route.odb
 bank-900-final: $(GRADE_BANK)/final/rcu_bank.def $(GRADE_BANK)/final/rcu_bank.gds
 
 # stamps by content, as for the 800 MHz bank
-$(eval $(call stamp,$(GRADE_BANK)/stamps/synth,$(GRADE_BANK_RTL) $(GRADE_BANK_SDC) tools/synth.tcl,$(shell $(SYNTHESIZER) --version),$(ECO)/stamps/rtl))
+$(eval $(call stamp,$(GRADE_BANK)/stamps/synth,$(GRADE_BANK_RTL) $(GRADE_BANK_SDC) tools/synth.tcl tools/tools.mk,$(shell $(SYNTHESIZER) --version),$(ECO)/stamps/rtl))
 $(eval $(call stamp,$(GRADE_BANK)/stamps/floorplan,$(GRADE_BANK_NETLIST) $(GRADE_BANK_SDC) $(BANK_CONFIG) $(GRADE_BANK_CONFIG) $(GRADE_BANK_FLOOR_HOOKS) tools/tools.mk,$(shell $(PLACER) --version),$(GRADE_BANK_NETLIST)))
 $(eval $(call stamp,$(GRADE_BANK)/stamps/place,$(GRADE_BANK)/stamps/floorplan $(GRADE_BANK_PLACE_HOOKS),,$(GRADE_BANK_RESULTS)/2_floorplan.odb))
 $(eval $(call stamp,$(GRADE_BANK)/stamps/cts,$(GRADE_BANK)/stamps/place $(CTS_HOOKS),,$(GRADE_BANK_RESULTS)/3_place.odb))
@@ -39,7 +40,7 @@ grade_bank_orfs = $(call orfs,$(GRADE_BANK_CONFIG),$(GRADE_BANK_NETLIST),$(GRADE
 
 $(GRADE_BANK_NETLIST): $(GRADE_BANK)/stamps/synth
 	@mkdir -p $(@D)
-	@$(call grade_bank_timed,synth,$(call synthesize,rcu_bank,$(@D),$(GRADE_BANK_SDC),$(GRADE_BANK_RTL)) > $(@D)/synth.log 2>&1)
+	@$(call grade_bank_timed,synth,$(call synthesize_for_area,rcu_bank,$(@D),$(GRADE_BANK_SDC),$(GRADE_BANK_RTL)) > $(@D)/synth.log 2>&1)
 
 $(GRADE_BANK_RESULTS)/2_floorplan.odb: $(GRADE_BANK)/stamps/floorplan
 	@$(call grade_bank_timed,floorplan,$(call grade_bank_orfs,do-yosys do-1_synth do-floorplan))
@@ -74,7 +75,7 @@ $(GRADE_BANK)/place.def: $(GRADE_BANK_RESULTS)/3_place.odb
 $(GRADE_BANK)/grt.def: $(GRADE_BANK_RESULTS)/5_1_grt.odb
 	@$(call write_def,$<,$@)
 
-bank-900-pictures: $(GRADE_BANK)/place.png $(GRADE_BANK)/grt_congestion.png
+bank-900-pictures: $(GRADE_BANK)/place.png $(GRADE_BANK)/grt_congestion.png $(GRADE_BANK)/spares.png
 
 $(GRADE_BANK)/place.png: $(GRADE_BANK)/place.def flow/rcu_bank/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ openroad -no_init -exit flow/rcu_bank/picture.tcl > $(GRADE_BANK)/place_picture.log 2>&1
@@ -85,6 +86,21 @@ $(GRADE_BANK)/grt.png $(GRADE_BANK)/grt_congestion.png &: $(GRADE_BANK)/grt.def 
 
 $(GRADE_BANK)/final.png: $(GRADE_BANK)/final/rcu_bank.def flow/rcu_bank/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ openroad -no_init -exit flow/rcu_bank/picture.tcl > $(GRADE_BANK)/final_picture.log 2>&1
+
+# the placed bank with its spare groups marked, and crosses on the gcell edges that the global
+# route's last report, after the repairs, leaves over the adjusted capacity
+GRADE_BANK_PICTURE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
+  asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+  fakeregfile_128x64.lef)
+
+$(GRADE_BANK)/overflow.txt: $(GRADE_BANK_RESULTS)/5_1_grt.odb
+	sed -n 's/.*bbox = (\([0-9.]*\), \([0-9.]*\)) - (\([0-9.]*\), \([0-9.]*\)).*/\1 \2 \3 \4/p' \
+	  $(GRADE_BANK_REPORTS)/congestion_post_recover_power.rpt | awk '{ printf "%.2f %.2f\n", ($$1 + $$3) / 2, ($$2 + $$4) / 2 }' > $@
+
+$(GRADE_BANK)/spares.png: $(GRADE_BANK)/place.def $(GRADE_BANK)/overflow.txt flow/rcu_900/picture_spares.tcl
+	QT_QPA_PLATFORM=offscreen RCU_PICTURE_LEFS="$(GRADE_BANK_PICTURE_LEFS)" RCU_PICTURE_DEF=$(abspath $<) \
+	  RCU_PICTURE_PNG=$(abspath $@) RCU_PICTURE_USED= RCU_PICTURE_MARKS=$(abspath $(GRADE_BANK)/overflow.txt) \
+	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/rcu_900/picture_spares.tcl > $(GRADE_BANK)/spares_picture.log 2>&1
 
 # timing views and abstract, one corner a session
 GRADE_BANK_VIEWS := $(GRADE_BANK)/views
@@ -114,3 +130,13 @@ $(GRADE_BANK)/path_groups.txt: $(addprefix $(GRADE_BANK_RESULTS)/,$(addsuffix .o
 	done
 	@mv $@.new $@
 	@cat $@
+
+# cell area of the placed bank by unit and cell kind
+.PHONY: bank-900-area
+
+bank-900-area: $(GRADE_BANK)/area_by_unit.txt
+
+$(GRADE_BANK)/area_by_unit.txt: $(GRADE_BANK_RESULTS)/3_place.odb flow/rcu_bank_900/area_by_unit.tcl
+	@$(call grade_bank_orfs,RUN_SCRIPT=$(abspath flow/rcu_bank_900/area_by_unit.tcl) RUN_LOG_NAME_STEM=area_by_unit run) \
+	  > $(GRADE_BANK)/area_by_unit.log 2>&1 || { tail -5 $(GRADE_BANK)/area_by_unit.log; exit 1; }
+	@grep -P '^area\t' $(GRADE_BANK)/area_by_unit.log > $@
