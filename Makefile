@@ -58,8 +58,10 @@ bench-900: eco-tb eco-rtl
 bench-metal: metal-tb metal-rtl
 	$(SIGNOFF) signoff/rcu_900-metal.toml --only lock,design,bench --out build/signoff/ci_rcu_900_metal
 
-# the grade's top placed with its spare groups, which needs the grade's bank to its views
+# the grade's bank and top placed with their spare groups; the top needs the bank to its views
 spares-check-900:
+	$(MAKE) bank-900-place
+	python3 scripts/check_spares.py --level rcu_bank --def $(GRADE_BANK)/place.def --config $(GRADE_BANK_CONFIG)
 	$(MAKE) bank-900-final bank-900-views
 	$(MAKE) top-900-place
 	python3 scripts/check_spares.py --def $(GRADE_TOP)/place.def --config $(GRADE_TOP_CONFIG)
@@ -194,6 +196,8 @@ GRADE_SIM_RTL = $(patsubst rtl/%,$(ECO)/rtl/%,$(sort $(wildcard rtl/*.sv))) $(so
 own-checks-900: eco-rtl
 	python3 scripts/check_floorplan.py --level rcu_bank --def $(GRADE_BANK)/place.def --config $(GRADE_BANK_CONFIG)
 	python3 scripts/check_floorplan.py --level rcu --def $(GRADE_TOP)/place.def --config $(GRADE_TOP_CONFIG)
+	python3 scripts/check_spares.py --level rcu_bank --def $(GRADE_BANK)/place.def --config $(GRADE_BANK_CONFIG)
+	python3 scripts/check_spares.py --level rcu_bank --def $(GRADE_BANK)/final/rcu_bank.def --config $(GRADE_BANK_CONFIG)
 	python3 scripts/check_spares.py --def $(GRADE_TOP)/place.def --config $(GRADE_TOP_CONFIG)
 	python3 scripts/check_spares.py --def $(GRADE_TOP)/final/rcu.def --config $(GRADE_TOP_CONFIG)
 	python3 scripts/vt_share.py $(GRADE_BANK)/final/rcu_bank.def $(GRADE_TOP)/final/rcu.def

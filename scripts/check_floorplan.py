@@ -364,9 +364,9 @@ class Check:
         logic = sum((b[2] - b[0]) * (b[3] - b[1]) for n, b in self.boxes.items() if self.kind(n) == "logic")
         share = 100.0 * logic / free
         note = "" if judged else ", limit not applied"
-        print(f"utilization: {share:.1f}% ({logic:.1f} of {free:.1f} um2){note}")
+        print(f"utilization: {share:.3f}% ({logic:.3f} of {free:.3f} um2){note}")
         if judged and share > UTILIZATION_LIMIT:
-            self.miss(f"utilization {share:.1f}% is over {UTILIZATION_LIMIT:g}%")
+            self.miss(f"utilization {share:.3f}% is over {UTILIZATION_LIMIT:g}%")
 
     def signal_pins(self):
         return {n: p for n, p in self.design["pins"].items() if p["use"] not in ("POWER", "GROUND")}

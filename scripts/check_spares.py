@@ -12,9 +12,16 @@ SUFFIX = "_ASAP7_75t_R"
 EPSILON = 1e-6
 
 SETTINGS = ["PLATFORM_DIR", "ADDITIONAL_LEFS", "RCU_SPARE_CELLS", "RCU_SPARE_TIE", "RCU_SPARE_COLUMNS",
-            "RCU_SPARE_ROWS", "RCU_SPARE_MAX_GAP"]
+            "RCU_SPARE_ROWS", "RCU_SPARE_MAX_GAP", "RCU_SPARE_NORTH_Y", "RCU_SPARE_SOUTH_Y", "RCU_SPARE_SRAM_WEST",
+            "RCU_SPARE_MAX_DISTANCE"]
 
 UNITS = [("register block", "u_regs"), ("ingress", "u_ingress"), ("drain unit", "u_drain")]
+
+BANK_UNITS = [(f"lane {k} stage 1", f"u_pipe.lanes[{k}].u_add.s1_") for k in range(8)] + [
+    ("tag unit", "u_tags."), ("drain logic", "u_pipe.out_")]
+REGISTERS = ("SDF", "DFF")
+ROW_TOLERANCE = 2.0
+SRAM_TOLERANCE = 3.0
 
 CELL = re.compile(r"^spare_g(\d{2,})_c(\d{2,})$")
 TIE = re.compile(r"^spare_g(\d{2,})_tie$")
@@ -42,7 +49,7 @@ def read_settings(config):
     return settings
 
 
-def read_plan(settings):
+def read_plan(settings, level):
     def value(name):
         text = settings.get(name, "")
         if not text:
@@ -58,18 +65,37 @@ def read_plan(settings):
             raise Unreadable(f"setting {name} ({settings[name]}) is not a positive number")
         return result
 
+    def numbers(name):
+        try:
+            return [float(v) for v in value(name).split()]
+        except ValueError:
+            raise Unreadable(f"setting {name} ({settings[name]}) holds a word that is no number")
+
     tie = value("RCU_SPARE_TIE").split()
     if len(tie) != 1:
         raise Unreadable(f"setting RCU_SPARE_TIE names {len(tie)} cells, not one")
-    try:
-        shares = [float(v) for v in value("RCU_SPARE_ROWS").split()]
-    except ValueError:
-        raise Unreadable(f"setting RCU_SPARE_ROWS ({settings['RCU_SPARE_ROWS']}) holds a word that is no number")
-    if len(shares) != 2 or not all(0 < s < 1 for s in shares):
-        raise Unreadable(f"setting RCU_SPARE_ROWS ({settings['RCU_SPARE_ROWS']}) is not two shares between 0 and 1")
-    return {"cells": [c + SUFFIX for c in value("RCU_SPARE_CELLS").split()], "tie": tie[0] + SUFFIX,
-            "columns": number("RCU_SPARE_COLUMNS", int), "shares": shares,
-            "max_gap": number("RCU_SPARE_MAX_GAP", float)}
+    plan = {"cells": [c + SUFFIX for c in value("RCU_SPARE_CELLS").split()], "tie": tie[0] + SUFFIX}
+
+    if level == "rcu":
+        shares = numbers("RCU_SPARE_ROWS")
+        if len(shares) != 2 or not all(0 < s < 1 for s in shares):
+            raise Unreadable(f"setting RCU_SPARE_ROWS ({settings['RCU_SPARE_ROWS']}) is not two shares between 0 and 1")
+        plan.update(columns=number("RCU_SPARE_COLUMNS", int), shares=shares, rows=len(shares),
+                    max_gap=number("RCU_SPARE_MAX_GAP", float))
+        return plan
+
+    west = numbers("RCU_SPARE_SRAM_WEST")
+    if not all(w > 0 for w in west):
+        raise Unreadable(f"setting RCU_SPARE_SRAM_WEST ({settings['RCU_SPARE_SRAM_WEST']}) is not a list of "
+                         f"positive distances")
+    columns = number("RCU_SPARE_COLUMNS", int)
+    if columns % len(west):
+        raise Unreadable(f"setting RCU_SPARE_SRAM_WEST ({settings['RCU_SPARE_SRAM_WEST']}) does not share the "
+                         f"{columns} north groups evenly among the SRAMs")
+    plan.update(columns=columns, rows=2, west=west, srams=columns // len(west),
+                north=number("RCU_SPARE_NORTH_Y", float), south=number("RCU_SPARE_SOUTH_Y", float),
+                max_gap=number("RCU_SPARE_MAX_GAP", float), max_distance=number("RCU_SPARE_MAX_DISTANCE", float))
+    return plan
 
 
 # placement status and declared counts, which read_def leaves out
@@ -106,7 +132,17 @@ def inside(point, box):
     return box[0] - EPSILON <= point[0] <= box[2] + EPSILON and box[1] - EPSILON <= point[1] <= box[3] + EPSILON
 
 
+def plain(name):
+    return name.replace("\\", "").replace("/", ".")
+
+
+def counted(number, word):
+    return f"{number} {word}" if number == 1 else f"{number} {word}s"
+
+
 class Spares:
+    region_name, boundary = "spine", "end"
+
     def __init__(self, design, plan, masters, sites, used):
         self.design, self.plan, self.masters, self.used_names = design, plan, masters, used
         self.misses = []
@@ -125,36 +161,48 @@ class Spares:
             x, y = component["at"]
             self.boxes[name] = (x, y, x + width, y + height)
 
-        self.rows = []
+        self.rows, spans = [], []
         for row in design["rows"]:
             if row["site"] not in sites:
                 raise Unreadable(f"row {row['name']} uses site {row['site']}, which no LEF defines")
-            width = sites[row["site"]][0]
+            width, height = sites[row["site"]]
             step = row["step"][0] or width
             for k in range(row["up"]):
-                y = row["y"] + k * (row["step"][1] or sites[row["site"]][1])
+                y = row["y"] + k * (row["step"][1] or height)
                 self.rows.append((y, row["x"], row["x"] + (row["across"] - 1) * step + width))
+                spans.append((row["x"], y, row["x"] + (row["across"] - 1) * step + width, y + height))
         if not self.rows:
             raise Unreadable("the DEF has no rows")
+        self.core = bounds(spans)
 
         self.connections = {}
         for net, pins in design["nets"].items():
             for pin in pins:
                 self.connections[pin] = net
 
-        die = design["die"]
+        self.count = plan["rows"] * plan["columns"]
+        self.frame()
+
+    def frame(self):
+        die = self.design["die"]
         banks = [b for b in self.boxes if self.components[b]["master"] == PARTITION]
         middle = (die[1] + die[3]) / 2
         south = [self.boxes[b][3] for b in banks if centre(self.boxes[b])[1] < middle]
         north = [self.boxes[b][1] for b in banks if centre(self.boxes[b])[1] > middle]
         if len(banks) != 4 or not south or not north:
             raise Unreadable(f"cannot find the spine: {len(banks)} placed {PARTITION} instances")
-        self.spine = (die[0], max(south), die[2], min(north))
-        if self.spine[3] <= self.spine[1]:
+        self.region = (die[0], max(south), die[2], min(north))
+        if self.region[3] <= self.region[1]:
             raise Unreadable("the north banks do not lie above the south banks")
-        height = self.spine[3] - self.spine[1]
-        self.heights = [self.spine[1] + share * height for share in plan["shares"]]
-        self.count = len(plan["shares"]) * plan["columns"]
+        height = self.region[3] - self.region[1]
+        self.heights = [self.region[1] + share * height for share in self.plan["shares"]]
+
+    def run(self):
+        self.members()
+        self.placement()
+        self.wiring()
+        self.spacing()
+        self.places()
 
     def miss(self, text):
         self.misses.append(text)
@@ -204,7 +252,7 @@ class Spares:
         for name, component in self.components.items():
             if not name.startswith("spare_"):
                 kinds[self.kind(component["master"])] += 1
-        print(f"groups: {len(found)} ({len(self.plan['shares'])} rows of {self.plan['columns']} planned)")
+        print(f"groups: {len(found)} ({self.plan['rows']} rows of {self.plan['columns']} planned)")
         print(f"cells: {len(cells)} spare cells and {len(ties)} ties")
         print(f"area: {area:.2f} um2")
         print(f"other cells: {kinds['logic']} logic, {kinds['physical']} physical, {kinds['macro']} macros")
@@ -225,7 +273,7 @@ class Spares:
         boxes = [self.boxes[name] for name in self.group_names(n) if name in self.boxes]
         return bounds(boxes) if boxes else None
 
-    # fixed, in the spine, one abutting run
+    # fixed, inside, one abutting run
     def placement(self):
         for n in self.groups:
             names = self.group_names(n)
@@ -235,12 +283,12 @@ class Spares:
                 if status != "FIXED":
                     self.miss(f"{name} is {status}, not FIXED")
                 if name in self.boxes:
-                    box, spine = self.boxes[name], self.spine
-                    if (box[0] < spine[0] - EPSILON or box[1] < spine[1] - EPSILON or
-                            box[2] > spine[2] + EPSILON or box[3] > spine[3] + EPSILON):
+                    box, region = self.boxes[name], self.region
+                    if (box[0] < region[0] - EPSILON or box[1] < region[1] - EPSILON or
+                            box[2] > region[2] + EPSILON or box[3] > region[3] + EPSILON):
                         outside.append(name)
             if outside:
-                self.miss(f"group {n:02d} has {len(outside)} cells outside the spine ({outside[0]})")
+                self.miss(f"group {n:02d} has {len(outside)} cells outside the {self.region_name} ({outside[0]})")
             placed = sorted((self.boxes[name], name) for name in names if name in self.boxes)
             if len(placed) < 2:
                 continue
@@ -313,7 +361,6 @@ class Spares:
     # A group is held to the row whose planned height lies nearest, not to one site row, because
     # the floorplan hook moves a group up or down where an SRAM or its halo covers the planned row.
     def spacing(self):
-        gap = self.plan["max_gap"]
         for row, height in enumerate(self.heights):
             centres = []
             for n in range(row * self.plan["columns"], (row + 1) * self.plan["columns"]):
@@ -326,22 +373,27 @@ class Spares:
                     self.miss(f"group {n:02d} lies nearer row {nearest} ({self.heights[nearest]:.2f} um) "
                               f"than its own row {row} ({height:.2f} um)")
                 centres.append((x, n))
-            if not centres:
-                self.miss(f"row {row} has no placed group")
-                continue
-            centres.sort()
-            steps = [(b[0] - a[0], a[1], b[1]) for a, b in zip(centres, centres[1:])]
-            west, east = centres[0][0] - self.spine[0], self.spine[2] - centres[-1][0]
-            largest = max([s[0] for s in steps] + [west, east])
-            print(f"row {row} at {height:.2f} um: {len(centres)} groups, ends {west:.2f} and {east:.2f} um, "
-                  f"largest gap {largest:.2f} um")
-            for distance, first, second in steps:
-                if distance > gap + EPSILON:
-                    self.miss(f"row {row}: groups {first:02d} and {second:02d} are {distance:.2f} um apart, "
-                              f"over {gap:g}")
-            for distance, n, end in ((west, centres[0][1], "west"), (east, centres[-1][1], "east")):
-                if distance > gap + EPSILON:
-                    self.miss(f"row {row}: group {n:02d} is {distance:.2f} um from the spine's {end} end, over {gap:g}")
+            self.gaps(f"row {row}", height, centres)
+
+    # neighbours and ends of one row
+    def gaps(self, label, height, centres):
+        gap = self.plan["max_gap"]
+        if not centres:
+            self.miss(f"{label} has no placed group")
+            return
+        centres = sorted(centres)
+        steps = [(b[0] - a[0], a[1], b[1]) for a, b in zip(centres, centres[1:])]
+        west, east = centres[0][0] - self.region[0], self.region[2] - centres[-1][0]
+        largest = max([s[0] for s in steps] + [west, east])
+        print(f"{label} at {height:.2f} um: {len(centres)} groups, ends {west:.2f} and {east:.2f} um, "
+              f"largest gap {largest:.2f} um")
+        for distance, first, second in steps:
+            if distance > gap + EPSILON:
+                self.miss(f"{label}: groups {first:02d} and {second:02d} are {distance:.2f} um apart, over {gap:g}")
+        for distance, n, end in ((west, centres[0][1], "west"), (east, centres[-1][1], "east")):
+            if distance > gap + EPSILON:
+                self.miss(f"{label}: group {n:02d} is {distance:.2f} um from the {self.region_name}'s {end} "
+                          f"{self.boundary}, over {gap:g}")
 
     # a group in each unit
     def places(self):
@@ -361,17 +413,128 @@ class Spares:
                 self.miss(f"no group centre lies in the {title} ({unit}.*, {extent})")
 
 
+class Bank(Spares):
+    region_name, boundary = "core", "edge"
+    labels = ["north row", "south row"]
+
+    def frame(self):
+        self.region = self.core
+        self.heights = [self.plan["north"], self.plan["south"]]
+        blocks = [name for name, component in self.components.items()
+                  if self.masters[component["master"]]["class"].split()[:1] == ["BLOCK"]]
+        unplaced = [name for name in blocks if name not in self.boxes]
+        if unplaced or len(blocks) != self.plan["srams"]:
+            raise Unreadable(f"cannot find the SRAMs: {len(blocks) - len(unplaced)} placed CLASS BLOCK instances "
+                             f"of {len(blocks)}, where the plan needs {self.plan['srams']}")
+        self.srams = sorted((self.boxes[name], name) for name in blocks)
+
+    def run(self):
+        self.members()
+        self.placement()
+        self.wiring()
+        self.row_heights()
+        self.north()
+        self.south()
+        self.distances()
+
+    def centres(self, row):
+        columns = self.plan["columns"]
+        found = []
+        for n in range(row * columns, (row + 1) * columns):
+            box = self.group_box(n)
+            if box is not None:
+                found.append((n, centre(box)))
+        return found
+
+    # each group on its own row
+    def row_heights(self):
+        for row, other in ((0, 1), (1, 0)):
+            own_height, other_height = self.heights[row], self.heights[other]
+            for n, (_, y) in self.centres(row):
+                if abs(y - own_height) >= abs(y - other_height):
+                    self.miss(f"group {n:02d} lies nearer the {self.labels[other]} ({other_height:.2f} um) "
+                              f"than its own {self.labels[row]} ({own_height:.2f} um)")
+                elif abs(y - own_height) > ROW_TOLERANCE + EPSILON:
+                    self.miss(f"group {n:02d} centre is at y {y:.2f} um, {abs(y - own_height):.2f} um from the "
+                              f"{self.labels[row]} at {own_height:.2f} um, over {ROW_TOLERANCE:g}")
+
+    # beside each SRAM's pin column
+    def north(self):
+        distances = self.plan["west"]
+        placed = dict(self.centres(0))
+        for k, (box, name) in enumerate(self.srams):
+            if k:
+                limit, limit_name = self.srams[k - 1][0][2], f"SRAM {k - 1}'s east edge"
+            else:
+                limit, limit_name = self.core[0], "the core's west edge"
+            found = []
+            for j, distance in enumerate(distances):
+                n = k * len(distances) + j
+                planned = box[0] - distance
+                if n not in placed:
+                    found.append(f"group {n:02d} not placed")
+                    continue
+                x = placed[n][0]
+                found.append(f"group {n:02d} at x {x:.2f} um (planned {planned:.2f})")
+                if x >= box[0] - EPSILON:
+                    self.miss(f"group {n:02d} centre x {x:.2f} um is not west of SRAM {k}'s west edge "
+                              f"({box[0]:.2f} um)")
+                if x <= limit + EPSILON:
+                    self.miss(f"group {n:02d} centre x {x:.2f} um is not east of {limit_name} ({limit:.2f} um)")
+                if abs(x - planned) > SRAM_TOLERANCE + EPSILON:
+                    self.miss(f"group {n:02d} centre x {x:.2f} um is {abs(x - planned):.2f} um from its planned "
+                              f"{planned:.2f} um, over {SRAM_TOLERANCE:g}")
+            print(f"SRAM {k} {name}, x {box[0]:.2f} to {box[2]:.2f} um: {', '.join(found)}")
+
+    # evenly along the core
+    def south(self):
+        self.gaps(self.labels[1], self.heights[1], [(point[0], n) for n, point in self.centres(1)])
+
+    # registers to the nearest group
+    def distances(self):
+        groups = [(n, point) for row in (0, 1) for n, point in self.centres(row)]
+        if not groups:
+            self.miss("no group is placed, so no register distance can be measured")
+            return
+        limit = self.plan["max_distance"]
+        for title, prefix in BANK_UNITS:
+            placed, unplaced = [], []
+            for name, component in self.components.items():
+                if component["master"].startswith(REGISTERS) and plain(name).startswith(prefix):
+                    (placed if name in self.boxes else unplaced).append(name)
+            if unplaced:
+                self.miss(f"{title} has {counted(len(unplaced), 'unplaced register')} ({unplaced[0]})")
+            if not placed:
+                self.miss(f"{title} has no placed register")
+                continue
+
+            nearest = []
+            for name in placed:
+                x, y = centre(self.boxes[name])
+                distance, n = min((abs(x - gx) + abs(y - gy), n) for n, (gx, gy) in groups)
+                nearest.append((distance, n, name))
+            largest = max(nearest, key=lambda entry: entry[0])
+            mean = sum(entry[0] for entry in nearest) / len(nearest)
+            print(f"distance: {title}, {counted(len(placed), 'register')}, largest {largest[0]:.2f} um "
+                  f"(group {largest[1]:02d}), mean {mean:.2f} um")
+            far = [entry for entry in nearest if entry[0] > limit + EPSILON]
+            if far:
+                self.miss(f"{title}: {len(far)} of {counted(len(placed), 'register')} lie over {limit:g} um from "
+                          f"every group; {largest[2]} is {largest[0]:.2f} um from group {largest[1]:02d}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True)
+    parser.add_argument("--level", choices=["rcu", "rcu_bank"], default="rcu")
     parser.add_argument("--used", action="append", default=[], metavar="CELL",
                         help="a spare cell (spare_g03_c04) or group (spare_g03) that a metal change put to use")
     arguments = parser.parse_args()
 
     try:
         settings = read_settings(arguments.config)
-        plan = read_plan(settings)
+        plan = read_plan(settings, arguments.level)
         platform = settings.get("PLATFORM_DIR", "")
         lefs = sorted(glob.glob(os.path.join(platform, "lef", "*.lef"))) if platform else []
         if not lefs:
@@ -382,24 +545,21 @@ def main():
             if master not in masters:
                 raise Unreadable(f"no LEF defines the spare master {master}")
         design = read_layout(arguments.def_file)
-        check = Spares(design, plan, masters, sites, arguments.used)
-        check.members()
-        check.placement()
-        check.wiring()
-        check.spacing()
-        check.places()
+        checker = Spares if arguments.level == "rcu" else Bank
+        check = checker(design, plan, masters, sites, arguments.used)
+        check.run()
     except (Unreadable, ValueError, KeyError, IndexError) as error:
         print(f"cannot check {arguments.def_file}: {error}")
-        print("FAIL: rcu spares")
+        print(f"FAIL: {arguments.level} spares")
         return 1
 
     for miss in check.misses:
         print(f"MISS: {miss}")
     if check.misses:
         print(f"{len(check.misses)} misses")
-        print("FAIL: rcu spares")
+        print(f"FAIL: {arguments.level} spares")
         return 1
-    print("PASS: rcu spares")
+    print(f"PASS: {arguments.level} spares")
     return 0
 
 

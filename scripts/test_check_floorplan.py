@@ -32,7 +32,7 @@ def test_good_floorplan_passes(level, def_file, config):
     ("rcu_bank", "bank_sram_turned.def", "rcu_bank.mk", "SRAMs differ in orientation: FN, N"),
     ("rcu_bank", "bank_chain_open.def", "rcu_bank.mk", "chain 3: tied to a constant by scan_tie (TIELOx1_ASAP7_75t_R), not stitched"),
     ("rcu_bank", "bank_halo.def", "rcu_bank.mk", "cell stray_buffer lies in the halo"),
-    ("rcu_bank", "bank_full.def", "rcu_bank.mk", "utilization 74.0% is over 54%"),
+    ("rcu_bank", "bank_full.def", "rcu_bank.mk", "utilization 74.000% is over 54%"),
     ("rcu_bank", "bank_good.def", "rcu_bank_m7.mk", "routing M2 to M7, allowed up to M6"),
     ("rcu", "top_bank_orient.def", "rcu.mk", "south bank u_bank2 is placed N, not FS (MX)"),
     ("rcu", "top_pin_east.def", "rcu.mk", "pin drain_valid is on the west edge, not east"),
@@ -88,11 +88,11 @@ def trace(tmp_path, def_file, *options):
 def test_utilization_limit_left_out_only_on_request(tmp_path):
     status, output, table = trace(tmp_path, CASES / "bank_full.def")
     assert status == 1, output
-    assert "MISS: utilization 74.0% is over 54%" in output
+    assert "MISS: utilization 74.000% is over 54%" in output
 
     status, output, table = trace(tmp_path, CASES / "bank_full.def", "--no-utilization-limit")
     assert status == 0, output
-    assert "utilization: 74.0%" in output and "MISS" not in output
+    assert "utilization: 74.000% (4.316 of 5.832 um2)" in output and "MISS" not in output
     assert table.read_text().splitlines() == ["0 2 1"] + ["%d 1 1" % k for k in range(1, 8)]
 
 
@@ -104,7 +104,7 @@ def test_open_chain_fails_without_the_utilization_limit(tmp_path):
 
     status, output, table = trace(tmp_path, crowded, "--no-utilization-limit")
     assert status == 1, output
-    assert "utilization: 74.0%" in output and "is over 54%" not in output
+    assert "utilization: 74.000% (4.316 of 5.832 um2)" in output and "is over 54%" not in output
     assert "MISS: chain 3: tied to a constant by scan_tie (TIELOx1_ASAP7_75t_R), not stitched" in output
     assert "MISS: 1 scan flops are on no chain (flop_3)" in output
     assert "FAIL: rcu_bank floorplan, 2 misses" in output
