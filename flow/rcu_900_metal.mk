@@ -77,6 +77,10 @@ $(METAL_PLAN): $(GRADE_TOP_RESULTS)/6_final.v $(METAL_NETLIST) $(GRADE_BANK_VIEW
 	@cat $(METAL_TOP)/change.log
 	@mv $@.new $@
 
+# A try whose routes moved other nets, which the bound on rerouted nets would count, is made again
+# from the signed-off database with the next nearest spare of the kind.
+METAL_TRIES := 1 2 3 4
+
 # The signed-off database is read as it stands, by its absolute path, so that its own rules are
 # never asked to rebuild it from here.
 METAL_START := $(abspath $(GRADE_TOP_RESULTS))
@@ -84,10 +88,19 @@ metal_orfs = $(call orfs,$(GRADE_TOP_CONFIG),$(GRADE_TOP_NETLIST),$(METAL_TOP)/o
 
 $(METAL_RESULTS)/5_route.odb: $(METAL_PLAN) $(METAL_START)/6_final.odb $(METAL_START)/6_final.sdc flow/rcu_900_metal/metal_eco.tcl
 	@mkdir -p $(METAL_TOP)
-	@$(call metal_orfs,RUN_SCRIPT=$(abspath flow/rcu_900_metal/metal_eco.tcl) RUN_LOG_NAME_STEM=5_4_metal \
-	  METAL_START_ODB=$(METAL_START)/6_final.odb METAL_START_SDC=$(METAL_START)/6_final.sdc \
-	  METAL_PLAN=$(abspath $(METAL_PLAN)) run) > $(METAL_TOP)/metal.log 2>&1 || { tail -20 $(METAL_TOP)/metal.log; exit 1; }
-	@grep -h 'FLW-096[35]' $(METAL_TOP)/metal.log
+	@rm -f $(METAL_TOP)/skipped.txt $(METAL_TOP)/metal_try*.log
+	@for try in $(METAL_TRIES); do \
+	  $(call metal_orfs,RUN_SCRIPT=$(abspath flow/rcu_900_metal/metal_eco.tcl) RUN_LOG_NAME_STEM=5_4_metal \
+	    METAL_START_ODB=$(METAL_START)/6_final.odb METAL_START_SDC=$(METAL_START)/6_final.sdc \
+	    METAL_PLAN=$(abspath $(METAL_PLAN)) METAL_SKIP="$$(cat $(METAL_TOP)/skipped.txt 2>/dev/null)" run) \
+	    > $(METAL_TOP)/metal.log 2>&1 || { tail -20 $(METAL_TOP)/metal.log; exit 1; }; \
+	  cp $(METAL_TOP)/metal.log $(METAL_TOP)/metal_try$$try.log; \
+	  grep -h 'FLW-096[35]' $(METAL_TOP)/metal.log; \
+	  grep -q '(pins unchanged)' $(METAL_REPORTS)/5_4_metal_changes.txt || exit 0; \
+	  echo "try $$try: the router moved other nets, see $(METAL_REPORTS)/5_4_metal_changes.txt"; \
+	  sed -n 's/^spares used: //p' $(METAL_REPORTS)/5_4_metal_changes.txt >> $(METAL_TOP)/skipped.txt; \
+	done; \
+	echo "no spare of $(words $(METAL_TRIES)) tries routed without moving other nets"; rm -f $@; exit 1
 
 $(METAL_RESULTS)/6_final.odb: $(METAL_RESULTS)/5_route.odb
 	@$(call metal_orfs,do-finish do-gds) > $(METAL_TOP)/final.log 2>&1 || { tail -20 $(METAL_TOP)/final.log; exit 1; }

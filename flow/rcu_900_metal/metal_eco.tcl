@@ -1,5 +1,6 @@
 # Metal-only change on the signed-off top: each change of the plan takes the nearest free spare gate
-# of its kind, and only the nets whose pins change are routed again.
+# of its kind, and only the nets whose pins change are routed again. METAL_SKIP names spares to
+# leave out.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(METAL_START_ODB)
@@ -8,6 +9,7 @@ source $::env(LAYER_PARASITICS_FILE)
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 set block [ord::get_db_block]
+set skipped [expr {[info exists ::env(METAL_SKIP)] ? $::env(METAL_SKIP) : {}}]
 
 proc wire_print {net} {
   set wire [$net getWire]
@@ -38,11 +40,13 @@ while {[gets $plan line] >= 0} {
   set load_term [$load findITerm $load_pin]
   lassign [$load getLocation] load_x load_y
 
-  # nearest spare of the kind whose output is free and whose inputs are still tied
+  # nearest spare of the kind whose output is free and whose inputs are still tied, leaving out
+  # those whose routes moved other nets in an earlier try
   set spare NULL
   set best 0
   foreach inst [$block getInsts] {
     if {![string match spare_* [$inst getName]] || [[$inst getMaster] getName] ne $master} continue
+    if {[$inst getName] in $skipped} continue
     if {[[$inst findITerm $output] getNet] ne "NULL"} continue
     lassign [$inst getLocation] x y
     set distance [expr {abs($x - $load_x) + abs($y - $load_y)}]
