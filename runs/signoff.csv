@@ -35,34 +35,34 @@ rcu_900,bench_cycles,5173
 rcu_900,bench_probe_latency_cycles,11
 rcu_900,bench_random_throughput_gbps,57.61
 rcu_900,bench_throughput_gbps,57.61
-rcu_900,cell_area_um2,5476.89
+rcu_900,cell_area_um2,5463.53
 rcu_900,core_area_um2,18822
 rcu_900,die_area_um2,69150.3
 rcu_900,excepted_endpoints,0
 rcu_900,exceptions,2
-rcu_900,hold_slack_ns,0.008451
+rcu_900,hold_slack_ns,0.01485
 rcu_900,period_ns,1.111
-rcu_900,power_mw,193.764
-rcu_900,setup_slack_ns,0.056876
+rcu_900,power_mw,193.805
+rcu_900,setup_slack_ns,0.058623
 rcu_900,synth_cells,17857
 rcu_900,timed_endpoints,30386
-rcu_900,wire_length_um,530667
+rcu_900,wire_length_um,529922
 rcu_900-metal,bench_cycles,5173
 rcu_900-metal,bench_probe_latency_cycles,11
 rcu_900-metal,bench_random_throughput_gbps,57.61
 rcu_900-metal,bench_throughput_gbps,57.61
-rcu_900-metal,cell_area_um2,5476.89
+rcu_900-metal,cell_area_um2,5463.53
 rcu_900-metal,core_area_um2,18822
 rcu_900-metal,die_area_um2,69150.3
 rcu_900-metal,excepted_endpoints,0
 rcu_900-metal,exceptions,2
-rcu_900-metal,hold_slack_ns,0.008427
+rcu_900-metal,hold_slack_ns,0.01485
 rcu_900-metal,period_ns,1.111
-rcu_900-metal,power_mw,193.764
-rcu_900-metal,setup_slack_ns,0.056876
+rcu_900-metal,power_mw,193.805
+rcu_900-metal,setup_slack_ns,0.058623
 rcu_900-metal,synth_cells,17877
 rcu_900-metal,timed_endpoints,30386
-rcu_900-metal,wire_length_um,530719
+rcu_900-metal,wire_length_um,530005
 rcu_bank,bench_cycles,5173
 rcu_bank,bench_probe_latency_cycles,11
 rcu_bank,bench_random_throughput_gbps,51.2
@@ -99,15 +99,15 @@ rcu_bank_900,bench_cycles,5173
 rcu_bank_900,bench_probe_latency_cycles,11
 rcu_bank_900,bench_random_throughput_gbps,57.61
 rcu_bank_900,bench_throughput_gbps,57.61
-rcu_bank_900,cell_area_um2,5830.26
+rcu_bank_900,cell_area_um2,5839.19
 rcu_bank_900,core_area_um2,11531.6
 rcu_bank_900,die_area_um2,11798.1
 rcu_bank_900,excepted_endpoints,0
 rcu_bank_900,exceptions,2
-rcu_bank_900,hold_slack_ns,0.008227
+rcu_bank_900,hold_slack_ns,0.006077
 rcu_bank_900,period_ns,1.111
-rcu_bank_900,power_mw,38.7338
-rcu_bank_900,setup_slack_ns,0.01917
-rcu_bank_900,synth_cells,27388
+rcu_bank_900,power_mw,38.7815
+rcu_bank_900,setup_slack_ns,0.025892
+rcu_bank_900,synth_cells,26679
 rcu_bank_900,timed_endpoints,36120
-rcu_bank_900,wire_length_um,179743
+rcu_bank_900,wire_length_um,174940
