@@ -2,7 +2,7 @@
 Knickpoint-RCU design review
 =============================
 
-The plan of Knickpoint-RCU was reviewed before any design work, from the requirements and the plan alone, by working concrete cases through it step by step. Rows 1 to 11 come from the design review and rows 12 to 16 from a second review of the plan. Rows 17 to 19 are the cases worked through the three changes made for throughput after the first testbench runs. Rows 20 to 25 come from a review of those three changes and of the parked miss, made from the requirements and the changed specification alone. It found no fault in the ingress's choice of entries, the credits or the pacing beyond row 24, and none in the ordering of the park. Rows 26 to 32 come from a review of the late change to FP32 max, made from the requirements and the changed specification alone, and rows 33 and 34 from the Murphi message model of that change. Rows 35 to 37 come from a review of the 900 MHz speed grade, made from the requirements and the grade's plan alone, which recomputed the scaled slacks of about -78, -112 and +3 ps and found the port budgets, the SRAM timing, hold, the SLVT room, the IR-drop share, the probe cycles and the divided clock sound. Rows 38 and 39 come from a review of the plan's section on the spare cells and the metal-only change of release 1.2. Every fix is part of the Knickpoint-RCU specification and interface specification. The last column names the test, model or run that covers each fix and its result. Testbench results are those of the whole sign-off runs of both levels on commit ef1a0d2, in which every testbench run passes on the RTL and on the final netlists (run record Whole sign-off after the park), unless another run is named. Results of the late change come from its ECO's sign-off runs (run record Late change: FP32 max ECO).
+The plan of Knickpoint-RCU was reviewed before any design work, from the requirements and the plan alone, by working concrete cases through it step by step. Rows 1 to 11 come from the design review and rows 12 to 16 from a second review of the plan. Rows 17 to 19 are the cases worked through the three changes made for throughput after the first testbench runs. Rows 20 to 25 come from a review of those three changes and of the parked miss, made from the requirements and the changed specification alone. It found no fault in the ingress's choice of entries, the credits or the pacing beyond row 24, and none in the ordering of the park. Rows 26 to 32 come from a review of the late change to FP32 max, made from the requirements and the changed specification alone, and rows 33 and 34 from the Murphi message model of that change. Rows 35 to 37 come from a review of the 900 MHz speed grade, made from the requirements and the grade's plan alone, which recomputed the scaled slacks of about -78, -112 and +3 ps and found the port budgets, the SRAM timing, hold, the SLVT room, the IR-drop share, the probe cycles and the divided clock sound. Rows 38 and 39 come from a review of the plan's section on the spare cells and the metal-only change of release 1.2, and rows 40 to 42 from a review of its section on the spare cells in the bank of release 1.3. Every fix is part of the Knickpoint-RCU specification and interface specification. The last column names the test, model or run that covers each fix and its result. Testbench results are those of the whole sign-off runs of both levels on commit ef1a0d2, in which every testbench run passes on the RTL and on the final netlists (run record Whole sign-off after the park), unless another run is named. Results of the late change come from its ECO's sign-off runs (run record Late change: FP32 max ECO).
 
 .. list-table::
    :header-rows: 1
@@ -201,10 +201,25 @@ The plan of Knickpoint-RCU was reviewed before any design work, from the require
    * - 38
      - Spare cells in the bank take its starting utilization over 54%. The grade's bank starts at 5,273.6 of 9,770.4 um² (53.97%), 2.4 um² under the limit. Twenty groups of 1.05 um² add 21.0 um² and give 54.19%. Inserting them after the measured placement would only hide planned content from the figure.
      - medium
-     - The bank has no spare cells in release 1.2. Bank spares, when they are planned, count in the starting utilization, after about 19 um² more has been recovered outside the lanes' critical cones. Until then a change in the bank is made on all layers (Knickpoint-RCU specification, section No spare cells in the bank).
+     - The bank has no spare cells in release 1.2. Bank spares, when they are planned, count in the starting utilization, after about 19 um² more has been recovered outside the lanes' critical cones. Until then a change in the bank is made on all layers (Knickpoint-RCU specification, section Spare cells in the bank).
      - The floorplan check on the grade's bank, which is unchanged from release 1.1, reads 53.97% (5,273.6 of 9,770.4 um²) in the run record 900 MHz grade.
    * - 39
      - A bank laid out again breaks the rest of the plan. With the bank rebuilt, the views of release 1.1 would not match its GDS, so the sign-off command's levels check fails, and an XOR between assemblies with different bank layouts shows base-layer differences inside every bank outline.
      - medium
      - The bank stays the layout of release 1.1, built by the same scripts, and both sides of the XOR use the same bank GDS (Knickpoint-RCU specification, section Spare cells and the metal-only change).
      - The levels check of ``rcu_900`` and ``rcu_900-metal``, and the XOR of the assembly GDS before and after the change (run record Spare cells and the metal-only change).
+   * - 40
+     - A gate of no overflow at the bank's global route has no fix in the plan. Both builds of the bank's outline ended over the adjusted capacity (2 tracks on 2 edges at 800 MHz, 4 on 4 at the grade), with free tracks on every edge, and the router stops its rip-up rounds once no edge is short of real tracks. The top's three attempts left 18 to 35 edges, and 16 fixed groups make the bank no easier.
+     - medium
+     - The bank aims at no overflow, with global placement aimed at 90% of the capacity as the first lever. After at most three attempts, any edge still over the adjusted capacity must have free tracks, the detailed router must end with no violation, and the figure and its map are recorded and listed open.
+     - The bank's global route ends 1 track over on 1 edge, at the pin column of SRAM 2, with free tracks, after two attempts, and its detailed route ends with no violation (run record Spare cells in the bank). Open item ``bank-900-grt:overflow`` in ``signoff/pending``.
+   * - 41
+     - Rows of spare groups below the SRAMs miss the lanes. The SRAMs stand flush with the north edge from y = 30.1 to 63.7 um and the lanes lie west of each SRAM's pin column, so a stage-1 register at y = 55 um is 27 um from the highest row that fits below the SRAMs, about 39 um with half the pitch in x.
+     - low
+     - The north row runs beside the SRAMs at y = 47 um, two groups west of each SRAM's pin column, and the south row at y = 14 um (Knickpoint-RCU specification, section Spare cells in the bank).
+     - The spare check on the placed and final bank, with the largest distance from each lane's stage-1 registers, the tag unit and the drain logic to the nearest group (at most 32.00 um, bound 35 um), in ``make own-checks-900`` and, on the placed bank, in CI.
+   * - 42
+     - The least recovery can still fail the utilization check. 54% of 9,770.4 um² is 5,276.016 um². The printed 5,273.6 can be 5,273.64, and with 16.796 um² of spares and 14.4 recovered the bank starts at 54.0002%, which the check rejects. The baseline also moves once the spares change the placement.
+     - low
+     - At least 15.5 um² is recovered, so that the bank starts at 5,274.9 um² (53.99%) or less, read unrounded from the floorplan check's log, which now prints the figure to three decimals.
+     - The floorplan check on the grade's placed bank reads 53.840% (5,260.347 of 9,770.363 um²), spares included, 30.0 um² recovered (Knickpoint-RCU specification, section Area budget of the grade's bank).

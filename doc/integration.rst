@@ -153,6 +153,11 @@ Release 1.2
 
 Release 1.2 delivers the grade's top after a change made in metal only, as the level ``rcu_900-metal`` (module ``rcu``). A write to one of the four read-only counters is answered SLVERR instead of OKAY (interface specification, section Writes to the counters (release 1.2)), and nothing else at the ports changes. Its outline, pins, cells and their places, clock tree and base layers are those of ``rcu_900`` of release 1.2, which is the grade's top laid out again with 30 groups of spare cells (Knickpoint-RCU specification, section Spare cells and the metal-only change). The bank is that of release 1.1 in both tops, so the bank views of ``build/handoff_900/rcu_bank_900`` serve both. ``make signoff-900`` builds the change after the grade's sign-off and signs it off, and ``make handoff-metal`` collects its views in ``build/handoff_900/rcu_900-metal``, under the file names of the grade's top. The spare groups are part of the top's GDS, LEF obstructions and netlist: their outputs are open and their inputs tied low inside the top.
 
+Release 1.3
+-----------
+
+Release 1.3 delivers the grade's bank laid out again with 16 groups of spare cells, and the grade's top and its metal-only change laid out again on that bank (Knickpoint-RCU specification, section Spare cells in the bank). The bank's pins and outline are those of release 1.1, and its LEF pin and outline sections are the same as release 1.1's, so the top's floorplan, pin plan and spare places do not change. Its timing views, GDS and netlist are new, and ``build/handoff_900`` holds those of release 1.3 for all three levels. The bank's spare groups are part of its GDS, LEF obstructions and netlist, with their outputs open and their inputs tied low inside the bank, so they add nothing at its pins.
+
 Assembly GDS
 ============
 

@@ -829,6 +829,60 @@ The frozen bank started at 53.8%, with 5,258.0 of the 9,770.4 um² of free core 
 
 The first run took 1,534 drive steps down in four rounds, put 13 back and saved 17.0 um². The bank therefore starts at 53.97% (5,273.6 of 9,770.4 um²), which the floorplan check passes (run record 900 MHz grade).
 
+Release 1.3 adds 16 groups of spare cells (16.8 um², section Spare cells in the bank), which count in the starting utilization. 54% of the free core is 5,276.0 um², so the bank with its spares must start at 5,274.9 um² (53.99%) or less, and at least 15.5 um² had to be recovered first. Release 1.1's recovery also left 3,632 slew violations at placement, which the later repairs mended with area that the starting figure did not show. Three steps give the release 1.3 figure:
+
+#. The grade's bank is synthesized with the longest search for area at 1.111 ns. The netlist has 26,683 cells and 5,608.5 um² by the synthesis report, against 27,392 cells and 5,636.8 um² before, and its worst setup slack at placement rises from -19.7 to +5.4 ps. The search acts on the whole bank, so this step is not confined to the logic outside the lanes' critical cones. The lanes' named paths keep their slack or gain it (table below).
+#. The recovery by sizing of release 1.1 runs as before, and a gate also takes its cell back when its net then breaks a slew or capacitance limit. The step must end with no more slew or capacitance violations than the electrical repair left, so that the starting figure holds after the later repairs. It took 1,532 drive steps down, put 303 back and saved 18.0 um², with no violation before or after.
+#. Global placement aims the routes at 90% of the adjusted capacity, as at the top.
+
+The floorplan check on the placed bank then reads 53.840% (5,260.347 of 9,770.363 um²), spares included. Without the spares the bank's cells take 5,243.5 um², 30.0 um² less than release 1.1's 5,273.6 um². Cell area is attributed to a unit by the registers, SRAM pins or outputs that a gate feeds (``make bank-900-area``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Release 1.1 (um²)
+     - Release 1.3 (um²)
+     - Change (um²)
+   * - Adder lanes
+     - 1,303.61
+     - 1,263.54
+     - -40.07
+   * - Pipeline, SRAMs' inputs included
+     - 1,008.56
+     - 1,021.42
+     - +12.86
+   * - Tag unit
+     - 1,486.88
+     - 1,485.22
+     - -1.67
+   * - Input queue
+     - 967.62
+     - 968.07
+     - +0.45
+   * - Bank registers outside the units
+     - 138.16
+     - 137.99
+     - -0.17
+   * - Output ports
+     - 41.00
+     - 36.51
+     - -4.49
+   * - Clock gates, scan enable tree and ties
+     - 327.73
+     - 330.80
+     - +3.07
+   * - Spare cells
+     - 0
+     - 16.80
+     - +16.80
+   * - Bank
+     - 5,273.56
+     - 5,260.34
+     - -13.22
+
+By cell kind, the largest savings are in ``OA332`` (-131.2 um²), ``AO332`` (-51.3 um²), ``AO32`` (-21.1 um²), ``INV`` (-17.3 um²), ``AND2`` (-16.4 um²) and ``AND3`` (-13.8 um²). The new netlist uses more ``OA222`` (+163.6 um²), ``AO222`` (+15.9 um²) and ``AO33`` (+15.2 um²) in their place. Flip-flops, clock gates and SRAMs are unchanged. The setup and hold slack of the bank at 1.111 ns before and after are given in the run record Spare cells in the bank.
+
 Timing closure at the grade
 ---------------------------
 
@@ -850,7 +904,7 @@ Release 1.2 lays out the grade's top ``rcu_900`` again with spare cells and sign
      - Sign-off configuration
    * - ``rcu_bank_900``
      - ``rcu_bank``
-     - That of release 1.1, without spare cells
+     - That of release 1.1, without spare cells, in release 1.2. Laid out again with 16 groups of spare cells in release 1.3
      - ``signoff/rcu_bank_900.toml``
    * - ``rcu_900``
      - ``rcu``
@@ -914,7 +968,7 @@ A group is eleven RVT gates and a tie cell, abutted in one row. The gates are co
      - 3.888
      - 23
 
-The gates of group ``nn`` (``00`` to ``29``) are named ``spare_g<nn>_c00`` to ``spare_g<nn>_c10`` in the order of the table, its tie cell ``spare_g<nn>_tie`` and the tie's net ``spare_g<nn>_lo``. A hook at the end of the floorplan stage inserts the groups once the macros, taps and power grid are in place, before any other cell of the top is placed. Every cell of a group is placed FIXED and marked don't-touch, so that gate sizing, buffering and timing repair leave it alone. The groups hold no flip-flop and no clock pin, so the scan chains keep the lengths of section Scan and the clock trees are built as in release 1.1.
+The gates of group ``nn`` (``00`` to ``29`` at the top, ``00`` to ``15`` in the bank) are named ``spare_g<nn>_c00`` to ``spare_g<nn>_c10`` in the order of the table, its tie cell ``spare_g<nn>_tie`` and the tie's net ``spare_g<nn>_lo``. A hook at the end of the floorplan stage of each level inserts the groups once the macros, taps and power grid are in place, before any other cell is placed. Every cell of a group is placed FIXED and marked don't-touch, so that gate sizing, buffering and timing repair leave it alone. The groups hold no flip-flop and no clock pin, so the scan chains keep the lengths of section Scan and the clock trees are built as in release 1.1.
 
 Places of the groups
 --------------------
@@ -940,10 +994,80 @@ A change made in metal only can use the following:
 
 It cannot add a flip-flop, because a flip-flop outside the scan chains would break full scan and its clock pin would change the clock tree. It cannot add a clock or a clock gate either, or take more constants of 1 than the groups' inverters give. A change that needs new state is therefore not made in metal in this layout, but on all layers.
 
-No spare cells in the bank
---------------------------
+Spare cells in the bank
+-----------------------
 
-The bank has no spare cells in release 1.2. Spare cells are planned content, so they must count in the starting utilization that the floorplan check measures at placement. Inserting them after that placement would only hide them from the figure. The grade's bank starts at 53.97% (5,273.6 of 9,770.4 um²), which is 2.4 um² under the 5,276.0 um² that 54% allows (section Area budget of the grade's bank). Twenty groups would add 21.0 um² and give 54.19%. Bank spares therefore wait until about 19 um² more, 21.0 less 2.4, is recovered outside the lanes' critical cones. Until then a change in the bank is made on all layers, as FP32 max was (section Late change: FP32 max).
+Release 1.2 left the bank without spare cells, because its starting utilization left 2.4 um² of room under 54%. The datapath and every functional change so far lie in the bank, so release 1.3 lays ``rcu_bank_900`` out again with 16 groups of the top's kind (192 cells, 16.8 um²), in release 1.1's outline, pins, macro places, scan chains, clock plan and constraints. The room comes from the area recovery of section Area budget of the grade's bank. The top ``rcu_900`` is laid out again on the new bank's views, with its 30 groups at the places of release 1.2, and the register-port change is made again on it as ``rcu_900-metal``.
+
+The groups stand in two rows of eight:
+
+- The north row runs beside the SRAMs at y = 47 um. Each SRAM has two groups west of its pin column, centred 5 and 16 um west of the SRAM's west edge, where the lanes' stage-1 registers and the FP32 max gates of its lane pair can sit. Groups ``00`` to ``07`` are these, two for each SRAM from west to east.
+- The south row runs through the logic below the SRAMs at y = 14 um, under the tag unit and the drain logic. Its groups ``08`` to ``15`` are centred one pitch of 22.8 um apart (the core width over eight), so its end groups stand 11.4 um from the core's edges.
+
+A group that would overlap a macro, its halo, a tap or another group is moved to the nearest free sites, as at the top. The hook finds the SRAMs, their west edges and the core by query. The spare groups count in the starting utilization that the floorplan check measures at placement, which is 53.840% (5,260.347 of 9,770.363 um²).
+
+The spare check holds the placed and the final bank to these rules: 16 groups of the cells of section Spare cell groups, fixed, abutting, tied and with no output on a net, each within 2 um of its row, the north groups west of their SRAM's pin column and within 3 um in x of their planned centres, the south groups at most 25 um apart and at most 25 um from the core's ends, and every register of the units below at most 35 um of Manhattan distance from the centre of the nearest group. A gate placed near such a register can therefore reach a spare gate with about one and a half group pitches of wire. The distances on the placed bank are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Largest distance (um)
+     - Nearest group to the farthest register
+     - Mean distance (um)
+   * - Lane 0, stage 1
+     - 67
+     - 15.90
+     - 01
+     - 12.55
+   * - Lane 1, stage 1
+     - 67
+     - 20.49
+     - 08
+     - 13.31
+   * - Lane 2, stage 1
+     - 67
+     - 15.31
+     - 10
+     - 10.77
+   * - Lane 3, stage 1
+     - 67
+     - 20.87
+     - 10
+     - 12.68
+   * - Lane 4, stage 1
+     - 67
+     - 23.03
+     - 07
+     - 18.79
+   * - Lane 5, stage 1
+     - 67
+     - 11.47
+     - 07
+     - 6.01
+   * - Lane 6, stage 1
+     - 67
+     - 24.76
+     - 15
+     - 18.31
+   * - Lane 7, stage 1
+     - 67
+     - 21.90
+     - 15
+     - 17.12
+   * - Tag unit
+     - 2,858
+     - 32.00
+     - 03
+     - 14.01
+   * - Drain logic (drain beat register)
+     - 305
+     - 24.00
+     - 13
+     - 16.13
+
+The placer put the stage-1 registers of lanes 3, 4, 5 and 7 east of their SRAM and those of lanes 1 and 6 below it, not west of its pin column as the plan assumed. The group nearest to the farthest of them is then a south-row group (lanes 1, 3, 6 and 7) or a north-row group of the next SRAM (lanes 4 and 5), and every distance stays within the bound. A change in the bank can use the same gates, constants and limits as one at the top (section What a metal-only change can use).
 
 Register-port change
 --------------------
@@ -960,7 +1084,7 @@ Metal-only ECO stage
 The change is made by a scripted stage on the signed-off routed database of ``rcu_900``:
 
 #. The registers whose next state differs between the signed-off netlist and the netlist synthesized from the patched RTL are found by simulation (``write_error_q`` alone). For each, a spare gate is sought in front of one pin of its fan-in cone that gives the patched next state for every value of the cone's inputs, on a pin whose fan-out reaches no other register. Here that is an AND of the old decode's net and the inverted output of ``write_address_q[4]``, in front of the decode's pin of the error logic.
-#. The stage takes the nearest free spare gate of that kind, found by query in the database.
+#. The stage takes the nearest free spare gate of that kind, found by query in the database. If the router then moves any other net to make way, the stage starts again from the signed-off database with that gate left out, up to four times, and fails if no gate routes alone.
 #. It takes the gate's inputs off its group's tie net and connects them to the two nets, and connects the gate's output, on a new net, to the pin that the old decode drove.
 #. A gate that loses its loads stays in place with its inputs connected, so that the nets feeding it keep their routes.
 #. Only the changed nets are routed. Fill, placement and every base layer are left as they are, and the database, DEF, netlist, extracted parasitics and GDS of ``rcu_900-metal`` are written. The flow extracts with the kit's one set of rules for every corner, and the hand-off takes each corner's SPEF from the sign-off run, as for the other levels.
@@ -977,6 +1101,6 @@ Only these four lose their wires and are routed again, around the wires that are
 Sign-off of the change
 ----------------------
 
-``rcu_900-metal`` is signed off against the same limits as ``rcu_900``, with the patched testbench, and its final netlist is proved equal to the patched RTL. Its ``[frozen]`` table compares the final layout with the signed-off layout of ``rcu_900`` and keeps the base layers, ports, pins, outline and clock tree. Its goals are no cell added, no cell moved and at most four nets rerouted. The levels check of each top requires a passing sign-off run of the bank on the bank GDS and RTL that the top uses. The bank keeps the layout of release 1.1, so one bank run serves ``rcu_900`` and ``rcu_900-metal``.
+``rcu_900-metal`` is signed off against the same limits as ``rcu_900``, with the patched testbench, and its final netlist is proved equal to the patched RTL. Its ``[frozen]`` table compares the final layout with the signed-off layout of ``rcu_900`` and keeps the base layers, ports, pins, outline and clock tree. Its goals are no cell added, no cell moved and at most four nets rerouted. The levels check of each top requires a passing sign-off run of the bank on the bank GDS and RTL that the top uses. One bank run serves ``rcu_900`` and ``rcu_900-metal``, since both use the same bank (release 1.1's in release 1.2, the bank with spares in release 1.3).
 
-The project's own checks then run on the changed assembly. Flat timing across both levels uses the grade's bank and partition budgets (section Partition port budgets at the grade). The flat GDS of the assembly is built before and after the change, both times with the same bank GDS, and an XOR of the two must show differences only on metal and via layers and only outside the four bank outlines.
+The project's own checks then run on the changed assembly. Flat timing across both levels uses the grade's bank and partition budgets (section Partition port budgets at the grade). The flat GDS of the assembly is built before and after the change, both times with the same bank GDS (in release 1.3 that of the bank with spares), and an XOR of the two must show differences only on metal and via layers and only outside the four bank outlines.
