@@ -2,7 +2,7 @@
 Runs
 ====
 
-Each row is one run of the layout flow. Setup WNS is at the slow corner and hold WNS at the fast one. Runs g1 of the bank and the top are the 900 MHz grade at 1.111 ns, whose slack counts against that period, and runs s1 to s4 of the top and m1 and m2 of the changed top are release 1.2's layouts at the same period; s1 to s3 ran on scripts that changed before their commit, which holds the change that each run led to, and m1 is the first ECO run, whose spare gate kept one input on its tie. Bank r8 and top r6 are the layouts of the RTL changed for throughput, with the bank widened to 3,400 sites; their figures are the flow's own on extracted wires until the sign-off runs give theirs. Placement figures use ideal clocks; later stages use the propagated tree, estimated wires up to global routing and extracted wires after detailed routing. Overflow counts global-routing tracks over the capacity left after the 0.25 layer adjustment. DRC is the detailed router's count. Area is standard-cell area without fill and taps. Commit is the first commit that holds the run's scripts; runs r1 to r6 of the bank and r1 to r4 of the top were made on scripts committed with the run that followed them. A record of each run that decided something is listed below the table.
+Each row is one run of the layout flow. Setup WNS is at the slow corner and hold WNS at the fast one. Runs g1 of the bank and the top are the 900 MHz grade at 1.111 ns, whose slack counts against that period, and runs s1 to s4 of the top and m1 and m2 of the changed top are release 1.2's layouts at the same period; s1 to s3 ran on scripts that changed before their commit, which holds the change that each run led to, and m1 is the first ECO run, whose spare gate kept one input on its tie. Runs c1 and c2 of the bank, t1 of the top and n1 and n2 of the changed top are release 1.3's, at the same period; c2 ran from a floorplan hook outside the repository and was not kept, and n1 is the metal stage's first try, which the stage made again with another spare gate. Bank r8 and top r6 are the layouts of the RTL changed for throughput, with the bank widened to 3,400 sites; their figures are the flow's own on extracted wires until the sign-off runs give theirs. Placement figures use ideal clocks; later stages use the propagated tree, estimated wires up to global routing and extracted wires after detailed routing. Overflow counts global-routing tracks over the capacity left after the 0.25 layer adjustment. DRC is the detailed router's count. Area is standard-cell area without fill and taps. Commit is the first commit that holds the run's scripts; runs r1 to r6 of the bank and r1 to r4 of the top were made on scripts committed with the run that followed them. A record of each run that decided something is listed below the table.
 
 .. list-table::
    :header-rows: 1
@@ -349,83 +349,94 @@ Each row is one run of the layout flow. Setup WNS is at the slow corner and hold
      - 0
      - 5,477
      - 36,275
-   * - top s1
-     - ``rcu_900``
-     - 18e8a9f
-     - global route
-     - n/a
-     - n/a
-     - n/a
-     - stopped, SRAM lead 134.7 ps
-     - n/a
-     - n/a
-     - n/a
-   * - top s2
-     - ``rcu_900``
-     - 42a7af0
-     - global route
-     - n/a
+   * - bank c1
+     - ``rcu_bank_900``
+     - 779bead
+     - placement
+     - +5.4
      - 0
      - n/a
-     - 34 on 34 edges
      - n/a
      - n/a
+     - 5,260 (53.840%)
      - n/a
-   * - top s3
-     - ``rcu_900``
-     - 65430a3
+   * - bank c1
+     - ``rcu_bank_900``
+     - 779bead
      - global route
-     - +47.1
-     - 0
-     - n/a
-     - 26 on 26 edges
-     - n/a
-     - n/a
-     - n/a
-   * - top s4
-     - ``rcu_900``
-     - 8aa242f
-     - global route
-     - +58.0
+     - +12.5
      - 0
      - +10.2
-     - 25 on 25 edges
+     - 1 on 1 edge
      - n/a
      - n/a
      - n/a
-   * - top s4
+   * - bank c2
+     - ``rcu_bank_900``
+     - none (trial)
+     - global route
+     - +12.6
+     - 0
+     - +10.0
+     - 7 on 7 edges
+     - n/a
+     - n/a
+     - n/a
+   * - bank c1
+     - ``rcu_bank_900``
+     - 22d87eb
+     - final
+     - +25.9 (sign-off)
+     - 0
+     - +6.1 (sign-off)
+     - 1 on 1 edge
+     - 0
+     - 5,839
+     - 33,092
+   * - top t1
      - ``rcu_900``
-     - 8aa242f
+     - 22d87eb
+     - global route
+     - +27.2
+     - 0
+     - +10.5
+     - 33 on 33 edges
+     - n/a
+     - n/a
+     - n/a
+   * - top t1
+     - ``rcu_900``
+     - 22d87eb
      - final
-     - +56.9 (sign-off)
+     - +58.6 (sign-off)
      - 0
-     - +8.5 (sign-off)
-     - 25 on 25 edges
+     - +14.9 (sign-off)
+     - 33 on 33 edges
      - 0
-     - 5,477
-     - 36,275
-   * - metal m1
+     - 5,464
+     - 36,724
+   * - metal n1
      - ``rcu_900-metal``
-     - 4ab3265
-     - ECO
+     - 22d87eb
+     - ECO, first try
      - n/a
      - n/a
      - n/a
-     - 4 nets rerouted
+     - 5 nets rerouted, 2 of them moved
      - 0
-     - 5,477
-     - 36,275
-   * - metal m2
+     - 5,464
+     - 36,724
+   * - metal n2
      - ``rcu_900-metal``
-     - 8aa242f
+     - 22d87eb
      - final
-     - +56.9 (sign-off)
+     - +58.6 (sign-off)
      - 0
-     - +8.4 (sign-off)
-     - 4 nets rerouted
+     - +14.9 (sign-off)
+     - 4 nets rerouted (sign-off)
      - 0
-     - 5,477
-     - 36,275
+     - 5,464
+     - 36,724
 
 Records
 =======
@@ -446,3 +457,4 @@ Records
 - Release 1.0 rebuilt in one call
 - 900 MHz grade
 - Spare cells and the metal-only change
+- Spare cells in the bank
