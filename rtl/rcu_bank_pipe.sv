@@ -136,10 +136,16 @@ module rcu_bank_pipe #(
     end
   end
 
+  // an update carries its line's opcode into A1 as well, where it chooses between sum and maximum
+  always_ff @(posedge clk) begin
+    if (r_update | r_beat) begin
+      a1_opcode <= (r_update | r_present) ? line_opcode : 2'd0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (r_beat) begin
       a1_addr <= r_present ? {line_addr, r_row[1:0]} : {r_addr, 2'd0};
-      a1_opcode <= r_present ? line_opcode : 2'd0;
       a1_last <= r_last;
       a1_probe <= r_probe;
       a1_present <= r_present;
@@ -170,7 +176,8 @@ module rcu_bank_pipe #(
   end
 
   // operand and adder lanes
-  // a lane with no valid bit adds its request value to -0, which flushes it and makes a NaN canonical
+  // a lane with no valid bit adds its request value to -0, which flushes it and makes a NaN canonical, and under
+  // maximum takes the request value the same way
   logic [32*LANES-1:0] operand;
   logic                a2_update;
   logic [6:0]          a2_row;
@@ -185,6 +192,8 @@ module rcu_bank_pipe #(
     rcu_fp32_add u_add (
       .clk          (clk),
       .stage_enable ({a3_update & a3_mask[lane], a2_update & a2_mask[lane], a1_update & a1_mask[lane]}),
+      .maximum      (a1_opcode == 2'd1),
+      .take_b       (~a1_lane_valid[lane]),
       .operand_a    (operand[32*lane +: 32]),
       .operand_b    (a1_data[32*lane +: 32]),
       .sum          (w_result[32*lane +: 32])

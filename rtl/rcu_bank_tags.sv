@@ -217,6 +217,8 @@ module rcu_bank_tags (
   logic        hit;
   logic        hazard;
   logic [1:0]  hit_way;
+  logic [3:0]  way_other;
+  logic        hit_other;
   logic [1:0]  free_way;
   logic [1:0]  victim_way;
 
@@ -236,12 +238,14 @@ module rcu_bank_tags (
       way_hazard[way] = (r_update & (r_row == {head_set, 2'(way), head_sector}))
                       | (a1_update & (a1_row == {head_set, 2'(way), head_sector}));
       way_oldest[way] = entry_rank[{lookup_set, 2'(way)}] == 2'd3;
+      way_other[way] = entry_opcode[{head_set, 2'(way)}][0] != head_opcode[0];
     end
   end
 
   assign hit = |way_hit;
   assign hazard = |(way_hit & way_hazard);
   assign hit_way = {way_hit[3] | way_hit[2], way_hit[3] | way_hit[1]};
+  assign hit_other = |(way_hit & way_other);
 
   always_comb begin
     free_way = 2'd0;
@@ -265,11 +269,13 @@ module rcu_bank_tags (
   logic update_victim;
   logic probe_go;
   logic park_take;
+  logic opcode_change;
 
   assign lookup_slot = lookup_valid & ~drain_active & ~age_go & ~held;
-  assign lookup_update = ~lookup_probe & (lookup_opcode == 2'd0);
-  assign lookup_discard = ~lookup_probe & (lookup_opcode != 2'd0);
-  assign update_hit = lookup_update & hit & ~hazard;
+  assign lookup_update = ~lookup_probe & ~lookup_opcode[1];
+  assign lookup_discard = ~lookup_probe & lookup_opcode[1];
+  assign opcode_change = lookup_update & hit_other & ~fifo_full;
+  assign update_hit = lookup_update & hit & ~hit_other & ~hazard;
   assign update_allocate = lookup_update & ~hit & ~(&way_valid);
   assign update_victim = lookup_update & ~hit & (&way_valid) & ~(|way_marked) & ~fifo_full;
   assign park_take = ~park_valid & lookup_update & ~hit & (&way_valid) & ((|way_marked) | ~fifo_full);
@@ -291,9 +297,10 @@ module rcu_bank_tags (
   logic [4:0] mark_entry;
   logic       push;
 
-  assign mark = age_go | (lookup_slot & (update_victim | (probe_go & hit)));
-  assign mark_entry = age_go ? age_entry : {lookup_set, lookup_probe ? hit_way : victim_way};
-  assign push = age_go | (lookup_slot & (update_victim | probe_go));
+  // an update whose opcode differs from its open line's marks that line and opens a new one once a way is free
+  assign mark = age_go | (lookup_slot & (update_victim | opcode_change | (probe_go & hit)));
+  assign mark_entry = age_go ? age_entry : {lookup_set, (lookup_probe | hit) ? hit_way : victim_way};
+  assign push = age_go | (lookup_slot & (update_victim | opcode_change | probe_go));
 
   // issue into R
   assign issue_update = lookup_slot & (update_hit | update_allocate);

@@ -1,6 +1,8 @@
 module rcu_fp32_add (
   input  logic        clk,
   input  logic [2:0]  stage_enable,
+  input  logic        maximum,
+  input  logic        take_b,
   input  logic [31:0] operand_a,
   input  logic [31:0] operand_b,
   output logic [31:0] sum
@@ -45,6 +47,14 @@ module rcu_fp32_add (
   assign difference_ba = exponent_b - exponent_a;
   assign difference = a_larger ? difference_ab : difference_ba;
 
+  // maximum
+  // the winner passes through the adder with a zero second operand, which leaves it exact and gives a zero its own sign
+  logic b_wins;
+  logic maximum_nan;
+
+  assign b_wins = take_b | nan_a | (~nan_b & ((operand_a[31] ^ operand_b[31]) ? operand_a[31] : ~(a_larger ^ operand_a[31])));
+  assign maximum_nan = take_b ? nan_b : (nan_a & nan_b);
+
   // stage 1 register
   logic [23:0] s1_large_mantissa;
   logic [23:0] s1_small_mantissa;
@@ -58,7 +68,18 @@ module rcu_fp32_add (
   logic        s1_infinity_sign;
 
   always_ff @(posedge clk) begin
-    if (stage_enable[0]) begin
+    if (stage_enable[0] & maximum) begin
+      s1_large_mantissa <= b_wins ? mantissa_b : mantissa_a;
+      s1_small_mantissa <= 24'd0;
+      s1_shift <= 5'd0;
+      s1_exponent <= b_wins ? exponent_b : exponent_a;
+      s1_sign <= b_wins ? operand_b[31] : operand_a[31];
+      s1_subtract <= 1'b0;
+      s1_zero_sign <= b_wins ? operand_b[31] : operand_a[31];
+      s1_nan <= maximum_nan;
+      s1_infinity <= b_wins ? infinity_b : infinity_a;
+      s1_infinity_sign <= b_wins ? operand_b[31] : operand_a[31];
+    end else if (stage_enable[0]) begin
       s1_large_mantissa <= a_larger ? mantissa_a : mantissa_b;
       s1_small_mantissa <= a_larger ? mantissa_b : mantissa_a;
       s1_shift <= (|difference[7:5]) ? 5'd31 : difference[4:0];
