@@ -158,7 +158,7 @@ Handshakes
 
 A transfer takes place in every cycle in which valid and ready are both high. On the west ports each ready comes from a flip-flop and never depends on valid in the same cycle. A ready may be high while valid is low. The unit samples the payload only in the cycle of a transfer.
 
-``drain_valid`` comes from a flip-flop. Once high it stays high, with every ``drain_*`` output unchanged, until the cycle of the transfer. The only exception is a ``clk`` reset (section Reset). ``drain_ready`` may be held low for any number of cycles, and nothing is lost. The beats of one drain item leave in sector order with no beat of another item between them, and idle cycles may occur between them. With ``drain_ready`` high the port sustains one beat per cycle.
+``drain_valid`` comes from a flip-flop. Once high it stays high, with every ``drain_*`` output unchanged, until the cycle of the transfer. The only exception is a ``clk`` reset (section Reset). ``drain_ready`` may be held low for any number of cycles, and nothing is lost. The beats of one drain item leave in sector order with no beat of another item between them, and idle cycles may occur between them. With ``drain_ready`` high the port sustains one beat per cycle while it carries line drains. Drain items are granted at most one every four cycles, so probe-miss replies leave at most one every four cycles once the staging FIFO is empty.
 
 The register port follows AXI4-Lite. ``awready``, ``wready`` and ``arready`` come from flip-flops. The port holds one write and one read at a time, and they may overlap. The address and data of a write may arrive in either order or together. After its handshake, ``awready`` stays low until the write's response has been taken, and so does ``wready``. ``bvalid`` rises at most two ``aclk`` cycles after the later of the two handshakes. After a read address handshake ``arready`` stays low until the read data have been taken, and ``rvalid`` rises at most two ``aclk`` cycles after it.
 
@@ -235,7 +235,7 @@ A line is marked for one of three reasons.
 
 - Victim. An update that would open a line in a set that already has four open lines in its bank first marks the open line of that set that was opened first.
 - Probe. A probe finds the line open (section Probes).
-- Age. While ``CTRL.age_enable`` is 1, a line is marked some time after ``AGE_THRESHOLD`` ticks, one every 16 cycles, have passed since it opened. With a threshold of 0 it is marked soon after it opens. The cycle is not visible at the ports.
+- Age. While ``CTRL.age_enable`` is 1, a line is marked some time after ``AGE_THRESHOLD`` ticks, one every 16 cycles, have passed since it opened. With a threshold of 0 it is marked soon after it opens. The cycle of the mark is not visible at the ports. In a unit that holds no other line and takes no other transfer, with ``drain_ready`` high, the first beat of the age drain is valid in cycle ``u + 12`` for a threshold of 0, and in cycles ``u + 16T - 2`` to ``u + 16T + 13`` for a threshold ``T`` of 1 or more, where ``u`` is the cycle in which the update that opened the line was accepted. Under other traffic the delay has no bound.
 
 After the late change a line is also marked by an update of the other opcode to its address, and the drain item that this creates is placed and filled like a victim's (section FP32 max (late change)).
 
@@ -267,7 +267,7 @@ A probe to a line address that is open in its bank marks that line, and the repl
 
 In both cases, by the time the reply leaves the east port, every update of that line address accepted before the probe has left in the reply or in an earlier drain. The replies of one bank leave in the acceptance order of its probes.
 
-A probe accepted in cycle ``p`` while every buffer, queue and drain FIFO of the unit is empty, no drain has been granted in the four cycles before, no line of its bank is due for an age drain, and ``drain_ready`` is high, has its first reply beat valid in cycle ``p + 11``. This holds for a hit and for a miss. The limit is 12 cycles. The timeline is derived in the Knickpoint-RCU specification, section Probe latency.
+A probe accepted in cycle ``p`` while every buffer, queue and drain FIFO of the unit is empty, no drain has been granted in the four cycles before, no age drain leaves the east port ahead of its reply, and ``drain_ready`` is high, has its first reply beat valid in cycle ``p + 11``. This holds for a hit and for a miss. The limit is 12 cycles. The timeline is derived in the Knickpoint-RCU specification, section Probe latency.
 
 Opcodes
 =======
@@ -311,7 +311,7 @@ Registers
      - ``LINES``
      - RO
      - 0
-     - Drain items sent, counted at the transfer of each beat with ``drain_last``
+     - Drain items sent, one per transfer of a beat with ``drain_last``
    * - 0x1C
      - ``DISCARDS``
      - RO
@@ -320,7 +320,7 @@ Registers
 
 Writes honour ``wstrb``, so a write with ``wstrb[0]`` clear leaves ``CTRL`` and ``AGE_THRESHOLD`` unchanged. A write to a read-only register is ignored and answered OKAY. After the metal-only change of release 1.2 it is answered SLVERR instead (section Writes to the counters (release 1.2)). Every other offset, including an offset that is not a multiple of 4, reads 0 and answers SLVERR (``2'b10``) to reads and writes. All other responses are OKAY.
 
-The counters are 32 bits wide, wrap, and count in the ``clk`` domain. They are cleared by a ``clk`` reset and are not affected by an ``aclk`` reset. A discarded request is counted when its bank reaches it, some cycles after it was accepted. A read of a counter returns a value that the counter held in one of the cycles from the read address handshake to the rise of ``rvalid``.
+The counters are 32 bits wide, wrap, and count in the ``clk`` domain. They are cleared by a ``clk`` reset and are not affected by an ``aclk`` reset. ``REQUESTS``, ``PROBES`` and ``LINES`` include a transfer from the third ``clk`` cycle after it. A discarded request is counted when its bank reaches it, some cycles after it was accepted. A read of a counter returns a value that the counter held in one of the cycles from the read address handshake to the rise of ``rvalid``.
 
 A write to ``CTRL`` or ``AGE_THRESHOLD`` is in use in every bank from the fourth ``clk`` cycle after ``bvalid`` rises. Before the write data handshake the old value is in use, and in between either value may be. A read that overlaps a write to the same register returns the old or the new value.
 
@@ -500,7 +500,7 @@ An update whose opcode differs from that of the open line at its address acts in
 
 The update marks no other line. The line that it marked is no longer open, so its set has at most three open lines, and the update never creates a victim. If no way of the set is free at that moment, the update waits, without marking another line, until a way is free, and like any update that finds its set full it may be applied after later requests to other line addresses (section Acceptance order). The way of the line that it marked is free once that line's last beat has been read for the east port (Knickpoint-RCU specification, section Drains).
 
-The drain item is created at the place of the update in the bank's acceptance order, as for a victim. It therefore leaves the east port after every drain item that earlier requests, probes and age marks of the bank created, and before every item that later ones create. Requests and probes accepted after the update are processed after it, as section Acceptance order gives. A later update of the address is applied to the new line, or drains it in turn if its opcode differs again. A probe to the address accepted after the update finds the new line open, and its reply, which holds the new line, leaves behind the drain of the old line. A probe accepted before the update finds the old line, which then leaves as that probe's reply with ``drain_probe`` 1. The update then finds no open line at its address and opens its line without a drain. The same holds when a victim or an age drain has taken the old line before the update.
+The drain item is created at the place of the update in the bank's acceptance order, as for a victim. It therefore leaves the east port after every drain item that earlier requests, probes and age marks of the bank created, and before every item that later ones create. Requests and probes accepted after the update are processed after it, as section Acceptance order gives. A later update of the address is applied to the new line, or drains it in turn if its opcode differs again. A probe to the address accepted after the update finds the new line open, and its reply, which holds the new line, leaves behind the drain of the old line. A probe accepted before the update finds the old line, which then leaves as that probe's reply with ``drain_probe`` 1. The update then finds no open line at its address and opens its line as any other update does (section Lines), without an opcode-change drain. The same holds when a victim or an age drain has taken the old line before the update.
 
 A request with opcode 2 or 3 is discarded as before. It neither drains nor opens a line and has no effect on the opcode of any line.
 
@@ -552,7 +552,7 @@ Requests that meet after the late change
    * - Updates of different opcodes to one line back to back, on one port or on both
      - As above, in acceptance order. Each change of opcode drains the line of the update before it, unless a probe, victim or age drain has already taken that line
    * - A probe to the line accepted between two updates of different opcodes
-     - The reply holds the line of the earlier opcode, and the later update opens its line without a drain
+     - The reply holds the line of the earlier opcode, and the later update opens its line as any other update does (section Lines), without an opcode-change drain
    * - A probe to the line accepted after an update that changed the opcode, in the same cycle or later
      - The drain of the old line leaves first with ``drain_probe`` 0, and the reply holds the new line
    * - An update of the other opcode to a line whose set has four open lines

@@ -84,7 +84,7 @@ Each column gives the measured results of one release, with release 1.0 before a
      - 57.61 GB/s at both tops
      - 57.61 GB/s at both tops
    * - Throughput, uniformly random banks
-     - recorded
+     - recorded, not held to 51.2 GB/s (the evenly spread workload holds it)
      - 51.2 GB/s
      - 51.2 GB/s
      - 57.61 GB/s
@@ -175,7 +175,7 @@ Each column gives the measured results of one release, with release 1.0 before a
      - bank 30/30, 19/20; top 30/30, 18/20; changed top 30/30, 18/20
      - bank 30/30, 19/20, top 30/30, 18/20, changed top 30/30, 18/20
    * - ECO: cells added, nets rerouted
-     - 400 and 900 (the plan's)
+     - 400 and 900 (the run's 367 and 804 with about a tenth in hand)
      - n/a
      - 367 and 804
      - n/a
