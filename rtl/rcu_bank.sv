@@ -86,12 +86,22 @@ module rcu_bank #(
   logic         head_probe;
   logic [1:0]   head_opcode;
   logic [34:0]  head_addr;
+  logic [2:0]   head_slot;
   logic [7:0]   head_mask;
   logic [255:0] head_data;
   logic         pop;
+  logic         divert;
+  logic         divert_list;
   logic         park;
-  logic         park_pick;
-  logic         park_clear;
+  logic         pick;
+  logic [2:0]   pick_slot;
+  logic         release_slot;
+  logic         wait_pop;
+  logic         wait_list;
+  logic [1:0]   wait_valid;
+  logic [1:0]   wait_full;
+  logic [3:0]   wait_sector;
+  logic [5:0]   wait_slot;
 
   rcu_bank_queue u_queue (
     .clk           (clk),
@@ -106,12 +116,22 @@ module rcu_bank #(
     .head_probe    (head_probe),
     .head_opcode   (head_opcode),
     .head_addr     (head_addr),
+    .head_slot     (head_slot),
     .head_mask     (head_mask),
     .head_data     (head_data),
     .pop           (pop),
+    .divert        (divert),
+    .divert_list   (divert_list),
     .park          (park),
-    .park_pick     (park_pick),
-    .late_credit   (park_clear),
+    .pick          (pick),
+    .pick_slot     (pick_slot),
+    .release_slot  (release_slot),
+    .wait_pop      (wait_pop),
+    .wait_list     (wait_list),
+    .wait_valid    (wait_valid),
+    .wait_full     (wait_full),
+    .wait_sector   (wait_sector),
+    .wait_slot     (wait_slot),
     .credit_return (credit_return)
   );
 
@@ -140,10 +160,20 @@ module rcu_bank #(
     .head_probe    (head_probe),
     .head_opcode   (head_opcode),
     .head_addr     (head_addr),
+    .head_slot     (head_slot),
+    .wait_valid    (wait_valid),
+    .wait_full     (wait_full),
+    .wait_sector   (wait_sector),
+    .wait_slot     (wait_slot),
     .pop           (pop),
+    .divert        (divert),
+    .divert_list   (divert_list),
     .park          (park),
-    .park_pick     (park_pick),
-    .park_clear    (park_clear),
+    .pick          (pick),
+    .pick_slot     (pick_slot),
+    .release_slot  (release_slot),
+    .wait_pop      (wait_pop),
+    .wait_list     (wait_list),
     .grant         (grant_q),
     .age_enable    (age_enable_q),
     .age_threshold (age_threshold_q),
@@ -173,7 +203,7 @@ module rcu_bank #(
   ) u_pipe (
     .clk           (clk),
     .rst_n         (reset_n),
-    .issue_load    (head_valid | park_pick),
+    .issue_load    (head_valid | pick),
     .issue_update  (issue_update),
     .issue_beat    (issue_beat),
     .issue_read    (issue_read),

@@ -6,10 +6,20 @@ module rcu_bank_tags (
   input  logic        head_probe,
   input  logic [1:0]  head_opcode,
   input  logic [34:0] head_addr,
+  input  logic [2:0]  head_slot,
+  input  logic [1:0]  wait_valid,
+  input  logic [1:0]  wait_full,
+  input  logic [3:0]  wait_sector,
+  input  logic [5:0]  wait_slot,
   output logic        pop,
+  output logic        divert,
+  output logic        divert_list,
   output logic        park,
-  output logic        park_pick,
-  output logic        park_clear,
+  output logic        pick,
+  output logic [2:0]  pick_slot,
+  output logic        release_slot,
+  output logic        wait_pop,
+  output logic        wait_list,
 
   input  logic        grant,
   input  logic        age_enable,
@@ -98,27 +108,66 @@ module rcu_bank_tags (
     end
   end
 
-  // parked miss
-  // a miss in a full set leaves the queue for this register while its victim drains, so that requests to other
-  // lines keep flowing; a request to the parked line waits behind it, which keeps the order of each sector
-  logic        park_valid;
-  logic [34:0] park_addr;
-  logic        park_opcode;
-  logic        park_free_q;
-  logic        held;
+  // parked misses
+  // an update that needs a way of a full set leaves the main list for a park while the way's line drains, and
+  // later updates of its line address and opcode follow it in the park's list, so that other requests go on;
+  // a park stays active until its followers have gone, and a probe or an update of the other opcode to its line
+  // waits at the main head as long
+  logic [1:0]  park_pending;
+  logic [1:0]  park_armed;
+  logic [34:0] park_addr [2];
+  logic [1:0]  park_opcode;
+  logic [2:0]  park_slot [2];
+  logic        park_order;
+  logic [1:0]  park_active;
+  logic [1:0]  park_ready;
+  logic [1:0]  wait_ready;
+  logic        pick_park;
+  logic        pick_wait;
+  logic        park_select;
+  logic        wait_select;
+  logic        select;
 
-  // the parked miss is looked up in place of the queue head once its set has a free way
-  // it cannot hit, so the tag compare always takes the head's tag, and only the set, sector, opcode and the tag
-  // written at allocation choose between the two
+  assign park_active = park_pending | wait_valid;
+  assign park_ready = park_pending & park_armed;
+  assign wait_ready = ~park_pending & wait_valid;
+  assign pick_park = |park_ready;
+  assign park_select = park_ready[1] & (~park_ready[0] | park_order);
+  assign pick_wait = ~pick_park & (|wait_ready);
+  assign wait_select = ~wait_ready[0];
+  assign select = pick_park ? park_select : wait_select;
+  assign pick = pick_park | pick_wait;
+  assign pick_slot = pick_park ? park_slot[select] : wait_slot[3*select +: 3];
+  assign wait_list = wait_select;
+
+  // a park is looked up once a drain may have freed a way of its set, and its followers right after it
   logic        lookup_valid;
   logic        lookup_probe;
   logic [1:0]  lookup_opcode;
+  logic [34:0] lookup_addr;
 
-  assign park_pick = park_free_q;
-  assign lookup_valid = park_pick | head_valid;
-  assign lookup_probe = ~park_pick & head_probe;
-  assign lookup_opcode = park_pick ? {1'b0, park_opcode} : head_opcode;
-  assign held = ~park_pick & park_valid & (head_addr[34:2] == park_addr[34:2]);
+  assign lookup_valid = pick | head_valid;
+  assign lookup_probe = ~pick & head_probe;
+  assign lookup_opcode = pick ? {1'b0, park_opcode[select]} : head_opcode;
+  assign lookup_addr = pick ? {park_addr[select][34:2], pick_park ? park_addr[select][1:0] : wait_sector[2*select +: 2]}
+                            : head_addr;
+
+  // the main head against the active parks
+  logic [1:0] match;
+  logic       head_match;
+  logic       match_select;
+  logic       follow;
+
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      match[slot] = park_active[slot] & (head_addr[34:2] == park_addr[slot][34:2]);
+    end
+  end
+
+  assign head_match = |match;
+  assign match_select = match[1];
+  assign follow = head_match & ~head_probe & ~head_opcode[1] & (head_opcode[0] == park_opcode[match_select])
+                & ~wait_full[match_select];
 
   // age tick every 16 cycles, phase set by reset
   logic [3:0] tick_count;
@@ -189,7 +238,7 @@ module rcu_bank_tags (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || head_valid || park_valid) begin
+    if (!rst_n || head_valid || (|park_active)) begin
       quiet_count <= 4'd0;
     end else if (!bank_quiet) begin
       quiet_count <= quiet_count + 4'd1;
@@ -199,13 +248,11 @@ module rcu_bank_tags (
   assign bank_quiet = &quiet_count;
   assign age_allowed = bank_quiet | (age_spacing >= 6'd16);
   assign age_urgent = age_spacing >= 6'd48;
-  assign age_go = ~drain_active & age_any & ~fifo_full & age_allowed & (~lookup_valid | age_urgent);
+  // no line is marked for age while followers wait for their line, which keeps that line open for them
+  assign age_go = ~drain_active & age_any & ~fifo_full & age_allowed & (~lookup_valid | age_urgent) & ~(|wait_ready);
 
 
   // lookup
-  logic [2:0]  head_set;
-  logic [1:0]  head_sector;
-  logic [29:0] head_tag;
   logic [2:0]  lookup_set;
   logic [1:0]  lookup_sector;
   logic [29:0] lookup_tag;
@@ -213,7 +260,6 @@ module rcu_bank_tags (
   logic [3:0]  way_marked;
   logic [3:0]  way_hit;
   logic [3:0]  way_hazard;
-  logic [3:0]  way_oldest;
   logic        hit;
   logic        hazard;
   logic [1:0]  hit_way;
@@ -222,23 +268,19 @@ module rcu_bank_tags (
   logic [1:0]  free_way;
   logic [1:0]  victim_way;
 
-  assign head_set = head_addr[6:4];
-  assign head_sector = head_addr[1:0];
-  assign head_tag = {head_addr[34:7], head_addr[3:2]};
-  assign lookup_set = park_pick ? park_addr[6:4] : head_set;
-  assign lookup_sector = park_pick ? park_addr[1:0] : head_sector;
-  assign lookup_tag = park_pick ? {park_addr[34:7], park_addr[3:2]} : head_tag;
+  assign lookup_set = lookup_addr[6:4];
+  assign lookup_sector = lookup_addr[1:0];
+  assign lookup_tag = {lookup_addr[34:7], lookup_addr[3:2]};
 
   // a hazard is an update to the same row now in R or A1
   always_comb begin
     for (int way = 0; way < 4; way++) begin
       way_valid[way] = entry_valid[{lookup_set, 2'(way)}];
       way_marked[way] = entry_marked[{lookup_set, 2'(way)}];
-      way_hit[way] = ~park_pick & way_valid[way] & ~way_marked[way] & (entry_tag[{head_set, 2'(way)}] == head_tag);
-      way_hazard[way] = (r_update & (r_row == {head_set, 2'(way), head_sector}))
-                      | (a1_update & (a1_row == {head_set, 2'(way), head_sector}));
-      way_oldest[way] = entry_rank[{lookup_set, 2'(way)}] == 2'd3;
-      way_other[way] = entry_opcode[{head_set, 2'(way)}][0] != head_opcode[0];
+      way_hit[way] = way_valid[way] & ~way_marked[way] & (entry_tag[{lookup_set, 2'(way)}] == lookup_tag);
+      way_hazard[way] = (r_update & (r_row == {lookup_set, 2'(way), lookup_sector}))
+                      | (a1_update & (a1_row == {lookup_set, 2'(way), lookup_sector}));
+      way_other[way] = entry_opcode[{lookup_set, 2'(way)}][0] != lookup_opcode[0];
     end
   end
 
@@ -247,6 +289,7 @@ module rcu_bank_tags (
   assign hit_way = {way_hit[3] | way_hit[2], way_hit[3] | way_hit[1]};
   assign hit_other = |(way_hit & way_other);
 
+  // the victim is the oldest line of the set that is not marked
   always_comb begin
     free_way = 2'd0;
     victim_way = 2'd0;
@@ -254,11 +297,34 @@ module rcu_bank_tags (
       if (!way_valid[way]) begin
         free_way = 2'(way);
       end
-      if (way_oldest[way]) begin
-        victim_way = 2'(way);
+    end
+    for (int rank = 0; rank < 4; rank++) begin
+      for (int way = 3; way >= 0; way--) begin
+        if (!way_marked[way] && entry_rank[{lookup_set, 2'(way)}] == 2'(rank)) begin
+          victim_way = 2'(way);
+        end
       end
     end
   end
+
+  // each pending park of the set counts on one marked line, so a full-set miss marks a victim of its own unless
+  // the set holds a marked line more
+  logic [2:0] marked_count;
+  logic [2:0] parked_count;
+  logic       need_victim;
+
+  always_comb begin
+    marked_count = 3'd0;
+    for (int way = 0; way < 4; way++) begin
+      marked_count = marked_count + {2'd0, way_marked[way]};
+    end
+    parked_count = 3'd0;
+    for (int slot = 0; slot < 2; slot++) begin
+      parked_count = parked_count + {2'd0, park_pending[slot] & (park_addr[slot][6:4] == lookup_set)};
+    end
+  end
+
+  assign need_victim = marked_count <= parked_count;
 
   // decisions for the looked-up request
   logic lookup_slot;
@@ -268,23 +334,36 @@ module rcu_bank_tags (
   logic update_allocate;
   logic update_victim;
   logic probe_go;
+  logic update_full;
   logic park_take;
   logic opcode_change;
+  logic main_act;
+  logic pick_act;
+  logic park_free;
+  logic park_pop;
 
-  assign lookup_slot = lookup_valid & ~drain_active & ~age_go & ~held;
+  assign lookup_slot = lookup_valid & ~drain_active & ~age_go;
+  assign main_act = lookup_slot & ~pick & ~head_match;
+  assign pick_act = lookup_slot & pick;
   assign lookup_update = ~lookup_probe & ~lookup_opcode[1];
   assign lookup_discard = ~lookup_probe & lookup_opcode[1];
+  assign update_full = lookup_update & ~hit & (&way_valid);
   assign opcode_change = lookup_update & hit_other & ~fifo_full;
   assign update_hit = lookup_update & hit & ~hit_other & ~hazard;
   assign update_allocate = lookup_update & ~hit & ~(&way_valid);
-  assign update_victim = lookup_update & ~hit & (&way_valid) & ~(|way_marked) & ~fifo_full;
-  assign park_take = ~park_valid & lookup_update & ~hit & (&way_valid) & ((|way_marked) | ~fifo_full);
+  assign park_free = park_active[0] ? 1'b1 : 1'b0;
+  assign park_take = update_full & ~(&park_active) & (~need_victim | ~fifo_full);
+  assign update_victim = park_take & need_victim;
   assign probe_go = lookup_probe & ~fifo_full;
 
-  assign pop = lookup_slot & ~park_pick & (lookup_discard | update_hit | update_allocate | probe_go | park_take);
-  assign park = lookup_slot & ~park_pick & park_take;
-  assign park_clear = lookup_slot & park_pick;
-  assign allocate = lookup_slot & update_allocate;
+  assign divert = lookup_slot & ~pick & follow;
+  assign divert_list = match_select;
+  assign park = main_act & park_take;
+  assign pop = divert | park | (main_act & (lookup_discard | update_hit | update_allocate | probe_go));
+  assign park_pop = pick_act & pick_park & update_allocate;
+  assign wait_pop = pick_act & pick_wait & (update_hit | update_allocate);
+  assign release_slot = park_pop | wait_pop;
+  assign allocate = (main_act | pick_act) & update_allocate;
   assign allocate_entry = {lookup_set, free_way};
 
   // the tag, opcode and age of a free way carry no meaning, so they are written whenever the head could allocate it
@@ -298,12 +377,12 @@ module rcu_bank_tags (
   logic       push;
 
   // an update whose opcode differs from its open line's marks that line and opens a new one once a way is free
-  assign mark = age_go | (lookup_slot & (update_victim | opcode_change | (probe_go & hit)));
+  assign mark = age_go | (main_act & (update_victim | opcode_change | (probe_go & hit)));
   assign mark_entry = age_go ? age_entry : {lookup_set, (lookup_probe | hit) ? hit_way : victim_way};
-  assign push = age_go | (lookup_slot & (update_victim | opcode_change | probe_go));
+  assign push = age_go | (main_act & (update_victim | opcode_change | probe_go));
 
   // issue into R
-  assign issue_update = lookup_slot & (update_hit | update_allocate);
+  assign issue_update = (main_act | pick_act) & (update_hit | update_allocate);
   assign issue_beat = drain_active;
   assign issue_read = issue_update | (drain_active & beat_present);
   assign issue_row = drain_active ? {beat_entry, beat_sector} : {lookup_set, hit ? hit_way : free_way, lookup_sector};
@@ -312,24 +391,41 @@ module rcu_bank_tags (
   assign issue_probe = drain_busy ? drain_probe : fifo_probe[fifo_read];
   assign issue_present = beat_present;
 
-  // the parked set gains a free way only when one of its lines finishes draining, and keeps it until the parked
-  // miss takes it, because the parked miss is the only candidate while that way is free
+  // park state
+  // a pending park is armed by every drain that ends and every park that takes its way, and a look that finds
+  // its set still full disarms it; of two ready parks the older goes first, which keeps each set's opening order
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      park_valid <= 1'b0;
-      park_free_q <= 1'b0;
+      park_pending <= 2'd0;
+      park_armed <= 2'd0;
+      park_order <= 1'b0;
     end else begin
-      park_valid <= park | (park_valid & ~park_clear);
-      park_free_q <= (park_free_q & ~park_clear)
-                   | (park_valid & ~park_clear & drain_free & (drain_entry[4:2] == park_addr[6:4]))
-                   | (park & drain_free & (drain_entry[4:2] == lookup_set));
+      for (int slot = 0; slot < 2; slot++) begin
+        if (park & (park_free == 1'(slot))) begin
+          park_pending[slot] <= 1'b1;
+          park_armed[slot] <= 1'b0;
+        end else if (park_pop & (select == 1'(slot))) begin
+          park_pending[slot] <= 1'b0;
+          park_armed[slot] <= 1'b0;
+        end else if (drain_free | park_pop) begin
+          park_armed[slot] <= 1'b1;
+        end else if (pick_act & pick_park & (select == 1'(slot))) begin
+          park_armed[slot] <= 1'b0;
+        end
+      end
+      if (park) begin
+        park_order <= ~park_free;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (park) begin
-      park_addr <= head_addr;
-      park_opcode <= head_opcode[0];
+    for (int slot = 0; slot < 2; slot++) begin
+      if (park & (park_free == 1'(slot))) begin
+        park_addr[slot] <= head_addr;
+        park_opcode[slot] <= head_opcode[0];
+        park_slot[slot] <= head_slot;
+      end
     end
   end
 
@@ -456,7 +552,7 @@ module rcu_bank_tags (
       evt_discard <= 1'b0;
     end else begin
       drain_req <= (fifo_count + {3'd0, push} - {3'd0, grant}) != 4'd0;
-      evt_discard <= lookup_slot & lookup_discard;
+      evt_discard <= main_act & lookup_discard;
     end
   end
 
