@@ -45,6 +45,12 @@ module rcu_bank_queue (
   logic [6:0]   busy;
   logic [2:0]   write_slot;
 
+  // slot numbers run from 0 to 6, and a 7 that only an unreachable state could hold reads slot 6, so that every
+  // read of the storage has a value
+  function automatic logic [2:0] slot_index(input logic [2:0] number);
+    return (number == 3'd7) ? 3'd6 : number;
+  endfunction
+
   always_comb begin
     write_slot = 3'd0;
     for (int slot = 6; slot >= 0; slot--) begin
@@ -144,9 +150,9 @@ module rcu_bank_queue (
       front_opcode <= in_opcode;
       front_addr <= in_addr;
     end else if (advance) begin
-      front_probe <= probe_store[main_list[main_next]];
-      front_opcode <= opcode_store[main_list[main_next]];
-      front_addr <= addr_store[main_list[main_next]];
+      front_probe <= probe_store[slot_index(main_list[main_next])];
+      front_opcode <= opcode_store[slot_index(main_list[main_next])];
+      front_addr <= addr_store[slot_index(main_list[main_next])];
     end
   end
 
@@ -187,7 +193,7 @@ module rcu_bank_queue (
       if (divert & (divert_list == 1'(list)) & ~wait_valid[list]) begin
         follow_sector[list] <= head_addr[1:0];
       end else if (wait_pop & (wait_list == 1'(list))) begin
-        follow_sector[list] <= addr_store[follow_list[list][2'(follow_read[list][1:0] + 2'd1)]][1:0];
+        follow_sector[list] <= addr_store[slot_index(follow_list[list][2'(follow_read[list][1:0] + 2'd1)])][1:0];
       end
     end
   end
@@ -204,7 +210,7 @@ module rcu_bank_queue (
   // head data: the input register while the main list is empty, else the main head's or the picked slot
   logic [2:0] read_slot;
 
-  assign read_slot = pick ? pick_slot : main_slot;
+  assign read_slot = slot_index(pick ? pick_slot : main_slot);
   assign head_mask = (empty & ~pick) ? in_mask : mask_store[read_slot];
   assign head_data = (empty & ~pick) ? in_data : data_store[read_slot];
 
