@@ -53,8 +53,8 @@ $(SIM)/rcu_bank_place.v: $(SCAN_BANK_PLACED) tools/equiv/write_netlist.tcl
 	ODB_FILE=$(abspath $<) NETLIST_FILE=$(abspath $@) $(PLACER) -threads 4 -exit tools/equiv/write_netlist.tcl \
 	  > $(SIM)/rcu_bank_place.log 2>&1 || { tail -20 $(SIM)/rcu_bank_place.log; exit 1; }
 
-# The trace does not judge utilization, whose limit binds the starting placement, because the ECO's
-# checks trace the final DEF. A failed trace removes its table, so that the next run traces again.
+# The trace does not judge utilization, which the floorplan check holds to its limit. A failed trace
+# removes its table, so that the next run traces again.
 $(SIM)/rcu_bank_chains.txt: $(SCAN_BANK_DEF) scripts/check_floorplan.py
 	@mkdir -p $(@D)
 	@rm -f $@
