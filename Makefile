@@ -2,10 +2,8 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 include tools/tools.mk
-include tools/eco.mk
 include flow/rcu_bank.mk
 include flow/rcu.mk
-include flow/eco.mk
 include flow/rcu_bank_900.mk
 include flow/rcu_900.mk
 include tools/equiv.mk
@@ -25,10 +23,8 @@ help:
 	@echo "make ci          checks run on every landing"
 	@echo "make model       Murphi models of the ordering rules"
 	@echo "make bank-place  bank partition through placement"
-	@echo "make eco         the bank's functional ECO on its signed-off layout, with its views"
-	@echo "make signoff     every level to GDS, the ECO, sign-off, the own checks and the hand-off views"
-	@echo "make flat-gds    assembly GDS before and after the ECO, and their XOR"
-	@echo "make handoff     hand-off views of both levels, before and after the ECO"
+	@echo "make signoff     both levels to GDS, sign-off, the own checks and the hand-off views"
+	@echo "make handoff     hand-off views of both levels"
 	@echo "make signoff-900 the 900 MHz grade: both levels to GDS, the metal-only change of its top, sign-off,"
 	@echo "                 own checks and hand-off views"
 
@@ -51,7 +47,7 @@ bench-bank:
 	$(SIGNOFF) signoff/rcu_bank.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_rcu_bank
 
 # the 900 MHz grade: its bench at 1.111 ns, its bank through placement and both levels' constraints
-bench-900: eco-tb eco-rtl
+bench-900:
 	$(SIGNOFF) signoff/rcu_900.toml --only lock,design,bench --out build/signoff/ci_rcu_900
 
 # the metal-only change's patched testbench on its patched RTL
@@ -72,8 +68,8 @@ early-bank-900: $(GRADE_BANK)/place.def
 early-top-900: $(GRADE_TOP_NETLIST)
 	$(SIGNOFF) signoff/rcu_900.toml --early $(GRADE_TOP_NETLIST) --out build/signoff/early_rcu_900
 
-# the grade's placed bank against the patched RTL
-bank-900-equiv: $(GRADE_BANK)/place.def eco-rtl
+# the grade's placed bank against the RTL
+bank-900-equiv: $(GRADE_BANK)/place.def
 	$(MAKE) bank-equiv EQUIV_BANK=$(shell realpath -m build)/equiv/rcu_bank_900 \
 	  EQUIV_BANK_PLACED=$(GRADE_BANK_RESULTS)/3_place.odb EQUIV_BANK_STAGES=$(GRADE_BANK)/synth/stages \
 	  'BANK_RTL=$(GRADE_BANK_RTL)'
@@ -106,7 +102,6 @@ signoff: layouts
 	$(MAKE) signoff-bank
 	$(MAKE) signoff-top
 	$(MAKE) own-checks
-	$(MAKE) signoff-eco
 	$(MAKE) handoff
 
 # RECORD=--record renews runs/signoff.csv from the run
@@ -117,41 +112,12 @@ signoff-bank:
 
 signoff-top:
 	$(SIGNOFF) signoff/rcu.toml $(RECORD)
-	sha256sum $(TOP_SIGNED_FILES) > build/signoff/rcu_files.sha256
 
 own-checks:
 	python3 scripts/check_floorplan.py --level rcu_bank --def $(BANK)/place.def --config flow/rcu_bank/config.mk
 	python3 scripts/check_floorplan.py --level rcu --def build/rcu/place.def --config flow/rcu/config.mk
 	python3 scripts/vt_share.py $(BANK)/final/rcu_bank.def build/rcu/final/rcu.def
 	$(MAKE) flat-timing xcheck xcheck-netlist scan-shift
-
-# the late change on the signed-off database: the ECO'd bank, both levels' sign-off with the
-# patched testbench, then the own checks on the ECO'd assembly
-.PHONY: signoff-eco signoff-bank-eco signoff-top-eco own-checks-eco
-
-# the top's files that its signed-off run judged, which the ECO leaves as they are
-TOP_SIGNED_FILES := build/rcu/synth/rcu.v build/rcu/final/rcu.def build/rcu/place.def
-
-signoff-eco:
-	$(MAKE) eco
-	$(MAKE) signoff-bank-eco
-	$(MAKE) flat-gds
-	$(MAKE) signoff-top-eco
-	$(MAKE) own-checks-eco
-
-signoff-bank-eco:
-	$(SIGNOFF) signoff/rcu_bank-eco.toml $(RECORD)
-
-signoff-top-eco:
-	$(SIGNOFF) signoff/rcu-eco.toml $(RECORD)
-
-own-checks-eco:
-	sha256sum --check build/signoff/rcu_files.sha256
-	python3 scripts/vt_share.py build/rcu_bank_eco/final/rcu_bank.def build/rcu/final/rcu.def
-	$(MAKE) flat-timing FLAT=build/flat_eco FLAT_BANK_SIGNOFF=build/signoff/rcu_bank-eco FLAT_TOP_SIGNOFF=build/signoff/rcu-eco
-	$(MAKE) xcheck-netlist SIM=build/sim_eco XCHECK_BANK_NETLIST=build/eco/synth/rcu_bank.v
-	$(MAKE) scan-shift SIM=build/sim_eco SCAN_BANK_PLACED=$(abspath build/rcu_bank_eco/orfs/results/asap7/rcu_bank/base/6_final.odb) \
-	  SCAN_BANK_DEF=build/rcu_bank_eco/final/rcu_bank.def
 
 # The 900 MHz grade beside release 1.0: both levels to GDS, the sign-off command on each, the own
 # checks at the grade and its hand-off views, then the metal-only change of the top on its
@@ -169,11 +135,10 @@ signoff-900: layouts-900
 	$(MAKE) handoff-900
 	$(MAKE) signoff-metal
 
-# both levels run the patched testbench and RTL
-signoff-bank-900: eco-rtl eco-tb
+signoff-bank-900:
 	$(SIGNOFF) signoff/rcu_bank_900.toml $(RECORD)
 
-signoff-top-900: eco-rtl eco-tb
+signoff-top-900:
 	$(SIGNOFF) signoff/rcu_900.toml $(RECORD)
 	sha256sum $(GRADE_TOP_SIGNED_FILES) > build/signoff/rcu_900_files.sha256
 
@@ -191,9 +156,8 @@ signoff-top-metal: metal-rtl metal-tb metal-synth
 	$(SIGNOFF) signoff/rcu_900-metal.toml $(RECORD)
 
 GRADE_SIM := build/sim_900
-GRADE_SIM_RTL = $(patsubst rtl/%,$(ECO)/rtl/%,$(sort $(wildcard rtl/*.sv))) $(sort $(wildcard macros/*.sv))
 
-own-checks-900: eco-rtl
+own-checks-900:
 	python3 scripts/check_floorplan.py --level rcu_bank --def $(GRADE_BANK)/place.def --config $(GRADE_BANK_CONFIG)
 	python3 scripts/check_floorplan.py --level rcu --def $(GRADE_TOP)/place.def --config $(GRADE_TOP_CONFIG)
 	python3 scripts/check_spares.py --level rcu_bank --def $(GRADE_BANK)/place.def --config $(GRADE_BANK_CONFIG)
@@ -203,7 +167,7 @@ own-checks-900: eco-rtl
 	python3 scripts/vt_share.py $(GRADE_BANK)/final/rcu_bank.def $(GRADE_TOP)/final/rcu.def
 	$(MAKE) flat-timing FLAT=build/flat_900 FLAT_BANK_SIGNOFF=build/signoff/rcu_bank_900 FLAT_TOP_SIGNOFF=build/signoff/rcu_900 \
 	  FLAT_SDC_func=constraints/rcu_900_func.sdc 'FLAT_GROUP_BUDGETS_func=output/scan_out 790'
-	$(MAKE) xcheck SIM=$(GRADE_SIM) 'SIM_RTL=$(GRADE_SIM_RTL)'
+	$(MAKE) xcheck SIM=$(GRADE_SIM)
 	$(MAKE) xcheck-netlist SIM=$(GRADE_SIM) XCHECK_TOP_NETLIST=$(GRADE_TOP_NETLIST) XCHECK_BANK_NETLIST=$(GRADE_BANK_NETLIST)
 	$(MAKE) scan-shift SIM=$(GRADE_SIM) SCAN_BANK_PLACED=$(abspath $(GRADE_BANK_RESULTS)/3_place.odb) \
 	  SCAN_BANK_DEF=$(GRADE_BANK)/place.def SCAN_TOP_PLACED=$(abspath $(GRADE_TOP_RESULTS)/3_place.odb) \

@@ -46,7 +46,8 @@
   ],
   "inc": [],
   "data": [
-   "tests/cases/fp32_add_vectors.hex"
+   "tests/cases/fp32_add_vectors.hex",
+   "tests/cases/fp32_max_vectors.hex"
   ],
   "seconds": 40,
   "plusargs": [

@@ -1,17 +1,17 @@
 {
  "top": "rcu",
  "files": [
-  "build/eco/rtl/rcu_fp32_add.sv",
-  "build/eco/rtl/rcu_sram_128x64.sv",
-  "build/eco/rtl/rcu_bank_queue.sv",
-  "build/eco/rtl/rcu_bank_tags.sv",
-  "build/eco/rtl/rcu_bank_pipe.sv",
-  "build/eco/rtl/rcu_bank.sv",
-  "build/eco/rtl/rcu_sram_64x64.sv",
-  "build/eco/rtl/rcu_ingress.sv",
-  "build/eco/rtl/rcu_drain.sv",
-  "build/eco/rtl/rcu_regs.sv",
-  "build/eco/rtl/rcu.sv"
+  "rtl/rcu_fp32_add.sv",
+  "rtl/rcu_sram_128x64.sv",
+  "rtl/rcu_bank_queue.sv",
+  "rtl/rcu_bank_tags.sv",
+  "rtl/rcu_bank_pipe.sv",
+  "rtl/rcu_bank.sv",
+  "rtl/rcu_sram_64x64.sv",
+  "rtl/rcu_ingress.sv",
+  "rtl/rcu_drain.sv",
+  "rtl/rcu_regs.sv",
+  "rtl/rcu.sv"
  ],
  "inc": [],
  "clocks": [
@@ -41,8 +41,8 @@
  "bench": {
   "top": "rcu_tb",
   "files": [
-   "build/eco/tb/rcu_tb_pkg.sv",
-   "build/eco/tb/rcu_tb.sv"
+   "tb/rcu_tb_pkg.sv",
+   "tb/rcu_tb.sv"
   ],
   "inc": [],
   "data": [

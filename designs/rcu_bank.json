@@ -34,7 +34,8 @@
   ],
   "inc": [],
   "data": [
-   "tests/cases/fp32_add_vectors.hex"
+   "tests/cases/fp32_add_vectors.hex",
+   "tests/cases/fp32_max_vectors.hex"
   ],
   "seconds": 40,
   "instance": "dut.u_bank0",

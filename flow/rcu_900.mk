@@ -1,4 +1,4 @@
-# The 900 MHz grade of the top: release 1.0's top RTL, the 800 MHz top's flow and hooks, the grade's
+# The 900 MHz grade of the top: the top's RTL, the 800 MHz top's flow and hooks, the grade's
 # constraints and the grade's bank, in a build folder of its own.
 GRADE_TOP := build/rcu_900
 GRADE_TOP_SDC := constraints/rcu_900_flow.sdc

@@ -10,22 +10,21 @@ metal-rtl: $(METAL)/stamps/rtl
 metal-tb: $(METAL)/stamps/tb
 metal-model: $(METAL)/stamps/model
 
-# patched sources, over the grade's copies
-# Each stamp holds the hashes of the grade's own source stamp, so a change of release 1.0's sources
-# or of the FP32 max patch reaches these copies too.
-$(eval $(call stamp,$(METAL)/stamps/rtl_sources,$(ECO)/stamps/rtl_sources $(METAL_RTL_PATCH),,$(ECO)/stamps/rtl))
-$(eval $(call stamp,$(METAL)/stamps/tb_sources,$(ECO)/stamps/tb_sources $(METAL_TB_PATCH),,$(ECO)/stamps/tb))
+# patched copies of rtl/ and tb/
+# The whole rtl/ is copied, because the changed top's sign-off reads the banks' sources from it too.
+$(eval $(call stamp,$(METAL)/stamps/rtl_sources,$(wildcard rtl/*.sv) $(METAL_RTL_PATCH),))
+$(eval $(call stamp,$(METAL)/stamps/tb_sources,$(wildcard tb/*) $(METAL_TB_PATCH),))
 $(eval $(call stamp,$(METAL)/stamps/model_sources,$(wildcard model/*.py) $(METAL_MODEL_PATCH),))
 
 $(METAL)/stamps/rtl: $(METAL)/stamps/rtl_sources
 	rm -rf $(METAL)/rtl
-	cp -r $(ECO)/rtl $(METAL)/rtl
+	cp -r rtl $(METAL)/rtl
 	cd $(METAL) && patch -p1 --quiet --no-backup-if-mismatch < $(abspath $(METAL_RTL_PATCH))
 	touch $@
 
 $(METAL)/stamps/tb: $(METAL)/stamps/tb_sources
 	rm -rf $(METAL)/tb
-	cp -r $(ECO)/tb $(METAL)/tb
+	cp -r tb $(METAL)/tb
 	cd $(METAL) && patch -p1 --quiet --no-backup-if-mismatch < $(abspath $(METAL_TB_PATCH))
 	touch $@
 
@@ -113,6 +112,7 @@ $(METAL_TOP)/final/rcu.def $(METAL_TOP)/final/rcu.gds $(METAL_TOP)/final/rcu.v &
 # change may differ only on metal and via layers, and only outside the bank outlines.
 METAL_FLAT := $(METAL_TOP)/flat
 METAL_XOR_LAYERS := (M[1-9]|V[1-8]) .*
+FLAT_LAYERS := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
 METAL_FLAT_INPUTS := $(abspath $(GRADE_TOP)/final/rcu.gds $(GRADE_TOP)/final/rcu.def $(METAL_TOP)/final/rcu.gds \
   $(GRADE_BANK)/final/rcu_bank.gds $(GRADE_BANK)/final/rcu_bank.def $(GRADE_BANK_VIEWS)/rcu_bank.lef)
 

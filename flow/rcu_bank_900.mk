@@ -1,7 +1,7 @@
-# The 900 MHz grade of the bank: the RTL of release 1.0 with the FP32 max change (the ECO's patched
-# copy), the 800 MHz bank's flow and hooks, and the grade's constraints, in a build folder of its own.
+# The 900 MHz grade of the bank: the bank's RTL, the 800 MHz bank's flow and hooks, and the grade's
+# constraints, in a build folder of its own.
 GRADE_BANK := build/rcu_bank_900
-GRADE_BANK_RTL = $(ECO_RTL)
+GRADE_BANK_RTL = $(BANK_RTL)
 GRADE_BANK_SDC := constraints/rcu_bank_900_flow.sdc
 GRADE_BANK_CONFIG := flow/rcu_bank_900/config.mk
 GRADE_BANK_NETLIST := $(GRADE_BANK)/synth/rcu_bank.v
@@ -25,7 +25,7 @@ bank-900-eco: $(GRADE_BANK_RESULTS)/5_route.odb
 bank-900-final: $(GRADE_BANK)/final/rcu_bank.def $(GRADE_BANK)/final/rcu_bank.gds
 
 # stamps by content, as for the 800 MHz bank
-$(eval $(call stamp,$(GRADE_BANK)/stamps/synth,$(GRADE_BANK_RTL) $(GRADE_BANK_SDC) tools/synth.tcl tools/tools.mk,$(shell $(SYNTHESIZER) --version),$(ECO)/stamps/rtl))
+$(eval $(call stamp,$(GRADE_BANK)/stamps/synth,$(GRADE_BANK_RTL) $(GRADE_BANK_SDC) tools/synth.tcl tools/tools.mk,$(shell $(SYNTHESIZER) --version)))
 $(eval $(call stamp,$(GRADE_BANK)/stamps/floorplan,$(GRADE_BANK_NETLIST) $(GRADE_BANK_SDC) $(BANK_CONFIG) $(GRADE_BANK_CONFIG) $(GRADE_BANK_FLOOR_HOOKS) tools/tools.mk,$(shell $(PLACER) --version),$(GRADE_BANK_NETLIST)))
 $(eval $(call stamp,$(GRADE_BANK)/stamps/place,$(GRADE_BANK)/stamps/floorplan $(GRADE_BANK_PLACE_HOOKS),,$(GRADE_BANK_RESULTS)/2_floorplan.odb))
 $(eval $(call stamp,$(GRADE_BANK)/stamps/cts,$(GRADE_BANK)/stamps/place $(CTS_HOOKS),,$(GRADE_BANK_RESULTS)/3_place.odb))
