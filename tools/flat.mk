@@ -9,6 +9,8 @@ FLAT_THREADS ?= 4
 FLAT_SDC_func ?=
 FLAT_SDC_shift ?=
 FLAT_GROUP_BUDGETS_func ?=
+# the bank's shift budget on scan_en and scan_in, which the top's spine delays
+FLAT_GROUP_BUDGETS_shift ?= input/scan_en 6250 input/scan_in 6250
 
 # final netlists and extracted parasitics, as each level's sign-off run wrote them
 FLAT_TOP_SIGNOFF ?= build/signoff/rcu
@@ -25,6 +27,7 @@ flat-timing: scripts/flat_timing.tcl
 	  reports=$(FLAT)/$${mode}_$$corner; mkdir -p $$reports; \
 	  MODE=$$mode CORNER=$$corner REPORTS=$$reports \
 	  SDC_func='$(FLAT_SDC_func)' SDC_shift='$(FLAT_SDC_shift)' GROUP_BUDGETS_func='$(FLAT_GROUP_BUDGETS_func)' \
+	  GROUP_BUDGETS_shift='$(FLAT_GROUP_BUDGETS_shift)' \
 	  TOP_NETLIST=$${TOP_NETLIST:-$(FLAT_TOP_SIGNOFF)/layout/final.v} \
 	  TOP_SPEF=$${TOP_SPEF:-$(FLAT_TOP_SIGNOFF)/parasitics/$$tag.spef} \
 	  BANK_NETLIST=$${BANK_NETLIST:-$(FLAT_BANK_SIGNOFF)/layout/final.v} \
