@@ -30,5 +30,7 @@ set_output_delay {*}$outside -max 850 [all_outputs]
 set_output_delay {*}$outside -max 790 $chain_outputs
 set_output_delay {*}$outside -min 0 [all_outputs]
 
-# scan_en only changes with the clock stopped and is timed in the shift mode, so only its hold paths count here
+# scan_en is held low in functional operation and switches only between shift and capture, at the
+# 10 ns shift period, where the shift mode of sign-off times it. Its setup at the functional period
+# is therefore false, and only its hold paths are repaired here.
 set_false_path -setup -from [get_ports scan_en]

@@ -3,8 +3,8 @@ create_clock -name clk -period 1111 [get_ports clk]
 # The timing views hold the bank's own delays only. The driving cells, port delays and clock
 # uncertainty are the top level's, and a driving cell here would be counted into every arc.
 
-# functional mode, scan shift held off
-set_case_analysis 0 [get_ports scan_en]
+# scan_en is left free, so that the view carries its checks at the scan flops and clock gates and
+# the top's shift mode times it into the bank. The top's func mode holds it low at its own port.
 
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95

@@ -19,14 +19,16 @@ set_timing_derate -late -cell_check 1.10 $sram
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
-# partition budget, 40% of the period inside the bank
+# partition budgets of the func mode
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set inputs [all_inputs -no_clocks]
 set_input_delay {*}$outside -max 750 $inputs
 set_input_delay {*}$outside -min 0 $inputs
-set_output_delay {*}$outside -max 750 [all_outputs]
+set_output_delay {*}$outside -max 850 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
-# scan_en only changes with the clock stopped and is timed in the shift mode, so only its hold paths count here
+# scan_en is held low in functional operation and switches only between shift and capture, at the
+# 10 ns shift period, where the shift mode of sign-off times it. Its setup at the functional period
+# is therefore false, and only its hold paths are repaired here.
 set_false_path -setup -from [get_ports scan_en]

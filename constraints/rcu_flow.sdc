@@ -69,5 +69,7 @@ set_input_delay {*}$register_port -min 0 [get_ports {scan_in[8]}]
 set_output_delay {*}$register_port -max 600 [get_ports {scan_out[8]}]
 set_output_delay {*}$register_port -min 0 [get_ports {scan_out[8]}]
 
-# scan_en only changes with the clocks stopped and is timed in the shift mode, so only its hold paths count here
+# scan_en is held low in functional operation and switches only between shift and capture, at the
+# 10 ns shift period, where the shift mode of sign-off times it. Its setup at the functional period
+# is therefore false, and only its hold paths are repaired here.
 set_false_path -setup -from [get_ports scan_en]

@@ -160,7 +160,7 @@ Every input group meets its budget with at least 100 ps. The output budget of 75
 
 The scan outputs of ``u_bank3`` end their chains and run straight to the top's ``scan_out`` ports, so their top side holds the port's own output delay. In shift mode that was 5 ns, the same as the bank's shift budget, so ``scan_out[4]`` of ``u_bank3`` was over its budget by 102 to 177 ps at every corner while its path met with +4,525 ps at slow.
 
-Both budgets were then derived again from these figures (specification, section Partition port budgets). A bank output now gives the top 850 ps in func mode, which leaves the top at least 53 ps and the bank 85 ps, and 5.5 ns in shift mode. Inputs keep 750 ps and 5 ns. The bank's sign-off constraints carry the new output budgets, and its layout flow keeps the stricter 750 ps. With them every mode and corner passes::
+Both budgets were then derived again from these figures (specification, section Partition port budgets). A bank output now gives the top 850 ps in func mode, which leaves the top at least 53 ps and the bank 85 ps, and 5.5 ns in shift mode. Inputs keep 750 ps and 5 ns. The bank's sign-off constraints carry the new output budgets; its layout flow kept 750 ps, which is looser for the bank, until it took 850 ps too. With them every mode and corner passes::
 
     flat timing func slow: setup WNS +59.59 TNS 0.00, hold WNS +1.03 TNS 0.00, budget margin in +100.53 out +53.22 ps, unannotated 0: PASS
     flat timing func fast: setup WNS +360.08 TNS 0.00, hold WNS +2.64 TNS 0.00, budget margin in +428.24 out +147.57 ps, unannotated 0: PASS
