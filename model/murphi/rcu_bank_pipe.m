@@ -3,25 +3,35 @@ const
   set_count: 2;
   address_count: 4;
   sector_count: 2;
-  update_budget: 4;
+  update_budget: 3;
+  filled_budget: 3;
+  update_limit: 5;
+  other_budget: 1;
   probe_budget: 1;
   order_depth: 2;
   grant_spacing: 4;
+  park_count: 2;
+  follow_depth: 1;
 
 type
   entry: 0..set_count * way_count - 1;
   entry_or_none: 0..set_count * way_count;
   set_number: 0..set_count - 1;
   rank_number: 0..way_count - 1;
-  address: 0..address_count - 1;
+  address: scalarset(address_count);
   sector: 0..sector_count - 1;
-  count: 0..update_budget;
+  opcode: 0..1;
+  count: 0..update_limit;
   spacing: 0..grant_spacing - 1;
+  park_number: 0..park_count - 1;
+  park_or_none: 0..park_count;
+  follower_count: 0..follow_depth;
 
   line_entry: record
     valid: boolean;
     marked: boolean;
     addr: address;
+    opcode: opcode;
     rank: rank_number;
     written: array [sector] of boolean;
     applied: array [sector] of count;
@@ -33,6 +43,20 @@ type
     kind: operation_kind;
     addr: address;
     sector: sector;
+    opcode: opcode;
+  end;
+
+  -- a follower is an update of its park's line and opcode, so the list keeps its sector only
+  -- follow_opcode is checker state, the opcode that stays in the request's queue slot
+  park_entry: record
+    pending: boolean;
+    armed: boolean;
+    addr: address;
+    sector: sector;
+    opcode: opcode;
+    followers: follower_count;
+    follow_sector: array [0..follow_depth - 1] of sector;
+    follow_opcode: array [0..follow_depth - 1] of opcode;
   end;
 
   -- a drain read carries its row's lane valid bit from L, because the entry
@@ -58,15 +82,15 @@ type
 
 var
   age_enable: boolean;
+  address_set: array [address] of set_number;
   lines: array [entry] of line_entry;
   rows: array [entry] of array [sector] of count;
 
   head_valid: boolean;
   head: operation;
 
-  park_valid: boolean;
-  park_free: boolean;
-  park: operation;
+  parks: array [park_number] of park_entry;
+  older_park: park_number;
 
   r_stage: stage;
   a1_stage: stage;
@@ -86,7 +110,8 @@ var
   grant_wait: spacing;
 
   -- checker state
-  updates_left: 0..update_budget;
+  updates_left: 0..update_limit;
+  others_left: 0..other_budget;
   probes_left: 0..probe_budget;
   accepted_total: count;
   drained_total: count;
@@ -94,13 +119,12 @@ var
 
 -- address map
 
--- three addresses share set 0 so that it fills, the last address has set 1 to itself
+-- three addresses share set 0 so that it fills, and one has set 1 to itself
+-- the addresses are a scalarset and the map is state, so that states which differ only by a renaming of
+-- addresses are explored once
 function set_of(a: address): set_number;
 begin
-  if a < address_count - 1 then
-    return 0;
-  end;
-  return set_count - 1;
+  return address_set[a];
 end;
 
 function line_set(e: entry): set_number;
@@ -130,32 +154,55 @@ begin
   return set_count * way_count;
 end;
 
-function any_marked(s: set_number): boolean;
-begin
-  return exists e: entry do line_set(e) = s & lines[e].valid & lines[e].marked end;
-end;
-
-function oldest_entry(s: set_number): entry;
-begin
-  for e: entry do
-    if line_set(e) = s & lines[e].valid & lines[e].rank = 0 then
-      return e;
-    end;
-  end;
-  error "full set without a line of rank 0";
-  return 0;
-end;
-
-function valid_lines(s: set_number): 0..way_count;
+function free_ways(s: set_number): 0..way_count;
 var n: 0..way_count;
 begin
   n := 0;
   for e: entry do
-    if line_set(e) = s & lines[e].valid then
+    if line_set(e) = s & !lines[e].valid then
       n := n + 1;
     end;
   end;
   return n;
+end;
+
+function marked_lines(s: set_number): 0..way_count;
+var n: 0..way_count;
+begin
+  n := 0;
+  for e: entry do
+    if line_set(e) = s & lines[e].valid & lines[e].marked then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+function valid_lines(s: set_number): 0..way_count;
+begin
+  return way_count - free_ways(s);
+end;
+
+-- rank 0 is the oldest line of its set
+function victim_entry(s: set_number): entry;
+var
+  best: entry_or_none;
+begin
+  best := set_count * way_count;
+  for e: entry do
+    if line_set(e) = s & lines[e].valid & !lines[e].marked then
+      if best = set_count * way_count then
+        best := e;
+      elsif lines[e].rank < lines[best].rank then
+        best := e;
+      end;
+    end;
+  end;
+  if best = set_count * way_count then
+    error "full set without an unmarked line";
+    return 0;
+  end;
+  return best;
 end;
 
 function order_full(): boolean;
@@ -163,12 +210,101 @@ begin
   return order_count = order_depth;
 end;
 
-procedure allocate_line(e: entry; a: address);
+-- parks
+
+function park_active(k: park_number): boolean;
+begin
+  return parks[k].pending | parks[k].followers > 0;
+end;
+
+function park_ready(k: park_number): boolean;
+begin
+  return parks[k].pending & parks[k].armed;
+end;
+
+function list_ready(k: park_number): boolean;
+begin
+  return !parks[k].pending & parks[k].followers > 0;
+end;
+
+function any_park_ready(): boolean;
+begin
+  return exists k: park_number do park_ready(k) end;
+end;
+
+function any_list_ready(): boolean;
+begin
+  return exists k: park_number do list_ready(k) end;
+end;
+
+function pending_parks(s: set_number): 0..park_count;
+var n: 0..park_count;
+begin
+  n := 0;
+  for k: park_number do
+    if parks[k].pending & set_of(parks[k].addr) = s then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+function free_park(): park_or_none;
+begin
+  for k: park_number do
+    if !park_active(k) then
+      return k;
+    end;
+  end;
+  return park_count;
+end;
+
+function matching_park(a: address): park_or_none;
+begin
+  for k: park_number do
+    if park_active(k) & parks[k].addr = a then
+      return k;
+    end;
+  end;
+  return park_count;
+end;
+
+-- of two ready parks the older goes first
+function picked_park(): park_number;
+begin
+  if park_ready(0) & park_ready(1) then
+    return older_park;
+  end;
+  if park_ready(1) then
+    return 1;
+  end;
+  return 0;
+end;
+
+function picked_list(): park_number;
+begin
+  if list_ready(0) then
+    return 0;
+  end;
+  return 1;
+end;
+
+procedure clear_park(k: park_number);
+begin
+  undefine parks[k];
+  parks[k].pending := false;
+  parks[k].followers := 0;
+end;
+
+-- line table
+
+procedure allocate_line(e: entry; a: address; op: opcode);
 begin
   lines[e].rank := valid_lines(line_set(e));
   lines[e].valid := true;
   lines[e].marked := false;
   lines[e].addr := a;
+  lines[e].opcode := op;
   undefine rows[e];
   for s: sector do
     lines[e].written[s] := false;
@@ -219,9 +355,10 @@ begin
   return result;
 end;
 
-procedure issue_update(e: entry; s: sector; var next_r: stage);
+procedure issue_update(e: entry; s: sector; op: opcode; var next_r: stage);
 begin
   assert !lines[e].marked "update applied to a marked line";
+  assert lines[e].opcode = op "update applied to a line of the other opcode";
   next_r.busy := true;
   next_r.kind := update_stage;
   next_r.target := e;
@@ -232,55 +369,166 @@ begin
   lines[e].applied[s] := lines[e].applied[s] + 1;
 end;
 
--- lookup of an update, issued is set when it enters R
--- only a hit checks the row hazard, as a new line has no update in flight
--- the parked miss is looked up with the hit check off
-procedure update_lookup(op: operation; may_hit: boolean; var next_r: stage; var issued: boolean);
-var e: entry_or_none;
+-- order checks in L
+
+-- everything still parked or following was accepted before the main head
+procedure check_row_order(a: address; s: sector);
 begin
-  issued := false;
-  e := set_count * way_count;
-  if may_hit then
-    e := hit_entry(op.addr);
-  end;
-  if e != set_count * way_count then
-    if !row_busy(e, op.sector) then
-      issue_update(e, op.sector, next_r);
-      issued := true;
-    end;
-  else
-    e := free_entry(set_of(op.addr));
-    if e != set_count * way_count then
-      allocate_line(e, op.addr);
-      issue_update(e, op.sector, next_r);
-      issued := true;
-    elsif !any_marked(set_of(op.addr)) & !order_full() then
-      mark_line(oldest_entry(set_of(op.addr)));
+  for k: park_number do
+    if park_active(k) & parks[k].addr = a then
+      if parks[k].pending & parks[k].sector = s then
+        error "update passed an earlier update of its row";
+      end;
+      for i: 0..follow_depth - 1 do
+        if i < parks[k].followers & parks[k].follow_sector[i] = s then
+          error "update passed an earlier update of its row";
+        end;
+      end;
     end;
   end;
 end;
 
--- lookup of the queue head, popped is set when it leaves the queue
+-- every pending park of the set is older than the main head, and older_park orders the two parks
+procedure check_open_order(s: set_number; opener: park_or_none);
+begin
+  for k: park_number do
+    if k != opener & parks[k].pending & set_of(parks[k].addr) = s then
+      if opener = park_count | older_park = k then
+        error "line opened ahead of an earlier miss of its set";
+      end;
+    end;
+  end;
+end;
+
+-- lookups in L
+
+procedure park_lookup(k: park_number; var next_r: stage);
+var
+  e: entry_or_none;
+  s: set_number;
+begin
+  s := set_of(parks[k].addr);
+  assert hit_entry(parks[k].addr) = set_count * way_count "parked miss hits a line";
+  e := free_entry(s);
+  if e = set_count * way_count then
+    parks[k].armed := false;
+    return;
+  end;
+
+  check_open_order(s, k);
+  allocate_line(e, parks[k].addr, parks[k].opcode);
+  issue_update(e, parks[k].sector, parks[k].opcode, next_r);
+  parks[k].pending := false;
+  undefine parks[k].armed;
+  undefine parks[k].sector;
+  undefine older_park;
+  for other: park_number do
+    if other != k & parks[other].pending then
+      parks[other].armed := true;
+    end;
+  end;
+  if parks[k].followers = 0 then
+    clear_park(k);
+  end;
+end;
+
+procedure follower_lookup(k: park_number; var next_r: stage);
+var
+  e: entry_or_none;
+  s: sector;
+begin
+  e := hit_entry(parks[k].addr);
+  if e = set_count * way_count then
+    error "follower misses its park's line";
+    return;
+  end;
+  if lines[e].opcode != parks[k].opcode then
+    error "follower finds its park's line with the other opcode";
+    return;
+  end;
+
+  s := parks[k].follow_sector[0];
+  if row_busy(e, s) then
+    return;
+  end;
+  issue_update(e, s, parks[k].follow_opcode[0], next_r);
+  for i: 0..follow_depth - 1 do
+    if i + 1 < follow_depth then
+      parks[k].follow_sector[i] := parks[k].follow_sector[i + 1];
+      parks[k].follow_opcode[i] := parks[k].follow_opcode[i + 1];
+    else
+      undefine parks[k].follow_sector[i];
+      undefine parks[k].follow_opcode[i];
+    end;
+  end;
+  parks[k].followers := parks[k].followers - 1;
+  if parks[k].followers = 0 then
+    clear_park(k);
+  end;
+end;
+
+-- a full-set miss parks, and marks a victim unless its set holds a marked line more than it has pending parks
+procedure miss_in_full_set(var popped: boolean);
+var
+  k: park_or_none;
+  s: set_number;
+  victim_needed: boolean;
+begin
+  s := set_of(head.addr);
+  k := free_park();
+  victim_needed := marked_lines(s) <= pending_parks(s);
+  if k = park_count | (victim_needed & order_full()) then
+    return;
+  end;
+
+  check_row_order(head.addr, head.sector);
+  if victim_needed then
+    mark_line(victim_entry(s));
+  end;
+  if parks[1 - k].pending then
+    older_park := 1 - k;
+  end;
+  parks[k].pending := true;
+  parks[k].armed := false;
+  parks[k].addr := head.addr;
+  parks[k].sector := head.sector;
+  parks[k].opcode := head.opcode;
+  popped := true;
+end;
+
 procedure head_lookup(var next_r: stage; var popped: boolean);
 var
   e: entry_or_none;
   s: set_number;
-  parking: boolean;
-  issued: boolean;
 begin
   popped := false;
   switch head.kind
   case update_operation:
     s := set_of(head.addr);
-    parking := !park_valid & hit_entry(head.addr) = set_count * way_count
-      & free_entry(s) = set_count * way_count & (any_marked(s) | !order_full());
-    update_lookup(head, true, next_r, issued);
-    if parking then
-      park_valid := true;
-      park_free := false;
-      park := head;
+    e := hit_entry(head.addr);
+    if e != set_count * way_count then
+      if lines[e].opcode != head.opcode then
+        -- the update stays at the head and misses in its next lookup
+        if !order_full() then
+          mark_line(e);
+        end;
+      elsif !row_busy(e, head.sector) then
+        check_row_order(head.addr, head.sector);
+        issue_update(e, head.sector, head.opcode, next_r);
+        popped := true;
+      end;
+    else
+      e := free_entry(s);
+      if e != set_count * way_count then
+        check_row_order(head.addr, head.sector);
+        check_open_order(s, park_count);
+        allocate_line(e, head.addr, head.opcode);
+        issue_update(e, head.sector, head.opcode, next_r);
+        popped := true;
+      else
+        miss_in_full_set(popped);
+      end;
     end;
-    popped := issued | parking;
 
   case probe_operation:
     if !order_full() then
@@ -295,14 +543,35 @@ begin
   end;
 end;
 
+-- the main head against the active parks
+procedure main_head(var next_r: stage);
+var
+  k: park_or_none;
+  popped: boolean;
+begin
+  k := matching_park(head.addr);
+  if k = park_count then
+    head_lookup(next_r, popped);
+  elsif head.kind = update_operation & head.opcode = parks[k].opcode & parks[k].followers < follow_depth then
+    parks[k].follow_sector[parks[k].followers] := head.sector;
+    parks[k].follow_opcode[parks[k].followers] := head.opcode;
+    parks[k].followers := parks[k].followers + 1;
+    popped := true;
+  else
+    popped := false;
+  end;
+  if popped then
+    head_valid := false;
+    undefine head;
+  end;
+end;
+
 -- one clock cycle, offered comes from the queue and age from the tag unit
 procedure cycle(offer: boolean; offered: operation; age: boolean; age_entry: entry; grant: boolean);
 var
   next_r: stage;
   operand: count;
   item: drain_item;
-  popped: boolean;
-  issued: boolean;
   last: boolean;
 begin
   next_r := empty_stage();
@@ -354,13 +623,16 @@ begin
     rows[w_stage.target][w_stage.sector] := w_stage.data;
   end;
 
-  -- queue head arrives
+  -- main head arrives
   if offer then
     head_valid := true;
     head := offered;
     if offered.kind = update_operation then
       accepted_total := accepted_total + 1;
       updates_left := updates_left - 1;
+      if offered.opcode = 1 then
+        others_left := others_left - 1;
+      end;
     else
       probes_left := probes_left - 1;
     end;
@@ -390,12 +662,14 @@ begin
       last := true;
     end;
     if last then
-      -- the free flag of the parked set is a register, seen from the next cycle
+      -- every line that ends its drain arms the pending parks, whatever their set
       if item.kind = line_item then
-        if park_valid & set_of(park.addr) = line_set(item.target) then
-          park_free := true;
-        end;
         free_line(item.target);
+        for k: park_number do
+          if parks[k].pending then
+            parks[k].armed := true;
+          end;
+        end;
       end;
       for i: 0..order_depth - 2 do
         order_queue[i] := order_queue[i + 1];
@@ -409,18 +683,12 @@ begin
     end;
   elsif age then
     mark_line(age_entry);
-  elsif park_free then
-    -- the register clears whatever the lookup finds, so a full set here would lose the update
-    update_lookup(park, false, next_r, issued);
-    park_valid := false;
-    park_free := false;
-    undefine park;
-  elsif head_valid & !(park_valid & head.addr = park.addr) then
-    head_lookup(next_r, popped);
-    if popped then
-      head_valid := false;
-      undefine head;
-    end;
+  elsif any_park_ready() then
+    park_lookup(picked_park(), next_r);
+  elsif any_list_ready() then
+    follower_lookup(picked_list(), next_r);
+  elsif head_valid then
+    main_head(next_r);
   end;
 
   -- pipeline advance
@@ -453,7 +721,8 @@ end;
 
 function pending_work(): boolean;
 begin
-  return head_valid | park_valid | order_count > 0 | draining | unit_grant | bank_grant | drain_request
+  return head_valid | (exists k: park_number do park_active(k) end)
+    | order_count > 0 | draining | unit_grant | bank_grant | drain_request
     | pipeline_busy() | exists e: entry do lines[e].valid & (lines[e].marked | age_enable) end;
 end;
 
@@ -466,7 +735,7 @@ end;
 -- a new request is offered only when it would be the lookup candidate
 function offer_free(): boolean;
 begin
-  return lookup_free() & !head_valid & !park_free;
+  return lookup_free() & !head_valid & !any_park_ready() & !any_list_ready();
 end;
 
 function grant_allowed(grant: boolean): boolean;
@@ -487,9 +756,10 @@ ruleset grant: boolean do
   end;
 
   -- set 1 never fills, so its address is updated in sector 0 only, which halves the state space
-  ruleset a: address; s: sector do
+  ruleset a: address; s: sector; op: opcode do
     rule "cycle with update"
-      grant_allowed(grant) & updates_left > 0 & offer_free() & (set_of(a) = 0 | s = 0)
+      grant_allowed(grant) & updates_left > 0 & (op = 0 | others_left > 0) & offer_free()
+        & (set_of(a) = 0 | s = 0)
     ==>
     var offered: operation;
     begin
@@ -497,6 +767,7 @@ ruleset grant: boolean do
       offered.kind := update_operation;
       offered.addr := a;
       offered.sector := s;
+      offered.opcode := op;
       cycle(true, offered, false, 0, grant);
     end;
   end;
@@ -514,10 +785,12 @@ ruleset grant: boolean do
     end;
   end;
 
-  -- the age count and pacing are free, so a mark may take any L slot without a drain read
+  -- the age count and pacing are free, so a mark may take any L slot without a drain read,
+  -- except while followers wait for their new line
   ruleset e: entry do
     rule "cycle with age mark"
       grant_allowed(grant) & age_enable & lines[e].valid & !lines[e].marked & !order_full() & lookup_free()
+        & !any_list_ready()
     ==>
     var offered: operation;
     begin
@@ -534,10 +807,14 @@ begin
   idle_phase := !idle_phase;
 end;
 
-ruleset enable: boolean do
+ruleset enable: boolean; filled: boolean; far: address do
   startstate
+  var way: 0..way_count;
   begin
     age_enable := enable;
+    for a: address do
+      address_set[a] := (a = far ? set_count - 1 : 0);
+    end;
     undefine lines;
     for e: entry do
       lines[e].valid := false;
@@ -545,9 +822,10 @@ ruleset enable: boolean do
     undefine rows;
     head_valid := false;
     undefine head;
-    park_valid := false;
-    park_free := false;
-    undefine park;
+    for k: park_number do
+      clear_park(k);
+    end;
+    undefine older_park;
     r_stage := empty_stage();
     a1_stage := empty_stage();
     a2_stage := empty_stage();
@@ -563,8 +841,25 @@ ruleset enable: boolean do
     bank_grant := false;
     grant_wait := 0;
     updates_left := update_budget;
+    others_left := other_budget;
     probes_left := probe_budget;
     accepted_total := 0;
+
+    -- set 0 full of two settled lines with one update each, the older first
+    if filled then
+      way := 0;
+      for a: address do
+        if address_set[a] = 0 & way < way_count then
+          allocate_line(way, a, 0);
+          lines[way].written[0] := true;
+          lines[way].applied[0] := 1;
+          rows[way][0] := 1;
+          way := way + 1;
+        end;
+      end;
+      updates_left := filled_budget;
+      accepted_total := way_count;
+    end;
     drained_total := 0;
     idle_phase := false;
   end;
@@ -583,11 +878,61 @@ invariant "one unmarked line per address"
 invariant "every accepted update drained when quiescent"
   pending_work() | (exists e: entry do lines[e].valid end) | drained_total = accepted_total;
 
-invariant "parked miss has no line"
-  park_valid -> hit_entry(park.addr) = set_count * way_count;
+invariant "active parks hold different line addresses"
+  (park_active(0) & park_active(1)) -> parks[0].addr != parks[1].addr;
 
--- the single free flag stands for the free-way state of the parked set
-invariant "parked set full until one of its lines drains"
-  park_valid
-    -> park_free = (free_entry(set_of(park.addr)) != set_count * way_count)
-       & (park_free | any_marked(set_of(park.addr)));
+invariant "pending park has no line"
+  forall k: park_number do
+    parks[k].pending -> hit_entry(parks[k].addr) = set_count * way_count
+  end;
+
+invariant "followers of an opened park have its line"
+  forall k: park_number do
+    list_ready(k)
+      -> hit_entry(parks[k].addr) != set_count * way_count
+         & lines[hit_entry(parks[k].addr)].opcode = parks[k].opcode
+  end;
+
+-- the free ways and marked lines of a set cover its pending parks, so a park never needs a victim of its own
+invariant "pending parks of a set covered by its marked lines and free ways"
+  forall s: set_number do
+    pending_parks(s) <= marked_lines(s) + free_ways(s)
+  end;
+
+invariant "pending park of a set with a free way is armed"
+  forall k: park_number do
+    (parks[k].pending & free_entry(set_of(parks[k].addr)) != set_count * way_count) -> parks[k].armed
+  end;
+
+-- cases that must be reached, each an error when it is not
+
+cover "two parks pending in one set"
+  parks[0].pending & parks[1].pending & set_of(parks[0].addr) = set_of(parks[1].addr);
+
+cover "two ready parks"
+  park_ready(0) & park_ready(1);
+
+cover "followers wait for a line their park has opened"
+  exists k: park_number do list_ready(k) end;
+
+cover "follower waits at the main head for a full list"
+  head_valid & head.kind = update_operation & matching_park(head.addr) != park_count
+    & head.opcode = parks[matching_park(head.addr)].opcode
+    & parks[matching_park(head.addr)].followers = follow_depth;
+
+cover "update of the other opcode waits for a park"
+  head_valid & head.kind = update_operation & matching_park(head.addr) != park_count
+    & head.opcode != parks[matching_park(head.addr)].opcode;
+
+cover "probe waits for a park"
+  head_valid & head.kind = probe_operation & matching_park(head.addr) != park_count;
+
+cover "update of the other opcode has marked its line"
+  head_valid & head.kind = update_operation
+    & exists e: entry do lines[e].valid & lines[e].marked & lines[e].addr = head.addr
+                         & lines[e].opcode != head.opcode end;
+
+cover "full-set miss waits with both parks active"
+  head_valid & head.kind = update_operation & park_active(0) & park_active(1)
+    & matching_park(head.addr) = park_count & hit_entry(head.addr) = set_count * way_count
+    & free_entry(set_of(head.addr)) = set_count * way_count;

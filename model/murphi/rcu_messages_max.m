@@ -8,13 +8,15 @@ const
   probe_budget: 1;
   order_depth: 2;
   staging_depth: 2;
+  park_count: 2;
+  follow_depth: 1;
 
 type
   entry: 0..set_count * way_count - 1;
   entry_or_none: 0..set_count * way_count;
   set_number: 0..set_count - 1;
   rank_number: 0..way_count - 1;
-  address: 0..address_count - 1;
+  address: scalarset(address_count);
   sequence: 0..sequence_limit - 1;
   sequence_count: 0..sequence_limit;
   beat_number: 0..beat_count - 1;
@@ -55,9 +57,24 @@ type
     expect: sequence_count;
   end;
 
+  park_number: 0..park_count - 1;
+  park_or_none: 0..park_count;
+  follower_count: 0..follow_depth;
+
+  -- a park keeps its line address and opcode while its followers remain
+  park_entry: record
+    pending: boolean;
+    armed: boolean;
+    addr: address;
+    opcode: opcode_value;
+    miss: operation;
+    followers: follower_count;
+    follow: array [0..follow_depth - 1] of operation;
+  end;
+
   item_kind: enum { line_item, miss_item };
   item_cause: enum { victim_cause, probe_cause, change_cause, age_cause };
-  item_source: enum { head_source, park_source, age_source };
+  item_source: enum { head_source, age_source };
 
   drain_item: record
     kind: item_kind;
@@ -82,14 +99,14 @@ type
 
 var
   age_enable: boolean;
+  address_set: array [address] of set_number;
   lines: array [entry] of line_entry;
 
   head_valid: boolean;
   head: operation;
 
-  park_valid: boolean;
-  park_free: boolean;
-  park: operation;
+  parks: array [park_number] of park_entry;
+  older_park: park_number;
 
   age_pending: boolean;
   age_target: entry;
@@ -117,13 +134,12 @@ var
 
 -- address map
 
--- three addresses share set 0 so that it fills, the last address has set 1 to itself
+-- three addresses share set 0 so that it fills, and one has set 1 to itself
+-- the addresses are a scalarset and the map is state, so that states which differ only by a renaming of
+-- addresses are explored once
 function set_of(a: address): set_number;
 begin
-  if a < address_count - 1 then
-    return 0;
-  end;
-  return set_count - 1;
+  return address_set[a];
 end;
 
 function line_set(e: entry): set_number;
@@ -153,21 +169,6 @@ begin
   return set_count * way_count;
 end;
 
-function any_marked(s: set_number): boolean;
-begin
-  return exists e: entry do line_set(e) = s & lines[e].valid & lines[e].marked end;
-end;
-
-function oldest_entry(s: set_number): entry;
-begin
-  for e: entry do
-    if line_set(e) = s & lines[e].valid & lines[e].rank = 0 then
-      return e;
-    end;
-  end;
-  error "full set without a line of rank 0";
-  return 0;
-end;
 
 function valid_lines(s: set_number): 0..way_count;
 var n: 0..way_count;
@@ -179,6 +180,51 @@ begin
     end;
   end;
   return n;
+end;
+
+function free_ways(s: set_number): 0..way_count;
+var n: 0..way_count;
+begin
+  n := 0;
+  for e: entry do
+    if line_set(e) = s & !lines[e].valid then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+function marked_lines(s: set_number): 0..way_count;
+var n: 0..way_count;
+begin
+  n := 0;
+  for e: entry do
+    if line_set(e) = s & lines[e].valid & lines[e].marked then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+-- rank 0 is the oldest line of its set
+function victim_entry(s: set_number): entry;
+var best: entry_or_none;
+begin
+  best := set_count * way_count;
+  for e: entry do
+    if line_set(e) = s & lines[e].valid & !lines[e].marked then
+      if best = set_count * way_count then
+        best := e;
+      elsif lines[e].rank < lines[best].rank then
+        best := e;
+      end;
+    end;
+  end;
+  if best = set_count * way_count then
+    error "full set without an unmarked line";
+    return 0;
+  end;
+  return best;
 end;
 
 function order_full(): boolean;
@@ -201,10 +247,6 @@ begin
       end;
     end;
     lookup_items := lookup_items + 1;
-  case park_source:
-    if park.changed then
-      error "update that changed the opcode creates a second drain item";
-    end;
   end;
 
   order_queue[order_count].kind := kind;
@@ -275,30 +317,102 @@ begin
   lines[e].lane.count := n + 1;
 end;
 
--- a full set marks its oldest line once
-procedure mark_victim(s: set_number; source: item_source);
+-- parks
+
+function park_active(k: park_number): boolean;
 begin
-  if !any_marked(s) & !order_full() then
-    mark_line(oldest_entry(s), victim_cause, 0, source);
+  return parks[k].pending | parks[k].followers > 0;
+end;
+
+function park_ready(k: park_number): boolean;
+begin
+  return parks[k].pending & parks[k].armed;
+end;
+
+function list_ready(k: park_number): boolean;
+begin
+  return !parks[k].pending & parks[k].followers > 0;
+end;
+
+function any_park_ready(): boolean;
+begin
+  return exists k: park_number do park_ready(k) end;
+end;
+
+function any_list_ready(): boolean;
+begin
+  return exists k: park_number do list_ready(k) end;
+end;
+
+function pending_parks(s: set_number): 0..park_count;
+var n: 0..park_count;
+begin
+  n := 0;
+  for k: park_number do
+    if parks[k].pending & set_of(parks[k].addr) = s then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+function free_park(): park_or_none;
+begin
+  for k: park_number do
+    if !park_active(k) then
+      return k;
+    end;
+  end;
+  return park_count;
+end;
+
+function matching_park(a: address): park_or_none;
+begin
+  for k: park_number do
+    if park_active(k) & parks[k].addr = a then
+      return k;
+    end;
+  end;
+  return park_count;
+end;
+
+procedure clear_park(k: park_number);
+begin
+  undefine parks[k];
+  parks[k].pending := false;
+  parks[k].followers := 0;
+end;
+
+-- a full-set miss marks a victim unless its set holds a marked line more than it has pending parks
+function victim_needed(s: set_number): boolean;
+begin
+  return marked_lines(s) <= pending_parks(s);
+end;
+
+-- every pending park of the set is older than the main head, and older_park orders the two parks
+procedure check_open_order(s: set_number; opener: park_or_none);
+begin
+  for k: park_number do
+    if k != opener & parks[k].pending & set_of(parks[k].addr) = s then
+      if opener = park_count | older_park = k then
+        error "line opened ahead of an earlier miss of its set";
+      end;
+    end;
   end;
 end;
 
 -- queue head in L
-
--- a request to the parked line waits behind it, whatever its kind
-function head_held(): boolean;
-begin
-  return park_valid & head.addr = park.addr;
-end;
 
 -- true when the head would only repeat its lookup
 function head_waits(): boolean;
 var
   s: set_number;
   e: entry_or_none;
+  k: park_or_none;
 begin
-  if head_held() then
-    return true;
+  k := matching_park(head.addr);
+  if k != park_count then
+    return head.kind != update_operation | head.opcode != parks[k].opcode | parks[k].followers = follow_depth;
   end;
   switch head.kind
   case update_operation:
@@ -310,10 +424,7 @@ begin
     if free_entry(s) != set_count * way_count then
       return false;
     end;
-    if !any_marked(s) & !order_full() then
-      return false;
-    end;
-    return park_valid | !any_marked(s);
+    return free_park() = park_count | (victim_needed(s) & order_full());
   case probe_operation:
     return order_full();
   end;
@@ -324,8 +435,18 @@ procedure head_step();
 var
   e: entry_or_none;
   s: set_number;
-  parking: boolean;
+  k: park_or_none;
 begin
+  -- an update of an active park's line and opcode follows the park
+  k := matching_park(head.addr);
+  if k != park_count then
+    parks[k].follow[parks[k].followers] := head;
+    parks[k].followers := parks[k].followers + 1;
+    head_valid := false;
+    undefine head;
+    return;
+  end;
+
   switch head.kind
   case update_operation:
     s := set_of(head.addr);
@@ -345,6 +466,7 @@ begin
 
     e := free_entry(s);
     if e != set_count * way_count then
+      check_open_order(s, park_count);
       allocate_line(e, head.addr, head.opcode);
       write_update(e, head);
       head_valid := false;
@@ -352,15 +474,20 @@ begin
       return;
     end;
 
-    parking := !park_valid & (any_marked(s) | !order_full());
-    mark_victim(s, head_source);
-    if parking then
-      park_valid := true;
-      park_free := false;
-      park := head;
-      head_valid := false;
-      undefine head;
+    k := free_park();
+    if victim_needed(s) then
+      mark_line(victim_entry(s), victim_cause, 0, head_source);
     end;
+    if parks[1 - k].pending then
+      older_park := 1 - k;
+    end;
+    parks[k].pending := true;
+    parks[k].armed := false;
+    parks[k].addr := head.addr;
+    parks[k].opcode := head.opcode;
+    parks[k].miss := head;
+    head_valid := false;
+    undefine head;
 
   case probe_operation:
     e := hit_entry(head.addr);
@@ -421,8 +548,9 @@ ruleset e: entry do
 end;
 
 -- the line may have been marked, or freed, since the tag unit raised the mark
+-- no line is marked for age while followers wait for their new line
 rule "age mark in L"
-  age_pending & !reading
+  age_pending & !reading & !any_list_ready()
     & !(lines[age_target].valid & !lines[age_target].marked & order_full())
 ==>
 begin
@@ -433,29 +561,67 @@ begin
   undefine age_target;
 end;
 
--- parked miss and queue head
+-- parks, followers and queue head
 
--- the lookup of the parked miss has no hit check, and the register clears whatever
--- the lookup finds, so a full set here would lose the update
-rule "parked miss in L"
-  park_free & !reading
-==>
-var e: entry_or_none;
-begin
-  e := free_entry(set_of(park.addr));
-  if e != set_count * way_count then
-    allocate_line(e, park.addr, park.opcode);
-    write_update(e, park);
-  else
-    mark_victim(set_of(park.addr), park_source);
+-- a ready park goes ahead of everything but drain reads, and of two ready parks the older first
+ruleset k: park_number do
+  rule "parked miss in L"
+    park_ready(k) & !reading & (!park_ready(1 - k) | older_park = k)
+  ==>
+  var
+    e: entry_or_none;
+    s: set_number;
+  begin
+    s := set_of(parks[k].addr);
+    assert hit_entry(parks[k].addr) = set_count * way_count "parked miss hits a line";
+    e := free_entry(s);
+    if e = set_count * way_count then
+      parks[k].armed := false;
+    else
+      check_open_order(s, k);
+      allocate_line(e, parks[k].addr, parks[k].opcode);
+      write_update(e, parks[k].miss);
+      parks[k].pending := false;
+      undefine parks[k].armed;
+      undefine parks[k].miss;
+      undefine older_park;
+      if parks[1 - k].pending then
+        parks[1 - k].armed := true;
+      end;
+      if parks[k].followers = 0 then
+        clear_park(k);
+      end;
+    end;
   end;
-  park_valid := false;
-  park_free := false;
-  undefine park;
+
+  -- followers go right after their park has taken its way, list 0 first
+  rule "follower in L"
+    list_ready(k) & !reading & !any_park_ready() & (k = 0 | !list_ready(0))
+  ==>
+  var e: entry_or_none;
+  begin
+    e := hit_entry(parks[k].addr);
+    if e = set_count * way_count then
+      error "follower misses its park's line";
+    else
+      write_update(e, parks[k].follow[0]);
+      for i: 0..follow_depth - 1 do
+        if i + 1 < follow_depth then
+          parks[k].follow[i] := parks[k].follow[i + 1];
+        else
+          undefine parks[k].follow[i];
+        end;
+      end;
+      parks[k].followers := parks[k].followers - 1;
+      if parks[k].followers = 0 then
+        clear_park(k);
+      end;
+    end;
+  end;
 end;
 
 rule "head in L"
-  head_valid & !reading & !park_free & !head_waits()
+  head_valid & !reading & !any_park_ready() & !any_list_ready() & !head_waits()
 ==>
 begin
   lookup_items := 0;
@@ -530,8 +696,10 @@ begin
   if last then
     if item.kind = line_item then
       free_line(item.target);
-      if park_valid & set_of(park.addr) = line_set(item.target) then
-        park_free := true;
+      for k: park_number do
+        if parks[k].pending then
+          parks[k].armed := true;
+        end;
       end;
     end;
     for i: 0..order_depth - 2 do
@@ -648,7 +816,7 @@ end;
 
 function pending_work(): boolean;
 begin
-  return head_valid | park_valid | age_pending | order_count > 0 | reading | grant_pending | staging_count > 0
+  return head_valid | (exists k: park_number do park_active(k) end) | age_pending | order_count > 0 | reading | grant_pending | staging_count > 0
     | exists e: entry do lines[e].valid & (lines[e].marked | age_enable) end;
 end;
 
@@ -659,19 +827,23 @@ begin
   idle_phase := !idle_phase;
 end;
 
-ruleset enable: boolean do
+ruleset enable: boolean; far: address do
   startstate
   begin
     age_enable := enable;
+    for a: address do
+      address_set[a] := (a = far ? set_count - 1 : 0);
+    end;
     undefine lines;
     for e: entry do
       lines[e].valid := false;
     end;
     head_valid := false;
     undefine head;
-    park_valid := false;
-    park_free := false;
-    undefine park;
+    for k: park_number do
+      clear_park(k);
+    end;
+    undefine older_park;
     undefine lookup_items;
     age_pending := false;
     undefine age_target;
@@ -720,25 +892,48 @@ invariant "a line never mixes opcodes"
 
 -- the changing update opens its line only after the old one is marked, so it never finds it open
 invariant "update that changed the opcode has no open line"
-  (head_valid & head.kind = update_operation & head.changed -> hit_entry(head.addr) = set_count * way_count)
-    & (park_valid & park.changed -> hit_entry(park.addr) = set_count * way_count);
+  head_valid & head.kind = update_operation & head.changed -> hit_entry(head.addr) = set_count * way_count;
 
-invariant "parked miss has no line"
-  park_valid -> hit_entry(park.addr) = set_count * way_count;
+invariant "active parks hold different line addresses"
+  (park_active(0) & park_active(1)) -> parks[0].addr != parks[1].addr;
 
--- the single free flag stands for the free-way state of the parked set
-invariant "parked set full until one of its lines drains"
-  park_valid
-    -> park_free = (free_entry(set_of(park.addr)) != set_count * way_count)
-       & (park_free | any_marked(set_of(park.addr)));
+invariant "pending park has no line"
+  forall k: park_number do
+    parks[k].pending -> hit_entry(parks[k].addr) = set_count * way_count
+  end;
+
+invariant "followers of an opened park have its line"
+  forall k: park_number do
+    list_ready(k)
+      -> hit_entry(parks[k].addr) != set_count * way_count
+         & lines[hit_entry(parks[k].addr)].opcode = parks[k].opcode
+  end;
+
+-- the free ways and marked lines of a set cover its pending parks, so a park never needs a victim of its own
+invariant "pending parks of a set covered by its marked lines and free ways"
+  forall s: set_number do
+    pending_parks(s) <= marked_lines(s) + free_ways(s)
+  end;
+
+invariant "pending park of a set with a free way is armed"
+  forall k: park_number do
+    (parks[k].pending & free_entry(set_of(parks[k].addr)) != set_count * way_count) -> parks[k].armed
+  end;
 
 -- cases that must be reached, each an error when it is not
 
 cover "update that changed the opcode parked"
-  park_valid & park.changed;
+  exists k: park_number do parks[k].pending & parks[k].miss.changed end;
 
-cover "update that changed the opcode waits behind a parked miss"
-  head_valid & head.kind = update_operation & head.changed & park_valid;
+cover "update that changed the opcode parked beside another parked miss"
+  parks[0].pending & parks[1].pending & (parks[0].miss.changed | parks[1].miss.changed);
+
+cover "update follows a park that changed the opcode"
+  exists k: park_number do parks[k].pending & parks[k].miss.changed & parks[k].followers > 0 end;
+
+cover "update of the other opcode waits for a park of its line"
+  head_valid & head.kind = update_operation & matching_park(head.addr) != park_count
+    & head.opcode != parks[matching_park(head.addr)].opcode;
 
 cover "second opcode change of one address"
   exists a: address do
