@@ -6,8 +6,8 @@ create_generated_clock -name aclk -source [get_ports clk] -divide_by 2 [get_port
 # The timing views hold the unit's own delays only. The driving cells, port delays and clock
 # uncertainty are the chip's, and a driving cell here would be counted into every arc.
 
-# functional mode, scan shift held off
-set_case_analysis 0 [get_ports scan_en]
+# scan_en is left free, so that the view carries its checks at the scan flops and clock gates and
+# the chip's shift mode can time it
 
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95
