@@ -343,7 +343,8 @@ module rcu_bank_tags (
   logic park_pop;
 
   assign lookup_slot = lookup_valid & ~drain_active & ~age_go;
-  assign main_act = lookup_slot & ~pick & ~head_match;
+  // a discard changes no line, so it passes a parked line address
+  assign main_act = lookup_slot & ~pick & (~head_match | lookup_discard);
   assign pick_act = lookup_slot & pick;
   assign lookup_update = ~lookup_probe & ~lookup_opcode[1];
   assign lookup_discard = ~lookup_probe & lookup_opcode[1];
@@ -392,8 +393,9 @@ module rcu_bank_tags (
   assign issue_present = beat_present;
 
   // park state
-  // a pending park is armed by every drain that ends and every park that takes its way, and a look that finds
-  // its set still full disarms it; of two ready parks the older goes first, which keeps each set's opening order
+  // a pending park is armed by a drain that ends in its set and by the other park taking a way of its set, and a
+  // lookup that finds its set still full disarms it; of two ready parks the older goes first, which keeps each
+  // set's opening order
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       park_pending <= 2'd0;
@@ -407,7 +409,8 @@ module rcu_bank_tags (
         end else if (park_pop & (select == 1'(slot))) begin
           park_pending[slot] <= 1'b0;
           park_armed[slot] <= 1'b0;
-        end else if (drain_free | park_pop) begin
+        end else if ((drain_free & (drain_entry[4:2] == park_addr[slot][6:4]))
+                   | (park_pop & (park_addr[select][6:4] == park_addr[slot][6:4]))) begin
           park_armed[slot] <= 1'b1;
         end else if (pick_act & pick_park & (select == 1'(slot))) begin
           park_armed[slot] <= 1'b0;
