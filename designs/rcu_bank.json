@@ -44,13 +44,13 @@
    "+test=random_banks +seed=2",
    "+test=probe +seed=3",
    "+test=hazards +seed=4",
-   "+test=set_thrash +seed=5",
+   "+test=set_thrash+victim_rounds +seed=5",
    "+test=age_hot +seed=6",
    "+test=backpressure +seed=7",
-   "+test=opcodes +seed=8",
+   "+test=opcodes+opcode_change +seed=8",
    "+test=axi +seed=9",
    "+test=resets +seed=10",
-   "+test=fp_special +seed=11",
+   "+test=fp_special+max_values +seed=11",
    "+test=model_cases +seed=12"
   ]
  },
