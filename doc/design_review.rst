@@ -2,7 +2,7 @@
 Knickpoint-RCU design review
 =============================
 
-The plan of Knickpoint-RCU was reviewed before any design work, from the requirements and the plan alone, by working concrete cases through it step by step. Rows 1 to 11 come from the design review and rows 12 to 16 from a second review of the plan. Rows 17 to 19 are the cases worked through the three changes made for throughput after the first testbench runs. Rows 20 to 25 come from a review of those three changes and of the parked miss, made from the requirements and the changed specification alone. It found no fault in the ingress's choice of entries, the credits or the pacing beyond row 24, and none in the ordering of the park. Rows 26 to 32 come from a review of the late change to FP32 max, made from the requirements and the changed specification alone, and rows 33 and 34 from the Murphi message model of that change. Rows 35 to 37 come from a review of the 900 MHz speed grade, made from the requirements and the grade's plan alone, which recomputed the scaled slacks of about -78, -112 and +3 ps and found the port budgets, the SRAM timing, hold, the SLVT room, the IR-drop share, the probe cycles and the divided clock sound. Rows 38 and 39 come from a review of the plan's section on the spare cells and the metal-only change of release 1.2, and rows 40 to 42 from a review of its section on the spare cells in the bank of release 1.3. Every fix is part of the Knickpoint-RCU specification and interface specification. The last column names the test, model or run that covers each fix and its result. Testbench results are those of the whole sign-off runs of both levels on commit ef1a0d2, in which every testbench run passes on the RTL and on the final netlists (run record Whole sign-off after the park), unless another run is named. Results of the late change come from its ECO's sign-off runs (run record Late change: FP32 max ECO).
+The plan of Knickpoint-RCU was reviewed before any design work, from the requirements and the plan alone, by working concrete cases through it step by step. Rows 1 to 11 come from the design review and rows 12 to 16 from a second review of the plan. Rows 17 to 19 are the cases worked through the three changes made for throughput after the first testbench runs. Rows 20 to 25 come from a review of those three changes and of the parked miss, made from the requirements and the changed specification alone. It found no fault in the ingress's choice of entries, the credits or the pacing beyond row 24, and none in the ordering of the park. Rows 26 to 32 come from a review of the late change to FP32 max, made from the requirements and the changed specification alone, and rows 33 and 34 from the Murphi message model of that change. Rows 35 to 37 come from a review of the 900 MHz speed grade, made from the requirements and the grade's plan alone, which recomputed the scaled slacks of about -78, -112 and +3 ps and found the port budgets, the SRAM timing, hold, the SLVT room, the IR-drop share, the probe cycles and the divided clock sound. Rows 38 and 39 come from a review of the plan's section on the spare cells and the metal-only change of release 1.2, and rows 40 to 42 from a review of its section on the spare cells in the bank of release 1.3. Rows 43 to 47 come from a review of the two parks of release 1.4, made from the interface specification, the mechanism and its RTL, with about 2,200 simulations of the reviewer's own beside the project's runs, and from the Murphi models, which pass with the two parks. Every fix is part of the Knickpoint-RCU specification and interface specification. The last column names the test, model or run that covers each fix and its result. Testbench results are those of the whole sign-off runs of both levels on commit ef1a0d2, in which every testbench run passes on the RTL and on the final netlists (run record Whole sign-off after the park), unless another run is named. Results of the late change come from its ECO's sign-off runs (run record Late change: FP32 max ECO).
 
 .. list-table::
    :header-rows: 1
@@ -223,3 +223,28 @@ The plan of Knickpoint-RCU was reviewed before any design work, from the require
      - low
      - At least 15.5 um² is recovered, so that the bank starts at 5,274.9 um² (53.99%) or less, read unrounded from the floorplan check's log, which now prints the figure to three decimals.
      - The floorplan check on the grade's placed bank reads 53.840% (5,260.347 of 9,770.363 um²), spares included, 30.0 um² recovered (Knickpoint-RCU specification, section Area budget of the grade's bank).
+   * - 43
+     - A full-set miss blocks its bank for as long as its victim waits for a grant. In the directed case of run ``victim_rounds`` (four banks miss within two cycles every 64 cycles, and the next request of each bank updates the new line), the single park holds that update at the head, bank 0 takes nothing for about 20 cycles, and 12,418 of 12,800 west slots are taken.
+     - high
+     - Two parks, each with a follower list for later updates of its line, and a full-set miss that marks its own victim unless its set holds a marked line more than it has pending parks (Knickpoint-RCU specification, section Lines, victims and age).
+     - ``victim_rounds`` takes every west slot on the mended RTL and fails on the single park, and ``workload`` is measured over a window of 20,000 cycles (run record Two parks for throughput). The three Murphi models pass with the two parks.
+   * - 44
+     - A slot number of 7 in the queue's lists, which only an unreachable state holds, read past the end of the seven slots. Synthesis left such reads undefined, and the equivalence proof of the placed bank against the RTL ended undecided after 779 s.
+     - medium
+     - A slot number of 7 reads slot 6, so every read has a value.
+     - ``make bank-equiv`` and ``make bank-900-equiv`` prove the placed banks equal to the RTL in CI.
+   * - 45
+     - A discard (opcode 2 or 3) to a parked line address waited at the main head like a probe, so in the directed case with one discard to the new line in each period the bank took nothing for 16 cycles and both readies fell, 81 stall cycles in 2,612.
+     - low
+     - A discard changes no line, so it passes a parked line address. A probe or an update of the other opcode to that address still waits for the park.
+     - The reviewer's directed run with the fix gives no stall cycle. No run of the project's testbench sends a discard to a parked line.
+   * - 46
+     - Every drain that ended armed every pending park, so a park of another set spent an L slot on a lookup that found its set still full, and with age drains at their reset values L has little room.
+     - low
+     - A park is armed by a drain that ends in its own set and by the other park taking a way of its set.
+     - ``workload`` over a window of 20,000 cycles (run record Two parks for throughput). The pipeline Murphi model checks that a park whose set has a free way is armed.
+   * - 47
+     - The acceptance-order rule let only a full-set update pass later requests to other line addresses, but its followers do too. No port can observe it.
+     - low
+     - The interface specification's section Acceptance order names the followers.
+     - Text only.

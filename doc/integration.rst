@@ -78,7 +78,7 @@ Each bank is signed off with the share of the period that the top leaves it at i
      - 850 ps
    * - every port
      - ``shift``, 10 ns
-     - 5 ns
+     - 5 ns, and 6.25 ns of ``scan_en`` and ``scan_in``
      - 5.5 ns
 
 The bank's ports are driven through a ``BUFx2_ASAP7_75t_R`` and see a 10 fF load in its sign-off. The figures that set these shares, and flat timing across both levels that proves them, are given in the Knickpoint-RCU specification, section Partition port budgets.
@@ -86,7 +86,7 @@ The bank's ports are driven through a ``BUFx2_ASAP7_75t_R`` and see a 10 fF load
 Hand-off views
 ==============
 
-``make handoff`` collects the views of both levels in ``build/handoff``, one folder for each level and state. The folders ``rcu_bank`` and ``rcu`` hold the signed-off bank and top. ``rcu_bank-eco`` holds the bank after the late change (FP32 max), and ``rcu-eco`` the unchanged top with that bank. Every file is named after its module, and ``SHA256SUMS`` in each folder lists the checksums of its files. The target checks all of its inputs before it copies or writes anything, and fails with a list of those that are missing.
+``make handoff`` collects the views of both levels in ``build/handoff``, one folder for each level. The folders ``rcu_bank`` and ``rcu`` hold the bank and the top of the 800 MHz levels, laid out from the RTL with FP32 max. Every file is named after its module, and ``SHA256SUMS`` in each folder lists the checksums of its files. The target checks all of its inputs before it copies or writes anything, and fails with a list of those that are missing.
 
 .. list-table::
    :header-rows: 1
@@ -96,7 +96,7 @@ Hand-off views
      - Built from
    * - layout
      - ``MODULE.gds``
-     - The final GDS of the level. The top's GDS holds the banks. In ``rcu-eco`` it is the assembly with the changed bank, see section Assembly GDS.
+     - The final GDS of the level. The top's GDS holds the banks.
    * - abstract
      - ``MODULE.lef``
      - The final layout, written by the router with the slow-corner view
@@ -113,7 +113,7 @@ Hand-off views
      - ``MODULE_func.sdc``, ``MODULE_shift.sdc``
      - The sign-off constraints of each mode
 
-The timing views of the bank are those that its own flow writes for the top (``build/rcu_bank/views`` and ``build/rcu_bank_eco/views``). The top's views are written from its final layout with ``constraints/rcu_views.sdc``, in which the clocks, the case analysis of the ``func`` mode and the derates are set but no driving cell, load or port delay, because those belong to the chip. Each bank instance is timed by the bank view of the same state and corner. Each view is written in a session that has only its own corner loaded, because with several corners loaded every view gets the slow delays. The timing views of the bank carry its clock insertion delay, so the top balances its own registers against the bank's port registers. Paths inside a bank are not in the top's view.
+The timing views of the bank are those that its own flow writes for the top (``build/rcu_bank/views``). The top's views are written from its final layout with ``constraints/rcu_views.sdc``, in which the clocks and the derates are set but no driving cell, load or port delay, because those belong to the chip. ``scan_en`` is left free in the views of both levels, so they carry its checks at the scan flip-flops and clock gates, and the chip holds it low in its functional mode. Each bank instance is timed by the bank view of the same state and corner. Each view is written in a session that has only its own corner loaded, because with several corners loaded every view gets the slow delays. The timing views of the bank carry its clock insertion delay, so the top balances its own registers against the bank's port registers. Paths inside a bank are not in the top's view.
 
 ASAP7 has one set of extraction rules, so the sign-off command extracts each level once, and the three SPEF files of a level are that one extraction under the three corner names. The top's SPEF covers the top's own nets, and each bank's nets are in the bank's SPEF, to be read with ``-path`` at every instance. The top's netlist instantiates ``rcu_bank`` and ``fakeregfile_64x64``, and the bank's netlist instantiates ``fakeregfile_128x64``, so neither memory has a netlist or a GDS of its own. The SDC files take their port delays from the mean clock arrival at the registers and source ``/opt/signoff/sdc.tcl`` for it.
 
@@ -143,7 +143,7 @@ The grade's bank is signed off with output budgets by pin group, because the cha
      - 790 ps
    * - every port
      - ``shift``, 10 ns
-     - 5 ns
+     - 5 ns, and 6.25 ns of ``scan_en`` and ``scan_in``
      - 5.5 ns
 
 The figures that set these shares are given in the Knickpoint-RCU specification, section Partition port budgets at the grade.
@@ -161,30 +161,12 @@ Release 1.3 delivers the grade's bank laid out again with 16 groups of spare cel
 Assembly GDS
 ============
 
-``make flat-gds`` builds the GDS of the whole unit before and after the ECO in ``build/flat_gds``. The top's final GDS already holds the bank cell, which the layout flow merged from the bank's GDS. ``scripts/flat_gds.py`` replaces the contents of that cell with the top cell of a bank GDS and keeps the cells that the two share by name only where they are drawn alike. It writes ``rcu.gds`` with the signed-off bank and ``rcu-eco.gds`` with the changed bank.
-
-``scripts/gds_xor.py`` then compares two layouts layer by layer, labels included, and finds the bank outlines from the bank abstract and the placement of ``u_bank0`` to ``u_bank3`` in the top's final DEF. It fails if any difference lies outside the four outlines. The target first compares ``rcu.gds`` with the top's own GDS, which must be the same on every layer (``merge.txt``), and then ``rcu.gds`` with ``rcu-eco.gds`` (``xor.txt``, with the differences drawn in ``xor.gds``). A failed comparison leaves its report as ``NAME.txt.new``. The hand-off of ``rcu-eco`` takes the assembly only after the second comparison has passed.
-
-``make flat-gds`` was run within the ECO's sign-off run on a fresh clone of commit cd1a63e, whose layouts of both levels are those of the whole sign-off run at commit ef1a0d2, since no input of the flow changed between them. The rebuilt assembly equals the top's own GDS, and the XOR after the ECO differs on 23 layers, every difference inside a bank outline. Each bank shows the same changes, mirrored in the south banks.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Layers
-     - Differences in each bank
-   * - Front end (well and substrate labels, fin cut, active, LIG, LISD, V0, SDT, LVT and SLVT implants)
-     - 35 to 6,690 shapes or labels a layer
-   * - M1 and its pin labels
-     - 4,870 to 4,894 shapes, 4,471 labels
-   * - M2 to M6 and V1 to V5
-     - 58 to 2,536 shapes a layer, and one M2 pin label
-   * - M7 to M9, and every shape of the top outside the banks
-     - none
+The top's final GDS holds the bank cell, which the layout flow merged from the bank's GDS, so it is the GDS of the whole unit. ``scripts/flat_gds.py`` and ``scripts/gds_xor.py`` build and compare assemblies, and the metal-only change of the 900 MHz grade uses them to show that its differences lie outside the bank outlines (Knickpoint-RCU specification, section Spare cells and the metal-only change).
 
 Scan
 ====
 
-The unit has nine chains. Chains 0 to 7 run on ``clk`` through the top's flip-flops and then through chain ``k`` of each bank in turn, and chain 8 holds the ``aclk`` flip-flops. Shift runs at 100 MHz with ``scan_en`` high, and ``scan_en`` must be held low in functional operation. The chain lengths are those that the floorplan check traced in the placed designs of the whole sign-off run at commit ef1a0d2.
+The unit has nine chains. Chains 0 to 7 run on ``clk`` through the top's flip-flops and then through chain ``k`` of each bank in turn, and chain 8 holds the ``aclk`` flip-flops. Shift runs at 100 MHz with ``scan_en`` high, and ``scan_en`` must be held low in functional operation. The chain lengths are those that the floorplan check traced in the placed 800 MHz levels of release 1.4, and the grade's are the same.
 
 .. list-table::
    :header-rows: 1
@@ -195,18 +177,17 @@ The unit has nine chains. Chains 0 to 7 run on ``clk`` through the top's flip-fl
      - Polarity
    * - 0 to 6, each
      - ``clk``
-     - 4,750 (758 in the top, 998 in each bank)
+     - 4,674 (758 in the top, 979 in each bank)
      - not inverting
    * - 7
      - ``clk``
-     - 4,745 (753 in the top, 998 in each bank)
+     - 4,669 (753 in the top, 979 in each bank)
      - inverting
    * - 8
      - ``aclk``
      - 69
      - inverting
 
-The ECO stage checks that every chain of the bank stays as signed off, so the chains are the same after it.
 
 Power
 =====

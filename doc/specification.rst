@@ -54,7 +54,7 @@ Levels and names
    * - bank
      - input queue
      - ``rcu_bank_queue``
-     - Seven entries of request or probe, the parked miss's mask and data, credit return
+     - Seven slots of request or probe, the main list and the two follower lists, credit return
    * - bank
      - tags
      - ``rcu_bank_tags``
@@ -113,10 +113,10 @@ No clock gate is instantiated in the RTL. Registers are written with enables, an
      - ``constraints/rcu_func.sdc``, ``constraints/rcu_bank_func.sdc``
    * - ``shift``
      - every clock 10 ns
-     - ``scan_en`` = 1
+     - none, so that ``scan_en`` itself is timed
      - ``constraints/rcu_shift.sdc``, ``constraints/rcu_bank_shift.sdc``
 
-Setup is closed at the slow corner (SS, 0.63 V, 100 C) with OCV, and hold at the slow and fast corners, with 40 ps of setup and 10 ps of hold uncertainty. Placement and repair use one SDC with ``scan_en`` left free, so that the shift paths also receive hold repair.
+Setup is closed at the slow corner (SS, 0.63 V, 100 C) with OCV, and hold at the slow and fast corners, with 40 ps of setup and 10 ps of hold uncertainty. Placement and repair use one SDC with ``scan_en`` left free, so that the shift paths also receive hold repair. ``scan_en`` switches only between shift and capture, with the clock at the shift period, so the flow SDC holds its setup false at the functional period, and the ``shift`` mode of sign-off times its tree to every scan flip-flop and clock gate at 10 ns.
 
 Top level
 =========
@@ -124,7 +124,7 @@ Top level
 Ingress
 -------
 
-Each request port has a four-entry buffer and the probe port a two-entry buffer. Each ready comes from a flip-flop and is high when the buffer will have a free entry in the next cycle, because the west budget leaves about 600 ps inside the unit. The ingress computes the bank of every buffered entry and drives one bus per bank, which carries one request or probe per cycle. It sends on a bank bus only against a credit. A bank has seven credits, one per entry of its input queue, which are spent when an entry is put on the bus and returned by the bank's ``credit_return`` pulse. A request that the bank parks (section Lines, victims and age) keeps its credit until it leaves the park, because its mask and data stay in an eighth storage slot of the queue.
+Each request port has a four-entry buffer and the probe port a two-entry buffer. Each ready comes from a flip-flop and is high when the buffer will have a free entry in the next cycle, because the west budget leaves about 600 ps inside the unit. The ingress computes the bank of every buffered entry and drives one bus per bank, which carries one request or probe per cycle. It sends on a bank bus only against a credit. A bank has seven credits, one per entry of its input queue, which are spent when an entry is put on the bus and returned by the bank's ``credit_return`` pulse. A request keeps its slot and its credit until it leaves L, so a parked miss and the updates that follow it keep theirs while they wait (section Lines, victims and age).
 
 A bank bus may take any buffered entry of either request port or of the probe buffer, but only an entry that is the oldest buffered entry for that bank in acceptance order (by cycle, and within a cycle ``req0``, ``req1``, ``probe``). A port whose oldest entries wait for a busy bank therefore keeps sending to the others, and one port can send several entries in one cycle to different banks. The plan first allowed only the two oldest entries of each port; with that window the first workload run lost slots whenever both of a port's oldest entries waited for one bank, so the window was widened to the whole buffer (run record First testbench runs). With strictly in-order buffers two ports that choose one bank in the same cycle lose a slot that is never recovered, which limits uniformly hashed traffic to 1.75 sectors per cycle. The per-bank order is the acceptance order on which every FP32 result depends.
 
@@ -147,9 +147,9 @@ Each request port carries one 32-byte sector per cycle, so the unit takes 2 x 32
 
 The east port carries one beat per cycle and a line is four beats, so the unit drains at most one line every four cycles. Sustained intake of two sectors per cycle therefore requires traffic whose line reuse fits the east port, with an average of at least 2 x 4 = 8 updates per drained line. With less reuse the east port sets the rate whatever the banks do.
 
-A miss that finds its set full needs its victim's entry. For a lone bank the entry is free seven cycles after the mark (section Probe latency gives the timeline). Grants are four cycles apart, so when all four banks mark a victim in the same cycle just after another item has been granted, the last bank's entry is free 22 cycles after its mark, and with older items in a bank's drain-order FIFO or a full staging FIFO there is no bound. In the first design such a miss blocked its bank for that time, and its input queue and the port buffers filled behind it. Every west stall cycle of the ``workload`` run came from this: a second full-set miss in one bank, whose victim waited four more cycles behind another bank's age drain, filled bank 2's queue and both port buffers for two cycles (run record Throughput at its cause). The miss is therefore parked in a register of its own while its victim drains, and requests to other line addresses go on through L (section Lines, victims and age). A second full-set miss in the same bank, or a request to the parked line address, still waits in L until the parked miss has taken its way.
+A miss that finds its set full needs its victim's entry. For a lone bank the entry is free seven cycles after the mark (section Probe latency gives the timeline). Grants are four cycles apart, so when all four banks mark a victim in the same cycle just after another item has been granted, the last bank's entry is free 22 cycles after its mark, and with older items in a bank's drain-order FIFO or a full staging FIFO there is no bound. Meanwhile the bank still receives one request every two cycles. The miss therefore waits in a park, and the later updates of its line in the park's follower list, while every other request goes on through L (section Lines, victims and age). A bank holds two parks, so a second full-set miss, or an update to a line that waits for its age drain, also waits aside.
 
-Three costs remain, and traffic with more live lines in one set than it has ways pays them. A second full-set miss waits in L while the first is parked, a request to the parked line address waits in L until the parked miss has taken its way, and every victim takes four L slots for its drain reads. A new line whose updates arrive in consecutive slots of its bank therefore still blocks the bank for about seven cycles, so a bank that opens a line every ``U`` updates in this way keeps up with its share of two sectors per cycle only while the grant wait stays below ``U - 7`` cycles. Over 40 seeds of the ``workload`` run, the first of these costs caused 1,071 west stall cycles, the second 615 and the drain reads 422 (run record Throughput at its cause). A side queue for requests to the parked line would remove the second, but at about 1,200 flip-flops it does not fit the frozen outline at the starting utilization of 54%.
+The remaining waits at the main head are a third full-set miss while both parks are in use, a probe or an update of the other opcode to a parked line address, which waits up to the park's whole wait, a fifth follower of one park, and a miss that must mark a victim while the drain-order FIFO is full. Every victim also takes four L slots for its drain reads, which the bank's second sector per cycle absorbs.
 
 Probe latency
 -------------
@@ -330,7 +330,7 @@ Pipeline
 
 An update to a row that entered L ``d`` cycles earlier meets that update's result as follows. At ``d`` = 3 the A3 result register holds it, and at ``d`` = 4 the W1 register holds it, since the SRAM read in R coincides with the write and returns the old data. From ``d`` = 5 on the SRAM holds it. At ``d`` = 1 or 2 the result does not yet exist, so the later update waits in L and repeats its lookup every cycle. A dependent update can therefore enter every third cycle, and updates to other rows every cycle as long as no dependent update waits ahead of them in the queue, since a waiting update holds the head.
 
-L is given first to a drain beat, then to an age mark, then to the parked miss once its set has a free way, and last to the head of the input queue. The bank grant register supplies the first beat of a granted item, which is the drain read of sector 0 or a probe-miss reply, and the drain register supplies the reads of sectors 1 to 3 in the following cycles. A request that must wait stays at the head of the queue and repeats its lookup whenever L is free, so an age mark also goes ahead of a waiting request. The Murphi models show that this order is safe (Murphi models of the bank, section Results). A waiting request must never go ahead of drain reads, because a miss that waits for its victim's way would then keep the victim from draining. A request whose opcode is not 0 passes L in its turn, changes nothing and pulses ``evt_discard``; after the late change this holds for opcodes 2 and 3 only (section Late change: FP32 max). An input queue entry that arrives in the bank input register while the queue is empty and L is free enters L in the next cycle.
+L is given first to a drain beat, then to an age mark, then to a park that may have a free way, then to the followers of a park that has taken its way, and last to the main head of the input queue. The bank grant register supplies the first beat of a granted item, which is the drain read of sector 0 or a probe-miss reply, and the drain register supplies the reads of sectors 1 to 3 in the following cycles. A request that must wait at the main head repeats its lookup whenever L is free, so an age mark also goes ahead of it. The Murphi models show that this order is safe (Murphi models of the bank, section Results). A waiting request must never go ahead of drain reads, because a miss that waits for its victim's way would then keep the victim from draining. A request whose opcode is not 0 passes L in its turn, changes nothing and pulses ``evt_discard``; after the late change this holds for opcodes 2 and 3 only (section Late change: FP32 max). An input queue entry that arrives in the bank input register while the queue is empty and L is free enters L in the next cycle.
 
 A lane whose valid bit is clear takes the request's value by the first-write rule, and a lane outside the request's mask keeps its stored value. Neither rule depends on the opcode. The FP32 rules themselves are given in the interface specification, section FP32 arithmetic.
 
@@ -339,9 +339,11 @@ Lines, victims and age
 
 A line is marked for drain only by an operation in L, which is one of a miss that finds its set full, a probe that hits, or an age mark, and after the late change also an update that hits a line of the other opcode. A marked line takes no further updates and is invisible to the hit check, so a later update to the same address allocates a new way.
 
-A miss takes the lowest-numbered free way of its set. When every way is valid and none is marked, the oldest line of the set is marked, and the miss leaves the input queue for the park, where it waits until a way of its set is free. The park holds one request: its address and opcode in the tag unit, and its mask and data in an eighth storage slot of the input queue. When every way is valid and one is already marked, the miss parks without marking. While the park is full, a request or probe at the head of the queue that is to the parked line address waits in L, and so does a second miss that finds its set full, which marks its own victim first if its set has none marked. Every other request goes on, so the parked update is applied after later requests to other line addresses, and every request to its own address comes after it. No drain can tell the difference, because each line still takes its updates in acceptance order and each victim is still created in L in acceptance order.
+A miss takes the lowest-numbered free way of its set. A miss that finds every way valid leaves the main list for one of the bank's two parks and waits there until a way of its set is free. Each pending park of a set counts on one marked line of that set, so the miss first marks the oldest unmarked line of its set as its victim, unless the set already holds more marked lines than pending parks. It waits at the main head instead while both parks are in use, or while it must mark and the drain-order FIFO is full. A park holds the address, opcode and slot number of its miss in the tag unit. The age of a line within its set is its exact allocation order, held as a 2-bit rank per way, so the victim never ties.
 
-A way of the parked set becomes free only when one of its lines finishes draining, and stays free until the parked miss takes it, because the parked miss is then the only request that L looks up. The bank therefore keeps the free-way state of the parked set in one flip-flop. It is set by the last drain read of a line of the parked set while the park is full, and cleared when the parked miss leaves the park, and it is never set while the park is empty. A miss cannot park in the cycle of a last drain read, because drain reads take L first. The lookup switches from the queue head to the park on that flip-flop alone. Because the parked miss cannot hit, the tag compare always takes the head's tag, and only the set, sector and opcode of the lookup, and the tag written at allocation, come from the park. The age of a line within its set is its exact allocation order, held as a 2-bit rank per way, so the victim never ties.
+A later update to the line address of a park, with the park's opcode, follows the park. It leaves the main list for the park's follower list, which holds four slot numbers. A probe or an update of the other opcode to that address, or a fifth follower, waits at the main head, while a discard, which changes no line, passes. A park stays in use until its miss has taken a way and its followers have left. Every other request goes on, so each line still takes its updates in acceptance order, and every victim and probe reply is still created in L in acceptance order. No drain can tell the difference.
+
+A pending park is looked up in place of the main head once a drain has ended in its set, or the other park has taken a way of its set, since its last lookup, and of two ready parks the older goes first, so the lines of a set open in acceptance order. Once a park has taken its way, its followers are looked up in the next free slots, ahead of the main head. Each hits the new line, or waits a cycle for a hazard. No age mark is made while such followers wait, so the new line stays open for them.
 
 A tick counter of 4 bits, whose phase is fixed by reset, makes a tick every 16 cycles. Each valid line has an 8-bit age count, cleared at allocation, incremented on each tick and saturating at 255. When ``cfg_age_enable`` is 1, the tag unit registers in every cycle, as age candidates, the valid lines whose count is at least ``cfg_age_threshold``. It offers an age mark for one of them only while the drain-order FIFO has room. The mark takes an L slot like a probe, and in L it checks again that its line is valid and unmarked. A line that a probe or a full-set miss has marked in the meantime is therefore not marked twice, and a mark never reaches a line allocated after its candidate was registered, because a freed entry stays invalid for at least one cycle. The check answers counterexamples 1 and 2 of the Murphi models of the bank. A threshold of 0 makes every line a candidate from its allocation on, and the pacing below decides when it is marked.
 
@@ -614,7 +616,7 @@ By the rule above these give 484 ps for inputs and 555 ps for outputs, and the b
 
 The slowest outputs are ``drain_req`` and ``out_valid`` of the west banks, whose top paths run through the drain unit's arbitration and staging logic. Because these figures come from extracted parasitics, the budgets take them without the placement margin. The top is given 750 ps of every input and 850 ps of every output, which leaves it at least 100 ps on the inputs and 53 ps on the outputs. The bank's slowest output had 185 ps of slack in its own sign-off at 750 ps, so 85 ps remain at 850 ps. The minimum delays are 0.
 
-In the ``shift`` mode the top is given 5 ns of every input and 5.5 ns of every output at the 10 ns shift period. The extra 500 ps on outputs covers the top's wire from the last bank of each chain to the unit's ``scan_out`` port, which took ``scan_out[4]`` of ``u_bank3`` 102 to 177 ps past a 5 ns budget. The bank's timing views carry its clock insertion delay, so the top's clock tree balances its own registers against the bank's port registers (section Clock trees), and sign-off checks the skew between them.
+In the ``shift`` mode the top is given 5 ns of every input and 5.5 ns of every output at the 10 ns shift period, except ``scan_en`` and ``scan_in``, whose buffer chains along the spine took up to 1.11 ns to the pins of ``u_bank0`` at the slow corner, and which get 6.25 ns. The extra 500 ps on outputs covers the top's wire from the last bank of each chain to the unit's ``scan_out`` port, which took ``scan_out[4]`` of ``u_bank3`` 102 to 177 ps past a 5 ns budget. The bank's timing views carry its clock insertion delay, so the top's clock tree balances its own registers against the bank's port registers (section Clock trees), and sign-off checks the skew between them.
 
 Scan
 ====
@@ -660,7 +662,7 @@ The self-checking top-level testbench is written from the interface specificatio
    * - Run
      - Traffic and checks
    * - ``workload``
-     - Sustained traffic on both ports spread evenly across the banks (within every eight requests of a port each bank receives two, in shuffled order, and no sector repeats in one bank within three cycles), with a working set whose lines take at least 8 updates each on average and drain as they normally would. Prints ``FIGURE throughput_gbps``, measured over at least 2,000 cycles after the first 200, and ``FIGURE probe_latency_cycles`` from probes into the otherwise idle unit. Its activity feeds the power and IR-drop analysis.
+     - Sustained traffic on both ports spread evenly across the banks (within every eight requests of a port each bank receives two, in shuffled order, and no sector repeats in one bank within three cycles), with a working set whose lines take at least 8 updates each on average and drain as they normally would. Prints ``FIGURE throughput_gbps``, measured over 20,000 cycles after the first 1,200, and ``FIGURE probe_latency_cycles`` from probes into the otherwise idle unit. Its activity feeds the power and IR-drop analysis.
    * - ``random_banks``
      - The traffic of ``workload`` with the bank of each request drawn uniformly at random. Its throughput figure is recorded and not held to 51.2 GB/s, because the evenly spread ``workload`` run holds the requirement's figure
    * - ``probe``
@@ -668,7 +670,7 @@ The self-checking top-level testbench is written from the interface specificatio
    * - ``hazards``
      - Dependent updates to one sector at distances 1 to 6 in L, both ports on one sector in one cycle, drain reads close behind updates
    * - ``set_thrash``
-     - Four and five lines cycling in one set, and all four banks missing on full sets in the same cycle, with the recovery time printed
+     - Four and five lines cycling in one set, and all four banks missing on full sets in the same cycle, with the recovery time printed. With ``victim_rounds``, 100 rounds of 64 cycles in which both ports send in every cycle, each bank receives one request every two cycles, the four banks miss in full sets within two cycles of each round and their next requests update the new lines, and every one of the 12,800 west slots must be taken
    * - ``age_hot``
      - Age threshold 0 and 1 with a hot line under continuous updates, checked by the contiguous-run rule
    * - ``backpressure``
@@ -689,7 +691,7 @@ Sign-off runs the testbench on the RTL and on the netlists of both levels, with 
 Late change: FP32 max
 =====================
 
-After the first full sign-off, opcode 1 becomes FP32 max in the bank. Its rules are given in the interface specification, section FP32 max (late change). The change is made as an ECO on the signed-off bank database, so the bank outline, its pins and the top stay as they are. The frozen RTL and scripts are kept, and the change is a patch to a copy of the RTL (``eco/rtl.patch``).
+After the first full sign-off, opcode 1 becomes FP32 max in the bank. Its rules are given in the interface specification, section FP32 max (late change). Release 1.0 made the change as an ECO on the signed-off bank database, so the bank outline, its pins and the top stayed as they were, with the change as a patch to a copy of the RTL (``eco/rtl.patch``). From release 1.4 the RTL holds the change, and every level is laid out from it. The ECO's patches, scripts and sign-off configurations stay in the tree outside the build and run at commit 77d09c8.
 
 Changes by unit
 ---------------
@@ -700,7 +702,7 @@ Changes by unit
    * - Unit
      - Change
    * - ``rcu_bank_tags``
-     - Opcodes 0 and 1 are updates and only 2 and 3 are discarded. Each way of the looked-up set compares its line's opcode with the head's, beside the tag compare. A hit stays a valid, unmarked tag match whatever the opcode, and a lookup from the park has no hit, so the opcode compare acts only on a hit of the queue head. An update that hits a line of the other opcode marks that line and creates its drain item, like a victim, and stays at the head, so it misses in the next lookup and opens its own line, or parks without marking another line because its set now holds a marked line. While the drain-order FIFO is full, the update waits in L without marking, as every operation that would create an item does. The line that it marked frees its way like any drained line, so that line's last drain read also records the free way for a parked miss of its set.
+     - Opcodes 0 and 1 are updates and only 2 and 3 are discarded. Each way of the looked-up set compares its line's opcode with the head's, beside the tag compare. A hit stays a valid, unmarked tag match whatever the opcode, and a park or follower has the opcode of its line, so the opcode compare acts only on a hit of the main head. An update that hits a line of the other opcode marks that line and creates its drain item, like a victim, and stays at the head, so it misses in the next lookup and opens its own line, or parks without marking another line because its set now holds one marked line more than it has pending parks. While the drain-order FIFO is full, the update waits in L without marking, as every operation that would create an item does. The line that it marked frees its way like any drained line, so that line's last drain read also arms the parks.
    * - ``rcu_bank_pipe``
      - The ``a1_opcode`` register also loads the line's opcode for updates, and each lane's adder gets the max select and, for a lane without a valid bit, the instruction to take the update's value.
    * - ``rcu_fp32_add``
@@ -772,7 +774,7 @@ The port budgets of the unit stay in ns, because they are wire delays to the cro
 Throughput and probe latency at the grade
 -----------------------------------------
 
-Two sectors of 32 bytes per 1.111 ns cycle give 57.606 GB/s. The locked goal of the ``workload`` run is 57.605 GB/s, so a single lost sector in the measured window (printed as 57.60) fails it. The first beat of a probe must leave within 12 cycles. The latency in cycles is that of release 1.0, which measures 11 cycles.
+Two sectors of 32 bytes per 1.111 ns cycle give 57.606 GB/s. The locked goal of the ``workload`` run is 57.605 GB/s, so a single lost sector in the measured window fails it. The testbench prints the figure with four decimals, so that one lost slot in 20,000 cycles shows at both clock periods. The first beat of a probe must leave within 12 cycles. The latency in cycles is that of release 1.0, which measures 11 cycles.
 
 Partition port budgets at the grade
 -----------------------------------
@@ -817,7 +819,7 @@ The bank's ``func`` constraints and its sign-off configuration state these budge
      - 664.0 ps
      - +86.0 ps
 
-The top's side of a chain end runs to the unit's ``scan_out`` port or to the next bank's chain input and takes up to 765.6 ps, so the 790 ps outside serves the top as well as the bank. The ``shift`` mode keeps 5 ns of each input and 5.5 ns of each output outside the bank. Placing the last flip-flop of each chain beside its ``scan_out`` pin was the alternative, and it was not taken.
+The top's side of a chain end runs to the unit's ``scan_out`` port or to the next bank's chain input and takes up to 765.6 ps, so the 790 ps outside serves the top as well as the bank. The ``shift`` mode keeps 5 ns of each input (6.25 ns of ``scan_en`` and ``scan_in``) and 5.5 ns of each output outside the bank. Placing the last flip-flop of each chain beside its ``scan_out`` pin was the alternative, and it was not taken.
 
 Area budget of the grade's bank
 -------------------------------
