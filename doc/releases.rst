@@ -37,6 +37,12 @@ Knickpoint-RCU is the FP32 reduction coalescing unit of a GPU L2 slice, built in
      - The grade's bank laid out again with 16 spare groups after an area recovery, the top and the metal-only change laid out again on it
      - commit 22d87eb, ``make signoff-900``
      - **SIGNOFF PASS** at all three levels, also with ``--release``
+   * - 1.4
+     - both clocks of release 1.0 and of the grade
+     - ``rcu_bank``, ``rcu``, ``rcu_bank_900``, ``rcu_900`` and ``rcu_900-metal``
+     - Every level laid out again from one RTL with FP32 max and two parks in each bank, the bank flow's output budget of 850 ps, ``scan_en`` timed in the ``shift`` mode
+     - commit e4c0c15, ``make signoff`` and ``make signoff-900``
+     - none yet, runs stopped short of their end; the workload misses its throughput goal
 
 Only a **SIGNOFF PASS** verdict of the sign-off command is signed off. Commits between 8aa242f and the next release changed only run records and documents, apart from the open item of the global route in ``signoff/pending`` and the renewed runs/signoff.csv, and so do the commits after 22d87eb.
 
@@ -288,6 +294,22 @@ Open items of release 1.3
 - ``top-900-grt:overflow``. The top on the new bank starts detailed routing 33 tracks over on 33 edges (release 1.2: 25), every one with free tracks. The detailed router ends clean.
 - The longest search in synthesis gave most of the recovered area, and it acts on the lanes' critical cones too. Their named paths keep or gain slack, and the bank's setup slack rose from +19.2 to +25.9 ps.
 - The bank's hold slack at the fast corner is +6.1 ps, on an input against its budget (release 1.1: +8.2 ps), and +8.8 ps in flat timing.
+
+Release 1.4
+===========
+
+Release 1.4 is every level laid out again from one RTL, of commit e4c0c15. The RTL holds the FP32 max change, so the 800 MHz levels ``rcu_bank`` and ``rcu`` need no ECO, and the ECO's patches, scripts and sign-off configurations stay in the tree outside the build and run at commit 77d09c8. Each bank holds two parks with follower lists in place of the single park (Knickpoint-RCU specification, section Lines, victims and age), its layout flow uses the sign-off output budget of 850 ps, and ``scan_en`` is timed in the ``shift`` mode of both levels. The grade's top takes the register-port change of release 1.2 in metal only again, on the new layout.
+
+The testbench gains ``victim_rounds``, in which four banks miss in full sets within two cycles of every 64-cycle round, and the workload is measured over 20,000 cycles. ``victim_rounds`` takes all 12,800 west slots, against 12,500 with the single park. The workload misses two sectors per cycle on every one of twelve seeds with either design, 50.437 to 51.185 GB/s with the two parks, because bursts of drain reads and park lookups fill a bank's seven queue slots (run record Two parks for throughput).
+
+The layouts of all four levels were built from fresh clones, and the sign-off command ran on them at once beside CI. The runs needed more memory than the machine held, three were ended by the kernel and the rest were stopped, so no level has a verdict yet. Every check that had run passed, the slack checks among them (run record Two parks for throughput, section Sign-off runs).
+
+Open items of release 1.4
+-------------------------
+
+- ``rcu:goals``, ``rcu_900:goals`` and ``rcu_900-metal:goals``. The workload's throughput over 20,000 cycles, first attempt made.
+- Whole sign-off runs of every level, one or two at a time, then flat timing, the own simulations, the metal-only change's sign-off and the hand-off views.
+- ``bank-grt:overflow``, ``top-grt:overflow``, ``bank-900-grt:overflow`` and ``top-900-grt:overflow``.
 
 Rebuilds
 ========

@@ -2,7 +2,7 @@
 Runs
 ====
 
-Each row is one run of the layout flow. Setup WNS is at the slow corner and hold WNS at the fast one. Runs g1 of the bank and the top are the 900 MHz grade at 1.111 ns, whose slack counts against that period, and runs s1 to s4 of the top and m1 and m2 of the changed top are release 1.2's layouts at the same period; s1 to s3 ran on scripts that changed before their commit, which holds the change that each run led to, and m1 is the first ECO run, whose spare gate kept one input on its tie. Runs c1 and c2 of the bank, t1 of the top and n1 and n2 of the changed top are release 1.3's, at the same period; c2 ran from a floorplan hook outside the repository and was not kept, and n1 is the metal stage's first try, which the stage made again with another spare gate. Bank r8 and top r6 are the layouts of the RTL changed for throughput, with the bank widened to 3,400 sites; their figures are the flow's own on extracted wires until the sign-off runs give theirs. Placement figures use ideal clocks; later stages use the propagated tree, estimated wires up to global routing and extracted wires after detailed routing. Overflow counts global-routing tracks over the capacity left after the 0.25 layer adjustment. DRC is the detailed router's count. Area is standard-cell area without fill and taps. Commit is the first commit that holds the run's scripts; runs r1 to r6 of the bank and r1 to r4 of the top were made on scripts committed with the run that followed them. A record of each run that decided something is listed below the table.
+Each row is one run of the layout flow. Setup WNS is at the slow corner and hold WNS at the fast one. Runs g1 of the bank and the top are the 900 MHz grade at 1.111 ns, whose slack counts against that period, and runs s1 to s4 of the top and m1 and m2 of the changed top are release 1.2's layouts at the same period; s1 to s3 ran on scripts that changed before their commit, which holds the change that each run led to, and m1 is the first ECO run, whose spare gate kept one input on its tie. Runs p1 are release 1.4's layouts of every level from one RTL, with slack from their sign-off runs, which were stopped before their end. Runs c1 and c2 of the bank, t1 of the top and n1 and n2 of the changed top are release 1.3's, at the same period; c2 ran from a floorplan hook outside the repository and was not kept, and n1 is the metal stage's first try, which the stage made again with another spare gate. Bank r8 and top r6 are the layouts of the RTL changed for throughput, with the bank widened to 3,400 sites; their figures are the flow's own on extracted wires until the sign-off runs give theirs. Placement figures use ideal clocks; later stages use the propagated tree, estimated wires up to global routing and extracted wires after detailed routing. Overflow counts global-routing tracks over the capacity left after the 0.25 layer adjustment. DRC is the detailed router's count. Area is standard-cell area without fill and taps. Commit is the first commit that holds the run's scripts; runs r1 to r6 of the bank and r1 to r4 of the top were made on scripts committed with the run that followed them. A record of each run that decided something is listed below the table.
 
 .. list-table::
    :header-rows: 1
@@ -437,6 +437,50 @@ Each row is one run of the layout flow. Setup WNS is at the slow corner and hold
      - 0
      - 5,464
      - 36,724
+   * - bank p1
+     - ``rcu_bank``
+     - e4c0c15
+     - final
+     - +85.3 (sign-off)
+     - 0
+     - +29.6 slow (sign-off)
+     - 2 on 2
+     - n/a
+     - n/a
+     - n/a
+   * - top p1
+     - ``rcu``
+     - e4c0c15
+     - final
+     - +125.1 (sign-off)
+     - 0
+     - +3.9 (sign-off)
+     - 30 on 30
+     - n/a
+     - n/a
+     - n/a
+   * - bank p1 at 1.111 ns
+     - ``rcu_bank_900``
+     - e4c0c15
+     - final
+     - +29.5 (sign-off)
+     - 0
+     - +5.9 (sign-off)
+     - 4 on 4
+     - n/a
+     - n/a
+     - n/a
+   * - top p1 at 1.111 ns
+     - ``rcu_900``
+     - e4c0c15
+     - final
+     - +57.7 (sign-off)
+     - 0
+     - +5.5 (sign-off)
+     - 39 on 39
+     - n/a
+     - n/a
+     - n/a
 
 Records
 =======
@@ -458,3 +502,4 @@ Records
 - 900 MHz grade
 - Spare cells and the metal-only change
 - Spare cells in the bank
+- Two parks for throughput
