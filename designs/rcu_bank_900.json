@@ -44,7 +44,7 @@
    "+test=random_banks +seed=2",
    "+test=probe +seed=3",
    "+test=hazards +seed=4",
-   "+test=set_thrash+victim_rounds +seed=5",
+   "+test=set_thrash+victim_rounds+third_miss_rounds+probe_rounds +seed=5",
    "+test=age_hot +seed=6",
    "+test=backpressure +seed=7",
    "+test=opcodes+opcode_change +seed=8",

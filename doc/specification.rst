@@ -671,6 +671,10 @@ The self-checking top-level testbench is written from the interface specificatio
      - Dependent updates to one sector at distances 1 to 6 in L, both ports on one sector in one cycle, drain reads close behind updates
    * - ``set_thrash``
      - Four and five lines cycling in one set, and all four banks missing on full sets in the same cycle, with the recovery time printed. With ``victim_rounds``, 100 rounds of 64 cycles in which both ports send in every cycle, each bank receives one request every two cycles, the four banks miss in full sets within two cycles of each round and their next requests update the new lines, and every one of the 12,800 west slots must be taken
+   * - ``third_miss_rounds``
+     - Run with ``set_thrash``. The traffic of ``victim_rounds``, except that the first three requests of each bank in a round open lines in three different full sets of the bank and no request of the round updates those lines. The third miss of a bank thus arrives while its first two misses are still parked. Every one of the 12,800 west slots must be taken
+   * - ``probe_rounds``
+     - Run with ``set_thrash``. The traffic of ``victim_rounds``, except that bank ``b`` opens its new line at its first request from cycle ``b`` of the round, a probe of that line is offered in the cycle of the miss or the next, and the other requests update older lines. One request of the bank from cycle 48 on opens a line in that set again, because the probe has drained the new line. Each probe reply must contain the miss's update, and every one of the 12,800 west slots must be taken
    * - ``age_hot``
      - Age threshold 0 and 1 with a hot line under continuous updates, checked by the contiguous-run rule
    * - ``backpressure``
