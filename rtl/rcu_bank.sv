@@ -91,17 +91,18 @@ module rcu_bank #(
   logic [255:0] head_data;
   logic         pop;
   logic         divert;
-  logic         divert_list;
+  logic [1:0]   divert_list;
   logic         park;
   logic         pick;
   logic [2:0]   pick_slot;
   logic         release_slot;
   logic         wait_pop;
-  logic         wait_list;
-  logic [1:0]   wait_valid;
-  logic [1:0]   wait_full;
-  logic [3:0]   wait_sector;
-  logic [5:0]   wait_slot;
+  logic [1:0]   wait_list;
+  logic [2:0]   wait_valid;
+  logic [2:0]   wait_full;
+  logic [2:0]   wait_probe;
+  logic [5:0]   wait_sector;
+  logic [8:0]   wait_slot;
 
   rcu_bank_queue u_queue (
     .clk           (clk),
@@ -130,6 +131,7 @@ module rcu_bank #(
     .wait_list     (wait_list),
     .wait_valid    (wait_valid),
     .wait_full     (wait_full),
+    .wait_probe    (wait_probe),
     .wait_sector   (wait_sector),
     .wait_slot     (wait_slot),
     .credit_return (credit_return)
@@ -163,6 +165,7 @@ module rcu_bank #(
     .head_slot     (head_slot),
     .wait_valid    (wait_valid),
     .wait_full     (wait_full),
+    .wait_probe    (wait_probe),
     .wait_sector   (wait_sector),
     .wait_slot     (wait_slot),
     .pop           (pop),

@@ -18,18 +18,19 @@ module rcu_bank_queue (
   output logic [255:0] head_data,
   input  logic         pop,
   input  logic         divert,
-  input  logic         divert_list,
+  input  logic [1:0]   divert_list,
   input  logic         park,
   input  logic         pick,
   input  logic [2:0]   pick_slot,
   input  logic         release_slot,
   input  logic         wait_pop,
-  input  logic         wait_list,
+  input  logic [1:0]   wait_list,
 
-  output logic [1:0]   wait_valid,
-  output logic [1:0]   wait_full,
-  output logic [3:0]   wait_sector,
-  output logic [5:0]   wait_slot,
+  output logic [2:0]   wait_valid,
+  output logic [2:0]   wait_full,
+  output logic [2:0]   wait_probe,
+  output logic [5:0]   wait_sector,
+  output logic [8:0]   wait_slot,
 
   output logic         credit_return
 );
@@ -157,22 +158,23 @@ module rcu_bank_queue (
   end
 
   // follower lists, one for each park
-  // a follower is an update to the parked line, so only its slot and sector are kept here
-  logic [2:0] follow_list [2][4];
-  logic [2:0] follow_read [2];
-  logic [2:0] follow_write [2];
-  logic [1:0] follow_sector [2];
+  // a follower is an update or a probe of the parked line, so only its slot, sector and kind are kept here
+  logic [2:0] follow_list [3][4];
+  logic [2:0] follow_read [3];
+  logic [2:0] follow_write [3];
+  logic [1:0] follow_sector [3];
+  logic       follow_probe [3];
 
   always_ff @(posedge clk) begin
-    for (int list = 0; list < 2; list++) begin
+    for (int list = 0; list < 3; list++) begin
       if (!rst_n) begin
         follow_read[list] <= 3'd0;
         follow_write[list] <= 3'd0;
       end else begin
-        if (divert & (divert_list == 1'(list))) begin
+        if (divert & (divert_list == 2'(list))) begin
           follow_write[list] <= follow_write[list] + 3'd1;
         end
-        if (wait_pop & (wait_list == 1'(list))) begin
+        if (wait_pop & (wait_list == 2'(list))) begin
           follow_read[list] <= follow_read[list] + 3'd1;
         end
       end
@@ -180,8 +182,8 @@ module rcu_bank_queue (
   end
 
   always_ff @(posedge clk) begin
-    for (int list = 0; list < 2; list++) begin
-      if (divert & (divert_list == 1'(list))) begin
+    for (int list = 0; list < 3; list++) begin
+      if (divert & (divert_list == 2'(list))) begin
         follow_list[list][follow_write[list][1:0]] <= head_slot;
       end
     end
@@ -189,19 +191,22 @@ module rcu_bank_queue (
 
   // a follower that joins an empty list comes from the main head, and a later one from its slot
   always_ff @(posedge clk) begin
-    for (int list = 0; list < 2; list++) begin
-      if (divert & (divert_list == 1'(list)) & ~wait_valid[list]) begin
+    for (int list = 0; list < 3; list++) begin
+      if (divert & (divert_list == 2'(list)) & ~wait_valid[list]) begin
         follow_sector[list] <= head_addr[1:0];
-      end else if (wait_pop & (wait_list == 1'(list))) begin
+        follow_probe[list] <= head_probe;
+      end else if (wait_pop & (wait_list == 2'(list))) begin
         follow_sector[list] <= addr_store[slot_index(follow_list[list][2'(follow_read[list][1:0] + 2'd1)])][1:0];
+        follow_probe[list] <= probe_store[slot_index(follow_list[list][2'(follow_read[list][1:0] + 2'd1)])];
       end
     end
   end
 
   always_comb begin
-    for (int list = 0; list < 2; list++) begin
+    for (int list = 0; list < 3; list++) begin
       wait_valid[list] = follow_read[list] != follow_write[list];
       wait_full[list] = (follow_read[list][1:0] == follow_write[list][1:0]) & (follow_read[list][2] != follow_write[list][2]);
+      wait_probe[list] = follow_probe[list];
       wait_sector[2*list +: 2] = follow_sector[list];
       wait_slot[3*list +: 3] = follow_list[list][follow_read[list][1:0]];
     end

@@ -7,19 +7,20 @@ module rcu_bank_tags (
   input  logic [1:0]  head_opcode,
   input  logic [34:0] head_addr,
   input  logic [2:0]  head_slot,
-  input  logic [1:0]  wait_valid,
-  input  logic [1:0]  wait_full,
-  input  logic [3:0]  wait_sector,
-  input  logic [5:0]  wait_slot,
+  input  logic [2:0]  wait_valid,
+  input  logic [2:0]  wait_full,
+  input  logic [2:0]  wait_probe,
+  input  logic [5:0]  wait_sector,
+  input  logic [8:0]  wait_slot,
   output logic        pop,
   output logic        divert,
-  output logic        divert_list,
+  output logic [1:0]  divert_list,
   output logic        park,
   output logic        pick,
   output logic [2:0]  pick_slot,
   output logic        release_slot,
   output logic        wait_pop,
-  output logic        wait_list,
+  output logic [1:0]  wait_list,
 
   input  logic        grant,
   input  logic        age_enable,
@@ -111,33 +112,55 @@ module rcu_bank_tags (
   // parked misses
   // an update that needs a way of a full set leaves the main list for a park while the way's line drains, and
   // later updates of its line address and opcode follow it in the park's list, so that other requests go on;
-  // a park stays active until its followers have gone, and a probe or an update of the other opcode to its line
-  // waits at the main head as long
-  logic [1:0]  park_pending;
-  logic [1:0]  park_armed;
-  logic [34:0] park_addr [2];
-  logic [1:0]  park_opcode;
-  logic [2:0]  park_slot [2];
-  logic        park_order;
-  logic [1:0]  park_active;
-  logic [1:0]  park_ready;
-  logic [1:0]  wait_ready;
+  // a park stays active until its followers have gone, and an update of the other opcode to its line waits at
+  // the main head as long
+  // a probe of the line closes the park's list as its last follower, and until it has gone no other request
+  // creates a drain item, so that items keep the acceptance order
+  logic [2:0]  park_pending;
+  logic [2:0]  park_armed;
+  logic [34:0] park_addr [3];
+  logic [2:0]  park_opcode;
+  logic [2:0]  park_slot [3];
+  logic [2:0]  park_older;
+  logic [2:0]  park_closed;
+  logic [2:0]  park_active;
+  logic [2:0]  park_ready;
+  logic [2:0]  wait_ready;
   logic        pick_park;
   logic        pick_wait;
-  logic        park_select;
-  logic        wait_select;
-  logic        select;
+  logic [1:0]  park_select;
+  logic [1:0]  wait_select;
+  logic [1:0]  select;
+  logic        fence;
+
+  // park numbers run from 0 to 2, and a 3 that no reachable state selects reads park 2, so that every read
+  // of the park state has a value
+  function automatic logic [1:0] park_index(input logic [1:0] number);
+    return (number == 2'd3) ? 2'd2 : number;
+  endfunction
 
   assign park_active = park_pending | wait_valid;
   assign park_ready = park_pending & park_armed;
   assign wait_ready = ~park_pending & wait_valid;
   assign pick_park = |park_ready;
-  assign park_select = park_ready[1] & (~park_ready[0] | park_order);
+  assign fence = |park_closed;
+
+  // park_older holds 0 before 1, 0 before 2 and 1 before 2
+  always_comb begin
+    if (park_ready[0] & (~park_ready[1] | park_older[0]) & (~park_ready[2] | park_older[1])) begin
+      park_select = 2'd0;
+    end else if (park_ready[1] & (~park_ready[2] | park_older[2])) begin
+      park_select = 2'd1;
+    end else begin
+      park_select = 2'd2;
+    end
+  end
+
   assign pick_wait = ~pick_park & (|wait_ready);
-  assign wait_select = ~wait_ready[0];
+  assign wait_select = wait_ready[0] ? 2'd0 : wait_ready[1] ? 2'd1 : 2'd2;
   assign select = pick_park ? park_select : wait_select;
   assign pick = pick_park | pick_wait;
-  assign pick_slot = pick_park ? park_slot[select] : wait_slot[3*select +: 3];
+  assign pick_slot = pick_park ? park_slot[park_index(select)] : wait_slot[3*park_index(select) +: 3];
   assign wait_list = wait_select;
 
   // a park is looked up once a drain may have freed a way of its set, and its followers right after it
@@ -147,27 +170,27 @@ module rcu_bank_tags (
   logic [34:0] lookup_addr;
 
   assign lookup_valid = pick | head_valid;
-  assign lookup_probe = ~pick & head_probe;
-  assign lookup_opcode = pick ? {1'b0, park_opcode[select]} : head_opcode;
-  assign lookup_addr = pick ? {park_addr[select][34:2], pick_park ? park_addr[select][1:0] : wait_sector[2*select +: 2]}
+  assign lookup_probe = pick ? pick_wait & wait_probe[park_index(select)] : head_probe;
+  assign lookup_opcode = pick ? {1'b0, park_opcode[park_index(select)]} : head_opcode;
+  assign lookup_addr = pick ? {park_addr[park_index(select)][34:2], pick_park ? park_addr[park_index(select)][1:0] : wait_sector[2*park_index(select) +: 2]}
                             : head_addr;
 
   // the main head against the active parks
-  logic [1:0] match;
+  logic [2:0] match;
   logic       head_match;
-  logic       match_select;
+  logic [1:0] match_select;
   logic       follow;
 
   always_comb begin
-    for (int slot = 0; slot < 2; slot++) begin
+    for (int slot = 0; slot < 3; slot++) begin
       match[slot] = park_active[slot] & (head_addr[34:2] == park_addr[slot][34:2]);
     end
   end
 
   assign head_match = |match;
-  assign match_select = match[1];
-  assign follow = head_match & ~head_probe & ~head_opcode[1] & (head_opcode[0] == park_opcode[match_select])
-                & ~wait_full[match_select];
+  assign match_select = {match[2], match[1]};
+  assign follow = head_match & ~head_opcode[1] & ~wait_full[park_index(match_select)] & ~park_closed[park_index(match_select)]
+                & (head_probe ? ~fence : (head_opcode[0] == park_opcode[park_index(match_select)]));
 
   // age tick every 16 cycles, phase set by reset
   logic [3:0] tick_count;
@@ -249,7 +272,8 @@ module rcu_bank_tags (
   assign age_allowed = bank_quiet | (age_spacing >= 6'd16);
   assign age_urgent = age_spacing >= 6'd48;
   // no line is marked for age while followers wait for their line, which keeps that line open for them
-  assign age_go = ~drain_active & age_any & ~fifo_full & age_allowed & (~lookup_valid | age_urgent) & ~(|wait_ready);
+  assign age_go = ~drain_active & age_any & ~fifo_full & age_allowed & (~lookup_valid | age_urgent) & ~(|wait_ready)
+                & ~fence;
 
 
   // lookup
@@ -319,7 +343,7 @@ module rcu_bank_tags (
       marked_count = marked_count + {2'd0, way_marked[way]};
     end
     parked_count = 3'd0;
-    for (int slot = 0; slot < 2; slot++) begin
+    for (int slot = 0; slot < 3; slot++) begin
       parked_count = parked_count + {2'd0, park_pending[slot] & (park_addr[slot][6:4] == lookup_set)};
     end
   end
@@ -339,8 +363,9 @@ module rcu_bank_tags (
   logic opcode_change;
   logic main_act;
   logic pick_act;
-  logic park_free;
+  logic [1:0] park_free;
   logic park_pop;
+  logic wait_probe_pop;
 
   assign lookup_slot = lookup_valid & ~drain_active & ~age_go;
   // a discard changes no line, so it passes a parked line address
@@ -349,20 +374,21 @@ module rcu_bank_tags (
   assign lookup_update = ~lookup_probe & ~lookup_opcode[1];
   assign lookup_discard = ~lookup_probe & lookup_opcode[1];
   assign update_full = lookup_update & ~hit & (&way_valid);
-  assign opcode_change = lookup_update & hit_other & ~fifo_full;
+  assign opcode_change = lookup_update & hit_other & ~fifo_full & ~fence;
   assign update_hit = lookup_update & hit & ~hit_other & ~hazard;
   assign update_allocate = lookup_update & ~hit & ~(&way_valid);
-  assign park_free = park_active[0] ? 1'b1 : 1'b0;
-  assign park_take = update_full & ~(&park_active) & (~need_victim | ~fifo_full);
+  assign park_free = ~park_active[0] ? 2'd0 : ~park_active[1] ? 2'd1 : 2'd2;
+  assign park_take = update_full & ~(&park_active) & (~need_victim | (~fifo_full & ~fence));
   assign update_victim = park_take & need_victim;
-  assign probe_go = lookup_probe & ~fifo_full;
+  assign probe_go = lookup_probe & ~fifo_full & (pick | ~fence);
 
   assign divert = lookup_slot & ~pick & follow;
   assign divert_list = match_select;
   assign park = main_act & park_take;
   assign pop = divert | park | (main_act & (lookup_discard | update_hit | update_allocate | probe_go));
   assign park_pop = pick_act & pick_park & update_allocate;
-  assign wait_pop = pick_act & pick_wait & (update_hit | update_allocate);
+  assign wait_pop = pick_act & pick_wait & (update_hit | update_allocate | probe_go);
+  assign wait_probe_pop = pick_act & pick_wait & probe_go;
   assign release_slot = park_pop | wait_pop;
   assign allocate = (main_act | pick_act) & update_allocate;
   assign allocate_entry = {lookup_set, free_way};
@@ -378,9 +404,9 @@ module rcu_bank_tags (
   logic       push;
 
   // an update whose opcode differs from its open line's marks that line and opens a new one once a way is free
-  assign mark = age_go | (main_act & (update_victim | opcode_change | (probe_go & hit)));
+  assign mark = age_go | (main_act & (update_victim | opcode_change | (probe_go & hit))) | (wait_probe_pop & hit);
   assign mark_entry = age_go ? age_entry : {lookup_set, (lookup_probe | hit) ? hit_way : victim_way};
-  assign push = age_go | (main_act & (update_victim | opcode_change | probe_go));
+  assign push = age_go | (main_act & (update_victim | opcode_change | probe_go)) | wait_probe_pop;
 
   // issue into R
   assign issue_update = (main_act | pick_act) & (update_hit | update_allocate);
@@ -393,38 +419,48 @@ module rcu_bank_tags (
   assign issue_present = beat_present;
 
   // park state
-  // a pending park is armed by a drain that ends in its set and by the other park taking a way of its set, and a
-  // lookup that finds its set still full disarms it; of two ready parks the older goes first, which keeps each
+  // a pending park is armed by a drain that ends in its set and by another park taking a way of its set, and a
+  // lookup that finds its set still full disarms it; of the ready parks the oldest goes first, which keeps each
   // set's opening order
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      park_pending <= 2'd0;
-      park_armed <= 2'd0;
-      park_order <= 1'b0;
+      park_pending <= 3'd0;
+      park_armed <= 3'd0;
+      park_older <= 3'd0;
+      park_closed <= 3'd0;
     end else begin
-      for (int slot = 0; slot < 2; slot++) begin
-        if (park & (park_free == 1'(slot))) begin
+      for (int slot = 0; slot < 3; slot++) begin
+        if (park & (park_free == 2'(slot))) begin
           park_pending[slot] <= 1'b1;
           park_armed[slot] <= 1'b0;
-        end else if (park_pop & (select == 1'(slot))) begin
+        end else if (park_pop & (select == 2'(slot))) begin
           park_pending[slot] <= 1'b0;
           park_armed[slot] <= 1'b0;
         end else if ((drain_free & (drain_entry[4:2] == park_addr[slot][6:4]))
-                   | (park_pop & (park_addr[select][6:4] == park_addr[slot][6:4]))) begin
+                   | (park_pop & (park_addr[park_index(select)][6:4] == park_addr[slot][6:4]))) begin
           park_armed[slot] <= 1'b1;
-        end else if (pick_act & pick_park & (select == 1'(slot))) begin
+        end else if (pick_act & pick_park & (select == 2'(slot))) begin
           park_armed[slot] <= 1'b0;
+        end
+        if (divert & head_probe & (divert_list == 2'(slot))) begin
+          park_closed[slot] <= 1'b1;
+        end else if (wait_probe_pop & (select == 2'(slot))) begin
+          park_closed[slot] <= 1'b0;
         end
       end
       if (park) begin
-        park_order <= ~park_free;
+        case (park_free)
+          2'd0: park_older <= {park_older[2], 2'b00};
+          2'd1: park_older <= {1'b0, park_older[1], 1'b1};
+          default: park_older <= {1'b1, 1'b1, park_older[0]};
+        endcase
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int slot = 0; slot < 2; slot++) begin
-      if (park & (park_free == 1'(slot))) begin
+    for (int slot = 0; slot < 3; slot++) begin
+      if (park & (park_free == 2'(slot))) begin
         park_addr[slot] <= head_addr;
         park_opcode[slot] <= head_opcode[0];
         park_slot[slot] <= head_slot;
@@ -541,7 +577,7 @@ module rcu_bank_tags (
   // the free slot is written in every cycle that could push, so that only the pointer waits for L's decision
   always_ff @(posedge clk) begin
     if (~fifo_full & (lookup_valid | age_any)) begin
-      fifo_addr[fifo_write] <= head_addr[34:2];
+      fifo_addr[fifo_write] <= lookup_addr[34:2];
       fifo_entry[fifo_write] <= mark_entry;
       fifo_probe[fifo_write] <= ~age_go & lookup_probe;
       fifo_present[fifo_write] <= age_go | ~lookup_probe | hit;
