@@ -6,6 +6,9 @@ BANK_NETLIST := $(BANK)/synth/rcu_bank.v
 BANK_RESULTS := $(BANK)/orfs/results/asap7/rcu_bank/base
 BANK_TIMES := $(BANK)/stage_times.txt
 
+# the search for least area, since the bank with three parks placed 5 um2 over its starting utilization
+BANK_SYNTH := synthesize_for_area
+
 FLOORPLAN_HOOKS := $(addprefix flow/rcu_bank/,pins.tcl macros.tcl pdn.tcl scan_insert.tcl check_constraints.tcl check_grid.tcl post_pdn.tcl utilization.tcl parasitics.tcl)
 PLACE_HOOKS := $(addprefix flow/rcu_bank/,scan_stitch.tcl check_placement.tcl check_constraints.tcl report_place.tcl utilization.tcl)
 CTS_HOOKS := $(addprefix flow/rcu_bank/,cts.mk pre_cts.tcl post_cts.tcl clock_report.tcl report_timing.tcl)
@@ -34,7 +37,7 @@ $(1): FORCE | $(4)
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(eval $(call stamp,$(BANK)/stamps/synth,$(BANK_RTL) $(BANK_SDC) tools/synth.tcl,$(shell $(SYNTHESIZER) --version)))
+$(eval $(call stamp,$(BANK)/stamps/synth,$(BANK_RTL) $(BANK_SDC) tools/synth.tcl tools/tools.mk,$(shell $(SYNTHESIZER) --version) $(BANK_SYNTH)))
 $(eval $(call stamp,$(BANK)/stamps/floorplan,$(BANK_NETLIST) $(BANK_SDC) $(BANK_CONFIG) $(FLOORPLAN_HOOKS) tools/tools.mk,$(shell $(PLACER) --version),$(BANK_NETLIST)))
 $(eval $(call stamp,$(BANK)/stamps/place,$(BANK)/stamps/floorplan $(PLACE_HOOKS),,$(BANK_RESULTS)/2_floorplan.odb))
 $(eval $(call stamp,$(BANK)/stamps/cts,$(BANK)/stamps/place $(CTS_HOOKS),,$(BANK_RESULTS)/3_place.odb))
@@ -49,7 +52,7 @@ timed = start=$$(date +%s); $(2); status=$$?; \
 
 $(BANK_NETLIST): $(BANK)/stamps/synth
 	@mkdir -p $(@D)
-	@$(call timed,synth,$(call synthesize,rcu_bank,$(@D),$(BANK_SDC),$(BANK_RTL)) > $(@D)/synth.log 2>&1)
+	@$(call timed,synth,$(call $(BANK_SYNTH),rcu_bank,$(@D),$(BANK_SDC),$(BANK_RTL)) > $(@D)/synth.log 2>&1)
 
 $(BANK_RESULTS)/2_floorplan.odb: $(BANK)/stamps/floorplan
 	@$(call timed,floorplan,$(call orfs,$(BANK_CONFIG),$(BANK_NETLIST),$(BANK)/orfs,do-yosys do-1_synth do-floorplan))
