@@ -1,23 +1,25 @@
 const
-  way_count: 2;
+  near_ways: 2;
+  entry_count: 3;
   set_count: 2;
-  address_count: 4;
+  address_count: 5;
   sector_count: 2;
   update_budget: 3;
   filled_budget: 3;
-  update_limit: 5;
+  filled_age_budget: 2;
+  update_limit: 6;
   other_budget: 1;
   probe_budget: 1;
-  order_depth: 2;
+  order_depth: 3;
   grant_spacing: 4;
-  park_count: 2;
-  follow_depth: 1;
+  park_count: 3;
+  follow_depth: 2;
 
 type
-  entry: 0..set_count * way_count - 1;
-  entry_or_none: 0..set_count * way_count;
+  entry: 0..entry_count - 1;
+  entry_or_none: 0..entry_count;
   set_number: 0..set_count - 1;
-  rank_number: 0..way_count - 1;
+  rank_number: 0..near_ways - 1;
   address: scalarset(address_count);
   sector: 0..sector_count - 1;
   opcode: 0..1;
@@ -25,7 +27,9 @@ type
   spacing: 0..grant_spacing - 1;
   park_number: 0..park_count - 1;
   park_or_none: 0..park_count;
+  park_rank: 0..park_count - 1;
   follower_count: 0..follow_depth;
+  follower_index: 0..follow_depth - 1;
 
   line_entry: record
     valid: boolean;
@@ -46,17 +50,20 @@ type
     opcode: opcode;
   end;
 
-  -- a follower is an update of its park's line and opcode, so the list keeps its sector only
-  -- follow_opcode is checker state, the opcode that stays in the request's queue slot
+  -- a follower is an update or a probe of its park's line, so the list keeps its kind and sector only
+  -- follow_opcode and rank are checker state, the opcode that stays in the request's queue slot and the
+  -- order of the pending parks, 0 the oldest
   park_entry: record
     pending: boolean;
     armed: boolean;
+    rank: park_rank;
     addr: address;
     sector: sector;
     opcode: opcode;
     followers: follower_count;
-    follow_sector: array [0..follow_depth - 1] of sector;
-    follow_opcode: array [0..follow_depth - 1] of opcode;
+    follow_probe: array [follower_index] of boolean;
+    follow_sector: array [follower_index] of sector;
+    follow_opcode: array [follower_index] of opcode;
   end;
 
   -- a drain read carries its row's lane valid bit from L, because the entry
@@ -90,7 +97,9 @@ var
   head: operation;
 
   parks: array [park_number] of park_entry;
-  older_park: park_number;
+
+  -- older-than bits as in the RTL: 0 before 1, 0 before 2, 1 before 2
+  park_older: array [0..2] of boolean;
 
   r_stage: stage;
   a1_stage: stage;
@@ -119,7 +128,7 @@ var
 
 -- address map
 
--- three addresses share set 0 so that it fills, and one has set 1 to itself
+-- three addresses share set 0, which has two ways, and two share set 1, which has one
 -- the addresses are a scalarset and the map is state, so that states which differ only by a renaming of
 -- addresses are explored once
 function set_of(a: address): set_number;
@@ -129,7 +138,10 @@ end;
 
 function line_set(e: entry): set_number;
 begin
-  return e / way_count;
+  if e < near_ways then
+    return 0;
+  end;
+  return 1;
 end;
 
 -- tag lookup
@@ -141,7 +153,7 @@ begin
       return e;
     end;
   end;
-  return set_count * way_count;
+  return entry_count;
 end;
 
 function free_entry(s: set_number): entry_or_none;
@@ -151,11 +163,11 @@ begin
       return e;
     end;
   end;
-  return set_count * way_count;
+  return entry_count;
 end;
 
-function free_ways(s: set_number): 0..way_count;
-var n: 0..way_count;
+function free_ways(s: set_number): 0..near_ways;
+var n: 0..near_ways;
 begin
   n := 0;
   for e: entry do
@@ -166,8 +178,8 @@ begin
   return n;
 end;
 
-function marked_lines(s: set_number): 0..way_count;
-var n: 0..way_count;
+function marked_lines(s: set_number): 0..near_ways;
+var n: 0..near_ways;
 begin
   n := 0;
   for e: entry do
@@ -178,29 +190,32 @@ begin
   return n;
 end;
 
-function valid_lines(s: set_number): 0..way_count;
+function valid_lines(s: set_number): 0..near_ways;
+var n: 0..near_ways;
 begin
-  return way_count - free_ways(s);
+  n := 0;
+  for e: entry do
+    if line_set(e) = s & lines[e].valid then
+      n := n + 1;
+    end;
+  end;
+  return n;
 end;
 
 -- rank 0 is the oldest line of its set
-function victim_entry(s: set_number): entry;
+function victim_entry(s: set_number): entry_or_none;
 var
   best: entry_or_none;
 begin
-  best := set_count * way_count;
+  best := entry_count;
   for e: entry do
     if line_set(e) = s & lines[e].valid & !lines[e].marked then
-      if best = set_count * way_count then
+      if best = entry_count then
         best := e;
       elsif lines[e].rank < lines[best].rank then
         best := e;
       end;
     end;
-  end;
-  if best = set_count * way_count then
-    error "full set without an unmarked line";
-    return 0;
   end;
   return best;
 end;
@@ -227,6 +242,18 @@ begin
   return !parks[k].pending & parks[k].followers > 0;
 end;
 
+-- a probe is the last follower of its list
+function list_closed(k: park_number): boolean;
+begin
+  return parks[k].followers > 0 & parks[k].follow_probe[parks[k].followers - 1];
+end;
+
+-- while a probe waits in a list no other drain item is created
+function fence(): boolean;
+begin
+  return exists k: park_number do list_closed(k) end;
+end;
+
 function any_park_ready(): boolean;
 begin
   return exists k: park_number do park_ready(k) end;
@@ -243,6 +270,18 @@ begin
   n := 0;
   for k: park_number do
     if parks[k].pending & set_of(parks[k].addr) = s then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+function all_pending(): 0..park_count;
+var n: 0..park_count;
+begin
+  n := 0;
+  for k: park_number do
+    if parks[k].pending then
       n := n + 1;
     end;
   end;
@@ -269,24 +308,26 @@ begin
   return park_count;
 end;
 
--- of two ready parks the older goes first
+-- of the ready parks the oldest goes first, by the older-than bits
 function picked_park(): park_number;
 begin
-  if park_ready(0) & park_ready(1) then
-    return older_park;
+  if park_ready(0) & (!park_ready(1) | park_older[0]) & (!park_ready(2) | park_older[1]) then
+    return 0;
   end;
-  if park_ready(1) then
+  if park_ready(1) & (!park_ready(2) | park_older[2]) then
     return 1;
   end;
-  return 0;
+  return 2;
 end;
 
 function picked_list(): park_number;
 begin
-  if list_ready(0) then
-    return 0;
+  for k: park_number do
+    if list_ready(k) then
+      return k;
+    end;
   end;
-  return 1;
+  return 0;
 end;
 
 procedure clear_park(k: park_number);
@@ -294,6 +335,20 @@ begin
   undefine parks[k];
   parks[k].pending := false;
   parks[k].followers := 0;
+end;
+
+-- a bit is read only while both of its parks are pending, so the others are cleared to keep one state
+procedure settle_older();
+begin
+  if !parks[0].pending | !parks[1].pending then
+    park_older[0] := false;
+  end;
+  if !parks[0].pending | !parks[2].pending then
+    park_older[1] := false;
+  end;
+  if !parks[1].pending | !parks[2].pending then
+    park_older[2] := false;
+  end;
 end;
 
 -- line table
@@ -379,8 +434,8 @@ begin
       if parks[k].pending & parks[k].sector = s then
         error "update passed an earlier update of its row";
       end;
-      for i: 0..follow_depth - 1 do
-        if i < parks[k].followers & parks[k].follow_sector[i] = s then
+      for i: follower_index do
+        if i < parks[k].followers & !parks[k].follow_probe[i] & parks[k].follow_sector[i] = s then
           error "update passed an earlier update of its row";
         end;
       end;
@@ -388,16 +443,37 @@ begin
   end;
 end;
 
--- every pending park of the set is older than the main head, and older_park orders the two parks
+-- a line of a set opens only when no older miss of the set is still parked
 procedure check_open_order(s: set_number; opener: park_or_none);
 begin
   for k: park_number do
     if k != opener & parks[k].pending & set_of(parks[k].addr) = s then
-      if opener = park_count | older_park = k then
+      if opener = park_count then
+        error "line opened ahead of an earlier miss of its set";
+      elsif parks[k].rank < parks[opener].rank then
         error "line opened ahead of an earlier miss of its set";
       end;
     end;
   end;
+end;
+
+-- probes
+
+-- a probe marks its open line or creates a one-beat reply, and waits while the drain-order queue is full
+procedure probe_lookup(a: address; var popped: boolean);
+var e: entry_or_none;
+begin
+  popped := false;
+  if order_full() then
+    return;
+  end;
+  e := hit_entry(a);
+  if e != entry_count then
+    mark_line(e);
+  else
+    push_item(miss_item, 0);
+  end;
+  popped := true;
 end;
 
 -- lookups in L
@@ -408,9 +484,9 @@ var
   s: set_number;
 begin
   s := set_of(parks[k].addr);
-  assert hit_entry(parks[k].addr) = set_count * way_count "parked miss hits a line";
+  assert hit_entry(parks[k].addr) = entry_count "parked miss hits a line";
   e := free_entry(s);
-  if e = set_count * way_count then
+  if e = entry_count then
     parks[k].armed := false;
     return;
   end;
@@ -418,15 +494,18 @@ begin
   check_open_order(s, k);
   allocate_line(e, parks[k].addr, parks[k].opcode);
   issue_update(e, parks[k].sector, parks[k].opcode, next_r);
-  parks[k].pending := false;
-  undefine parks[k].armed;
-  undefine parks[k].sector;
-  undefine older_park;
   for other: park_number do
-    if other != k & parks[other].pending then
+    if parks[other].pending & parks[other].rank > parks[k].rank then
+      parks[other].rank := parks[other].rank - 1;
+    end;
+    if other != k & parks[other].pending & set_of(parks[other].addr) = s then
       parks[other].armed := true;
     end;
   end;
+  parks[k].pending := false;
+  undefine parks[k].armed;
+  undefine parks[k].rank;
+  undefine parks[k].sector;
   if parks[k].followers = 0 then
     clear_park(k);
   end;
@@ -436,29 +515,42 @@ procedure follower_lookup(k: park_number; var next_r: stage);
 var
   e: entry_or_none;
   s: sector;
+  popped: boolean;
 begin
   e := hit_entry(parks[k].addr);
-  if e = set_count * way_count then
-    error "follower misses its park's line";
-    return;
-  end;
-  if lines[e].opcode != parks[k].opcode then
-    error "follower finds its park's line with the other opcode";
-    return;
+  if parks[k].follow_probe[0] then
+    probe_lookup(parks[k].addr, popped);
+    if !popped then
+      return;
+    end;
+  else
+    if e = entry_count then
+      error "follower misses its park's line";
+      return;
+    end;
+    if lines[e].opcode != parks[k].opcode then
+      error "follower finds its park's line with the other opcode";
+      return;
+    end;
+
+    s := parks[k].follow_sector[0];
+    if row_busy(e, s) then
+      return;
+    end;
+    issue_update(e, s, parks[k].follow_opcode[0], next_r);
   end;
 
-  s := parks[k].follow_sector[0];
-  if row_busy(e, s) then
-    return;
-  end;
-  issue_update(e, s, parks[k].follow_opcode[0], next_r);
-  for i: 0..follow_depth - 1 do
-    if i + 1 < follow_depth then
-      parks[k].follow_sector[i] := parks[k].follow_sector[i + 1];
-      parks[k].follow_opcode[i] := parks[k].follow_opcode[i + 1];
+  for i: follower_index do
+    undefine parks[k].follow_sector[i];
+    undefine parks[k].follow_opcode[i];
+    if i + 1 < parks[k].followers then
+      parks[k].follow_probe[i] := parks[k].follow_probe[i + 1];
+      if !parks[k].follow_probe[i] then
+        parks[k].follow_sector[i] := parks[k].follow_sector[i + 1];
+        parks[k].follow_opcode[i] := parks[k].follow_opcode[i + 1];
+      end;
     else
-      undefine parks[k].follow_sector[i];
-      undefine parks[k].follow_opcode[i];
+      undefine parks[k].follow_probe[i];
     end;
   end;
   parks[k].followers := parks[k].followers - 1;
@@ -468,6 +560,8 @@ begin
 end;
 
 -- a full-set miss parks, and marks a victim unless its set holds a marked line more than it has pending parks
+-- the model's sets have fewer ways than there are parks, so a miss that must mark may find every line of its
+-- set marked, which the design's four ways rule out, and it then waits as without a free park
 procedure miss_in_full_set(var popped: boolean);
 var
   k: park_or_none;
@@ -477,7 +571,10 @@ begin
   s := set_of(head.addr);
   k := free_park();
   victim_needed := marked_lines(s) <= pending_parks(s);
-  if k = park_count | (victim_needed & order_full()) then
+  if k = park_count then
+    return;
+  end;
+  if victim_needed & (order_full() | fence() | victim_entry(s) = entry_count) then
     return;
   end;
 
@@ -485,9 +582,18 @@ begin
   if victim_needed then
     mark_line(victim_entry(s));
   end;
-  if parks[1 - k].pending then
-    older_park := 1 - k;
+  switch k
+  case 0:
+    park_older[0] := false;
+    park_older[1] := false;
+  case 1:
+    park_older[0] := true;
+    park_older[2] := false;
+  case 2:
+    park_older[1] := true;
+    park_older[2] := true;
   end;
+  parks[k].rank := all_pending();
   parks[k].pending := true;
   parks[k].armed := false;
   parks[k].addr := head.addr;
@@ -506,10 +612,10 @@ begin
   case update_operation:
     s := set_of(head.addr);
     e := hit_entry(head.addr);
-    if e != set_count * way_count then
+    if e != entry_count then
       if lines[e].opcode != head.opcode then
         -- the update stays at the head and misses in its next lookup
-        if !order_full() then
+        if !order_full() & !fence() then
           mark_line(e);
         end;
       elsif !row_busy(e, head.sector) then
@@ -519,7 +625,7 @@ begin
       end;
     else
       e := free_entry(s);
-      if e != set_count * way_count then
+      if e != entry_count then
         check_row_order(head.addr, head.sector);
         check_open_order(s, park_count);
         allocate_line(e, head.addr, head.opcode);
@@ -531,34 +637,38 @@ begin
     end;
 
   case probe_operation:
-    if !order_full() then
-      e := hit_entry(head.addr);
-      if e != set_count * way_count then
-        mark_line(e);
-      else
-        push_item(miss_item, 0);
-      end;
-      popped := true;
+    if !fence() then
+      probe_lookup(head.addr, popped);
     end;
   end;
 end;
 
 -- the main head against the active parks
+-- an update of the park's opcode follows it, and so does a probe while no other probe waits in a list, and
+-- the probe closes the list
 procedure main_head(var next_r: stage);
 var
   k: park_or_none;
+  n: follower_count;
   popped: boolean;
 begin
   k := matching_park(head.addr);
+  popped := false;
   if k = park_count then
     head_lookup(next_r, popped);
-  elsif head.kind = update_operation & head.opcode = parks[k].opcode & parks[k].followers < follow_depth then
-    parks[k].follow_sector[parks[k].followers] := head.sector;
-    parks[k].follow_opcode[parks[k].followers] := head.opcode;
-    parks[k].followers := parks[k].followers + 1;
-    popped := true;
-  else
-    popped := false;
+  elsif parks[k].followers < follow_depth & !list_closed(k) then
+    n := parks[k].followers;
+    if head.kind = update_operation & head.opcode = parks[k].opcode then
+      parks[k].follow_probe[n] := false;
+      parks[k].follow_sector[n] := head.sector;
+      parks[k].follow_opcode[n] := head.opcode;
+      parks[k].followers := n + 1;
+      popped := true;
+    elsif head.kind = probe_operation & !fence() then
+      parks[k].follow_probe[n] := true;
+      parks[k].followers := n + 1;
+      popped := true;
+    end;
   end;
   if popped then
     head_valid := false;
@@ -662,14 +772,14 @@ begin
       last := true;
     end;
     if last then
-      -- every line that ends its drain arms the pending parks, whatever their set
+      -- a line that ends its drain arms the pending parks of its set
       if item.kind = line_item then
-        free_line(item.target);
         for k: park_number do
-          if parks[k].pending then
+          if parks[k].pending & set_of(parks[k].addr) = line_set(item.target) then
             parks[k].armed := true;
           end;
         end;
+        free_line(item.target);
       end;
       for i: 0..order_depth - 2 do
         order_queue[i] := order_queue[i + 1];
@@ -702,6 +812,7 @@ begin
   end;
   a1_stage := r_stage;
   r_stage := next_r;
+  settle_older();
 
   -- drain request and grant registers
   bank_grant := unit_grant;
@@ -755,7 +866,8 @@ ruleset grant: boolean do
     cycle(false, offered, false, 0, grant);
   end;
 
-  -- set 1 never fills, so its address is updated in sector 0 only, which halves the state space
+  -- set 1 adds no hazard that set 0 lacks, so its addresses are updated in sector 0 only, which halves the
+  -- state space
   ruleset a: address; s: sector; op: opcode do
     rule "cycle with update"
       grant_allowed(grant) & updates_left > 0 & (op = 0 | others_left > 0) & offer_free()
@@ -786,11 +898,11 @@ ruleset grant: boolean do
   end;
 
   -- the age count and pacing are free, so a mark may take any L slot without a drain read,
-  -- except while followers wait for their new line
+  -- except while followers wait for their new line or a probe waits in a list
   ruleset e: entry do
     rule "cycle with age mark"
       grant_allowed(grant) & age_enable & lines[e].valid & !lines[e].marked & !order_full() & lookup_free()
-        & !any_list_ready()
+        & !any_list_ready() & !fence()
     ==>
     var offered: operation;
     begin
@@ -807,13 +919,25 @@ begin
   idle_phase := !idle_phase;
 end;
 
+-- with age marks the full bank takes two updates only, which keeps the state space within the time limit
 ruleset enable: boolean; filled: boolean; far: address do
   startstate
-  var way: 0..way_count;
+  var
+    way: 0..near_ways;
+    far_way: 0..1;
+    second: boolean;
   begin
     age_enable := enable;
+    second := false;
     for a: address do
-      address_set[a] := (a = far ? set_count - 1 : 0);
+      if a = far then
+        address_set[a] := 1;
+      elsif !second then
+        address_set[a] := 1;
+        second := true;
+      else
+        address_set[a] := 0;
+      end;
     end;
     undefine lines;
     for e: entry do
@@ -825,7 +949,9 @@ ruleset enable: boolean; filled: boolean; far: address do
     for k: park_number do
       clear_park(k);
     end;
-    undefine older_park;
+    for i: 0..2 do
+      park_older[i] := false;
+    end;
     r_stage := empty_stage();
     a1_stage := empty_stage();
     a2_stage := empty_stage();
@@ -845,20 +971,27 @@ ruleset enable: boolean; filled: boolean; far: address do
     probes_left := probe_budget;
     accepted_total := 0;
 
-    -- set 0 full of two settled lines with one update each, the older first
+    -- both sets full of settled lines with one update each, the older first
     if filled then
       way := 0;
+      far_way := 0;
       for a: address do
-        if address_set[a] = 0 & way < way_count then
+        if address_set[a] = 0 & way < near_ways then
           allocate_line(way, a, 0);
           lines[way].written[0] := true;
           lines[way].applied[0] := 1;
           rows[way][0] := 1;
           way := way + 1;
+        elsif address_set[a] = 1 & far_way = 0 then
+          allocate_line(near_ways, a, 0);
+          lines[near_ways].written[0] := true;
+          lines[near_ways].applied[0] := 1;
+          rows[near_ways][0] := 1;
+          far_way := 1;
         end;
       end;
-      updates_left := filled_budget;
-      accepted_total := way_count;
+      updates_left := (enable ? filled_age_budget : filled_budget);
+      accepted_total := entry_count;
     end;
     drained_total := 0;
     idle_phase := false;
@@ -879,17 +1012,21 @@ invariant "every accepted update drained when quiescent"
   pending_work() | (exists e: entry do lines[e].valid end) | drained_total = accepted_total;
 
 invariant "active parks hold different line addresses"
-  (park_active(0) & park_active(1)) -> parks[0].addr != parks[1].addr;
+  forall j: park_number do
+    forall k: park_number do
+      (j != k & park_active(j) & park_active(k)) -> parks[j].addr != parks[k].addr
+    end
+  end;
 
 invariant "pending park has no line"
   forall k: park_number do
-    parks[k].pending -> hit_entry(parks[k].addr) = set_count * way_count
+    parks[k].pending -> hit_entry(parks[k].addr) = entry_count
   end;
 
 invariant "followers of an opened park have its line"
   forall k: park_number do
     list_ready(k)
-      -> hit_entry(parks[k].addr) != set_count * way_count
+      -> hit_entry(parks[k].addr) != entry_count
          & lines[hit_entry(parks[k].addr)].opcode = parks[k].opcode
   end;
 
@@ -901,38 +1038,85 @@ invariant "pending parks of a set covered by its marked lines and free ways"
 
 invariant "pending park of a set with a free way is armed"
   forall k: park_number do
-    (parks[k].pending & free_entry(set_of(parks[k].addr)) != set_count * way_count) -> parks[k].armed
+    (parks[k].pending & free_entry(set_of(parks[k].addr)) != entry_count) -> parks[k].armed
+  end;
+
+-- a probe closes its list, and only one probe waits in the lists
+invariant "a probe is the last follower of its list"
+  forall k: park_number do
+    forall i: follower_index do
+      (i + 1 < parks[k].followers) -> !parks[k].follow_probe[i]
+    end
+  end;
+
+invariant "one probe in the follower lists"
+  forall j: park_number do
+    forall k: park_number do
+      (j != k & list_closed(j)) -> !list_closed(k)
+    end
   end;
 
 -- cases that must be reached, each an error when it is not
 
 cover "two parks pending in one set"
-  parks[0].pending & parks[1].pending & set_of(parks[0].addr) = set_of(parks[1].addr);
+  exists j: park_number do
+    exists k: park_number do
+      j != k & parks[j].pending & parks[k].pending & set_of(parks[j].addr) = set_of(parks[k].addr)
+    end
+  end;
+
+cover "three parks pending"
+  all_pending() = park_count;
 
 cover "two ready parks"
-  park_ready(0) & park_ready(1);
+  exists j: park_number do
+    exists k: park_number do
+      j != k & park_ready(j) & park_ready(k)
+    end
+  end;
+
+cover "two ready parks, the older in the higher slot"
+  exists j: park_number do
+    exists k: park_number do
+      j < k & park_ready(j) & park_ready(k) & parks[k].rank < parks[j].rank
+    end
+  end;
 
 cover "followers wait for a line their park has opened"
   exists k: park_number do list_ready(k) end;
 
-cover "follower waits at the main head for a full list"
-  head_valid & head.kind = update_operation & matching_park(head.addr) != park_count
-    & head.opcode = parks[matching_park(head.addr)].opcode
-    & parks[matching_park(head.addr)].followers = follow_depth;
-
 cover "update of the other opcode waits for a park"
   head_valid & head.kind = update_operation & matching_park(head.addr) != park_count
     & head.opcode != parks[matching_park(head.addr)].opcode;
-
-cover "probe waits for a park"
-  head_valid & head.kind = probe_operation & matching_park(head.addr) != park_count;
 
 cover "update of the other opcode has marked its line"
   head_valid & head.kind = update_operation
     & exists e: entry do lines[e].valid & lines[e].marked & lines[e].addr = head.addr
                          & lines[e].opcode != head.opcode end;
 
-cover "full-set miss waits with both parks active"
-  head_valid & head.kind = update_operation & park_active(0) & park_active(1)
-    & matching_park(head.addr) = park_count & hit_entry(head.addr) = set_count * way_count
-    & free_entry(set_of(head.addr)) = set_count * way_count;
+cover "probe waits for a park"
+  head_valid & head.kind = probe_operation & matching_park(head.addr) != park_count;
+
+cover "probe follows a pending park"
+  exists k: park_number do parks[k].pending & list_closed(k) end;
+
+cover "probe follows an update follower"
+  exists k: park_number do parks[k].followers = 2 & list_closed(k) end;
+
+cover "probe at the head of a ready list"
+  exists k: park_number do list_ready(k) & parks[k].follow_probe[0] end;
+
+cover "probe waits at the main head for a full list"
+  head_valid & head.kind = probe_operation & matching_park(head.addr) != park_count
+    & parks[matching_park(head.addr)].followers = follow_depth
+    & !list_closed(matching_park(head.addr));
+
+cover "update waits at the main head for a closed list"
+  head_valid & head.kind = update_operation & matching_park(head.addr) != park_count
+    & list_closed(matching_park(head.addr));
+
+cover "full-set miss that must mark waits for the fence"
+  head_valid & head.kind = update_operation & fence() & matching_park(head.addr) = park_count
+    & hit_entry(head.addr) = entry_count & free_entry(set_of(head.addr)) = entry_count
+    & marked_lines(set_of(head.addr)) <= pending_parks(set_of(head.addr))
+    & victim_entry(set_of(head.addr)) != entry_count & free_park() != park_count;
