@@ -2,7 +2,7 @@
 Knickpoint-RCU design review
 =============================
 
-The plan of Knickpoint-RCU was reviewed before any design work, from the requirements and the plan alone, by working concrete cases through it step by step. Rows 1 to 11 come from the design review and rows 12 to 16 from a second review of the plan. Rows 17 to 19 are the cases worked through the three changes made for throughput after the first testbench runs. Rows 20 to 25 come from a review of those three changes and of the parked miss, made from the requirements and the changed specification alone. It found no fault in the ingress's choice of entries, the credits or the pacing beyond row 24, and none in the ordering of the park. Rows 26 to 32 come from a review of the late change to FP32 max, made from the requirements and the changed specification alone, and rows 33 and 34 from the Murphi message model of that change. Rows 35 to 37 come from a review of the 900 MHz speed grade, made from the requirements and the grade's plan alone, which recomputed the scaled slacks of about -78, -112 and +3 ps and found the port budgets, the SRAM timing, hold, the SLVT room, the IR-drop share, the probe cycles and the divided clock sound. Rows 38 and 39 come from a review of the plan's section on the spare cells and the metal-only change of release 1.2, and rows 40 to 42 from a review of its section on the spare cells in the bank of release 1.3. Rows 43 to 47 come from a review of the two parks of release 1.4, made from the interface specification, the mechanism and its RTL, with about 2,200 simulations of the reviewer's own beside the project's runs, and from the Murphi models, which pass with the two parks. Every fix is part of the Knickpoint-RCU specification and interface specification. The last column names the test, model or run that covers each fix and its result. Testbench results are those of the whole sign-off runs of both levels on commit ef1a0d2, in which every testbench run passes on the RTL and on the final netlists (run record Whole sign-off after the park), unless another run is named. Results of the late change come from its ECO's sign-off runs (run record Late change: FP32 max ECO).
+The plan of Knickpoint-RCU was reviewed before any design work, from the requirements and the plan alone, by working concrete cases through it step by step. Rows 1 to 11 come from the design review and rows 12 to 16 from a second review of the plan. Rows 17 to 19 are the cases worked through the three changes made for throughput after the first testbench runs. Rows 20 to 25 come from a review of those three changes and of the parked miss, made from the requirements and the changed specification alone. It found no fault in the ingress's choice of entries, the credits or the pacing beyond row 24, and none in the ordering of the park. Rows 26 to 32 come from a review of the late change to FP32 max, made from the requirements and the changed specification alone, and rows 33 and 34 from the Murphi message model of that change. Rows 35 to 37 come from a review of the 900 MHz speed grade, made from the requirements and the grade's plan alone, which recomputed the scaled slacks of about -78, -112 and +3 ps and found the port budgets, the SRAM timing, hold, the SLVT room, the IR-drop share, the probe cycles and the divided clock sound. Rows 38 and 39 come from a review of the plan's section on the spare cells and the metal-only change of release 1.2, and rows 40 to 42 from a review of its section on the spare cells in the bank of release 1.3. Rows 43 to 47 come from a review of the two parks of release 1.4, made from the interface specification, the mechanism and its RTL, with about 2,200 simulations of the reviewer's own beside the project's runs, and from the Murphi models, which pass with the two parks. Rows 48 to 50 are directed cases worked through the two parks after release 1.4, with the workload's age drains at their reset values and at the workload's threshold. Every fix is part of the Knickpoint-RCU specification and interface specification. The last column names the test, model or run that covers each fix and its result. Testbench results are those of the whole sign-off runs of both levels on commit ef1a0d2, in which every testbench run passes on the RTL and on the final netlists (run record Whole sign-off after the park), unless another run is named. Results of the late change come from its ECO's sign-off runs (run record Late change: FP32 max ECO).
 
 .. list-table::
    :header-rows: 1
@@ -248,3 +248,18 @@ The plan of Knickpoint-RCU was reviewed before any design work, from the require
      - low
      - The interface specification's section Acceptance order names the followers.
      - Text only.
+   * - 48
+     - A third full-set miss in a bank waits at the main head while both parks are in use. With three misses in three full sets of each bank in every 64-cycle round and both ports busy, the third miss of banks 2 and 3 waits 10 and 11 cycles for a park, the seven slots fill, and 12,300 of 12,800 west slots are taken.
+     - high
+     - Three parks, each with its follower list (Knickpoint-RCU specification, section Lines, victims and age). The bank with three parks places at 53.670% after synthesis searches for least area, as at the grade.
+     - ``third_miss_rounds`` takes all 12,800 west slots at seeds 5 to 8 and fails on the two parks (run record Three parks and probe followers).
+   * - 49
+     - A probe to a parked line address waits at the main head for the park's whole wait, and the requests behind it, which are to other lines, wait with it. With one new line per bank and round and a probe of it with the miss, 12,300 of 12,800 west slots are taken.
+     - high
+     - The probe follows the park as the last entry of its list. Until it has gone, a request that would create a drain item waits at the main head and no age mark is made, so drain items keep the acceptance order.
+     - ``probe_rounds`` takes all 12,800 west slots at seeds 5 to 8 and fails on the two parks. The Murphi models hold the probe followers (Murphi models of the bank).
+   * - 50
+     - Drain reads take L first, and a bank whose drain-order FIFO holds two or three lines while the other banks hold none is granted them back to back. L then serves no request for 8 to 12 cycles while the bank receives one request every two cycles, and the seven slots, some held by parks, fill. The workload over 20,000 cycles loses 7 to 275 west slots at seeds 1 to 12.
+     - high
+     - None kept. A bank that withheld its drain request for three cycles after each line while requests waited, or while fewer than three slots were free, lost more slots on average, because its parks then waited longer for their victims. A queue slot more needs about 300 flip-flops, which the bank's 54% starting utilization cannot hold.
+     - ``workload`` at seeds 1 to 12 (run record Three parks and probe followers). The miss stays open.

@@ -166,7 +166,7 @@ The top's final GDS holds the bank cell, which the layout flow merged from the b
 Scan
 ====
 
-The unit has nine chains. Chains 0 to 7 run on ``clk`` through the top's flip-flops and then through chain ``k`` of each bank in turn, and chain 8 holds the ``aclk`` flip-flops. Shift runs at 100 MHz with ``scan_en`` high, and ``scan_en`` must be held low in functional operation. The chain lengths are those that the floorplan check traced in the placed 800 MHz levels of release 1.4, and the grade's are the same.
+The unit has nine chains. Chains 0 to 7 run on ``clk`` through the top's flip-flops and then through chain ``k`` of each bank in turn, and chain 8 holds the ``aclk`` flip-flops. Shift runs at 100 MHz with ``scan_en`` high, and ``scan_en`` must be held low in functional operation. The chain lengths are those that the floorplan check traced in the placed 800 MHz levels of release 1.5, and the grade's are the same.
 
 .. list-table::
    :header-rows: 1
@@ -177,11 +177,11 @@ The unit has nine chains. Chains 0 to 7 run on ``clk`` through the top's flip-fl
      - Polarity
    * - 0 to 6, each
      - ``clk``
-     - 4,674 (758 in the top, 979 in each bank)
+     - 4,710 (758 in the top, 988 in each bank)
      - not inverting
    * - 7
      - ``clk``
-     - 4,669 (753 in the top, 979 in each bank)
+     - 4,693 (753 in the top, 985 in each bank)
      - inverting
    * - 8
      - ``aclk``

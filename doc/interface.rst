@@ -184,7 +184,7 @@ A line is 128 bytes of 32 lanes, held as four sectors of eight lanes. Requests n
 Acceptance order
 ================
 
-Every accepted request and probe has a place in the acceptance order. Transfers are ordered by cycle, and within one cycle ``req0`` comes before ``req1`` and ``req1`` before ``probe``. Every bank processes its own requests and probes in this order, with one exception that no port can observe: an update that finds its set full, and the later updates of its line address, which follow it in order, may be applied after later requests to other line addresses, while every other later request to its line address waits for them. Between banks no order is kept.
+Every accepted request and probe has a place in the acceptance order. Transfers are ordered by cycle, and within one cycle ``req0`` comes before ``req1`` and ``req1`` before ``probe``. Every bank processes its own requests and probes in this order, with one exception that no port can observe: an update that finds its set full, and the later updates and a later probe of its line address, which follow it in order, may be applied after later requests to other line addresses, while every other later request to its line address waits for them. No drain item is created out of acceptance order by this, because a request that would create one waits while a probe follows. Between banks no order is kept.
 
 An update is a request with opcode 0. After the late change a request with opcode 1 is an update as well (section FP32 max (late change)). The updates of one line address, of either opcode, numbered in acceptance order from 0, are the basis of every drain rule below.
 

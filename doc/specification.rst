@@ -147,9 +147,9 @@ Each request port carries one 32-byte sector per cycle, so the unit takes 2 x 32
 
 The east port carries one beat per cycle and a line is four beats, so the unit drains at most one line every four cycles. Sustained intake of two sectors per cycle therefore requires traffic whose line reuse fits the east port, with an average of at least 2 x 4 = 8 updates per drained line. With less reuse the east port sets the rate whatever the banks do.
 
-A miss that finds its set full needs its victim's entry. For a lone bank the entry is free seven cycles after the mark (section Probe latency gives the timeline). Grants are four cycles apart, so when all four banks mark a victim in the same cycle just after another item has been granted, the last bank's entry is free 22 cycles after its mark, and with older items in a bank's drain-order FIFO or a full staging FIFO there is no bound. Meanwhile the bank still receives one request every two cycles. The miss therefore waits in a park, and the later updates of its line in the park's follower list, while every other request goes on through L (section Lines, victims and age). A bank holds two parks, so a second full-set miss, or an update to a line that waits for its age drain, also waits aside.
+A miss that finds its set full needs its victim's entry. For a lone bank the entry is free seven cycles after the mark (section Probe latency gives the timeline). Grants are four cycles apart, so when all four banks mark a victim in the same cycle just after another item has been granted, the last bank's entry is free 22 cycles after its mark, and with older items in a bank's drain-order FIFO or a full staging FIFO there is no bound. Meanwhile the bank still receives one request every two cycles. The miss therefore waits in a park, and the later updates and a probe of its line in the park's follower list, while every other request goes on through L (section Lines, victims and age). A bank holds three parks, so two more full-set misses, or updates to lines that wait for their age drains, also wait aside.
 
-The remaining waits at the main head are a third full-set miss while both parks are in use, a probe or an update of the other opcode to a parked line address, which waits up to the park's whole wait, a fifth follower of one park, and a miss that must mark a victim while the drain-order FIFO is full. Every victim also takes four L slots for its drain reads, which the bank's second sector per cycle absorbs.
+The remaining waits at the main head are a fourth full-set miss while three parks are in use, an update of the other opcode to a parked line address, a fifth follower of one park, a request to a line whose list a probe has closed, and a miss that must mark a victim while the drain-order FIFO is full. While a probe waits in a follower list, a request that would create a drain item also waits at the main head. Every line drain also takes four L slots for its drain reads, and the seven queue slots, of which pending parks and their followers hold up to seven, must cover the L slots that drain reads take in a row. With the workload's age threshold of 16 ticks, lines drain often, and a bank whose L serves two or three drains in a row while both ports send to it can still run out of slots (run record Three parks and probe followers).
 
 Probe latency
 -------------
@@ -339,11 +339,13 @@ Lines, victims and age
 
 A line is marked for drain only by an operation in L, which is one of a miss that finds its set full, a probe that hits, or an age mark, and after the late change also an update that hits a line of the other opcode. A marked line takes no further updates and is invisible to the hit check, so a later update to the same address allocates a new way.
 
-A miss takes the lowest-numbered free way of its set. A miss that finds every way valid leaves the main list for one of the bank's two parks and waits there until a way of its set is free. Each pending park of a set counts on one marked line of that set, so the miss first marks the oldest unmarked line of its set as its victim, unless the set already holds more marked lines than pending parks. It waits at the main head instead while both parks are in use, or while it must mark and the drain-order FIFO is full. A park holds the address, opcode and slot number of its miss in the tag unit. The age of a line within its set is its exact allocation order, held as a 2-bit rank per way, so the victim never ties.
+A miss takes the lowest-numbered free way of its set. A miss that finds every way valid leaves the main list for one of the bank's three parks and waits there until a way of its set is free. Each pending park of a set counts on one marked line of that set, so the miss first marks the oldest unmarked line of its set as its victim, unless the set already holds more marked lines than pending parks. It waits at the main head instead while all three parks are in use, or while it must mark and the drain-order FIFO is full. A park holds the address, opcode and slot number of its miss in the tag unit. The age of a line within its set is its exact allocation order, held as a 2-bit rank per way, so the victim never ties.
 
-A later update to the line address of a park, with the park's opcode, follows the park. It leaves the main list for the park's follower list, which holds four slot numbers. A probe or an update of the other opcode to that address, or a fifth follower, waits at the main head, while a discard, which changes no line, passes. A park stays in use until its miss has taken a way and its followers have left. Every other request goes on, so each line still takes its updates in acceptance order, and every victim and probe reply is still created in L in acceptance order. No drain can tell the difference.
+A later update to the line address of a park, with the park's opcode, follows the park. It leaves the main list for the park's follower list, which holds four slot numbers. A probe to that address follows the park as well and closes its list, unless another probe already waits in a follower list of the bank. An update of the other opcode to that address, a fifth follower, a request to a closed list and a probe while another probe waits stay at the main head, while a discard, which changes no line, passes. A park stays in use until its miss has taken a way and its followers have left. Every other request goes on, so each line still takes its updates in acceptance order.
 
-A pending park is looked up in place of the main head once a drain has ended in its set, or the other park has taken a way of its set, since its last lookup, and of two ready parks the older goes first, so the lines of a set open in acceptance order. Once a park has taken its way, its followers are looked up in the next free slots, ahead of the main head. Each hits the new line, or waits a cycle for a hazard. No age mark is made while such followers wait, so the new line stays open for them.
+A probe in a follower list creates its drain item only when its turn in L comes, so while it waits no other drain item is created. A probe, a full-set miss that must mark a victim and an update that would mark a line of the other opcode wait at the main head, and no age mark is made. Updates that hit or allocate a line, discards and parked misses that need no victim go on. Every victim and probe reply is therefore still created in L in acceptance order, and no drain can tell the difference.
+
+A pending park is looked up in place of the main head once a drain has ended in its set, or another park has taken a way of its set, since its last lookup, and of several ready parks the oldest goes first, so the lines of a set open in acceptance order. Once a park has taken its way, its followers are looked up in the next free slots, ahead of the main head, the lists of parks 0, 1 and 2 in that order. Each update hits the new line, or waits a cycle for a hazard, and a probe hits it and marks it as a probe at the main head does, or waits while the drain-order FIFO is full. No age mark is made while such followers wait, so the new line stays open for them.
 
 A tick counter of 4 bits, whose phase is fixed by reset, makes a tick every 16 cycles. Each valid line has an 8-bit age count, cleared at allocation, incremented on each tick and saturating at 255. When ``cfg_age_enable`` is 1, the tag unit registers in every cycle, as age candidates, the valid lines whose count is at least ``cfg_age_threshold``. It offers an age mark for one of them only while the drain-order FIFO has room. The mark takes an L slot like a probe, and in L it checks again that its line is valid and unmarked. A line that a probe or a full-set miss has marked in the meantime is therefore not marked twice, and a mark never reaches a line allocated after its candidate was registered, because a freed entry stays invalid for at least one cycle. The check answers counterexamples 1 and 2 of the Murphi models of the bank. A threshold of 0 makes every line a candidate from its allocation on, and the pacing below decides when it is marked.
 
