@@ -2,7 +2,7 @@
 Knickpoint-RCU releases
 =======================
 
-Knickpoint-RCU is the FP32 reduction coalescing unit of a GPU L2 slice, built in ASAP7 as a top level ``rcu`` with four hardened ``rcu_bank`` partitions and 20 SRAMs. Release 1.0 is the design at 800 MHz. After its first full sign-off, opcode 1 became FP32 max in the banks, as an ECO on the signed-off bank. A faster grade of the same unit, with FP32 max in its RTL, closes at 900 MHz in the same outlines as release 1.1. Release 1.2 lays out the grade's top again with 30 groups of spare gates and makes one change of the register port on it in metal only. Release 1.3 lays out the grade's bank again with 16 groups of spare gates, and the top and its metal-only change again on that bank. Each release is built by one commit and one make target, and the two targets can still rebuild release 1.0 and the newest grade release from the same checkout.
+Knickpoint-RCU is the FP32 reduction coalescing unit of a GPU L2 slice, built in ASAP7 as a top level ``rcu`` with four hardened ``rcu_bank`` partitions and 20 SRAMs. Release 1.0 is the design at 800 MHz. After its first full sign-off, opcode 1 became FP32 max in the banks, as an ECO on the signed-off bank. A faster grade of the same unit, with FP32 max in its RTL, closes at 900 MHz in the same outlines as release 1.1. Release 1.2 lays out the grade's top again with 30 groups of spare gates and makes one change of the register port on it in metal only. Release 1.3 lays out the grade's bank again with 16 groups of spare gates, and the top and its metal-only change again on that bank. Release 1.4 lays out every level again from one RTL with two parks for misses in full sets in each bank, and release 1.5 with three parks and probes that follow a park. Each release is built by one commit and one make target, and the two targets can still rebuild release 1.0 and the newest grade release from the same checkout.
 
 .. list-table::
    :header-rows: 1
@@ -42,7 +42,13 @@ Knickpoint-RCU is the FP32 reduction coalescing unit of a GPU L2 slice, built in
      - ``rcu_bank``, ``rcu``, ``rcu_bank_900``, ``rcu_900`` and ``rcu_900-metal``
      - Every level laid out again from one RTL with FP32 max and two parks in each bank, the bank flow's output budget of 850 ps, ``scan_en`` timed in the ``shift`` mode
      - commit e4c0c15, ``make signoff`` and ``make signoff-900``
-     - none yet, runs stopped short of their end; the workload misses its throughput goal
+     - none, runs stopped short of their end and the release replaced by release 1.5
+   * - 1.5
+     - both clocks of release 1.0 and of the grade
+     - ``rcu_bank``, ``rcu``, ``rcu_bank_900``, ``rcu_900`` and ``rcu_900-metal``
+     - Every level laid out again with three parks in each bank and probes that follow a park, and the 800 MHz bank synthesized for least area
+     - commit 11772f5, ``make signoff`` and ``make signoff-900``
+     - **SIGNOFF PASS** at both banks (``rcu_bank`` also with ``--release``), **SIGNOFF OPEN** at the three tops on the workload's throughput goal alone; flat timing of the grade fails one output budget
 
 Only a **SIGNOFF PASS** verdict of the sign-off command is signed off. Commits between 8aa242f and the next release changed only run records and documents, apart from the open item of the global route in ``signoff/pending`` and the renewed runs/signoff.csv, and so do the commits after 22d87eb.
 
@@ -310,6 +316,67 @@ Open items of release 1.4
 - ``rcu:goals``, ``rcu_900:goals`` and ``rcu_900-metal:goals``. The workload's throughput over 20,000 cycles, first attempt made.
 - Whole sign-off runs of every level, one or two at a time, then flat timing, the own simulations, the metal-only change's sign-off and the hand-off views.
 - ``bank-grt:overflow``, ``top-grt:overflow``, ``bank-900-grt:overflow`` and ``top-900-grt:overflow``.
+
+Release 1.5
+===========
+
+Release 1.5 is every level laid out again from the RTL of commit 11772f5. Each bank holds three parks, and a probe of a parked line follows its park as the last entry of the park's follower list. While such a probe waits, no other drain item is created, so the items keep the acceptance order (Knickpoint-RCU specification, section Lines, victims and age). The bank with three parks placed 5.1 um² over its starting utilization, so the 800 MHz bank is now synthesized with the longest search for area, as the grade's bank is, and starts at 53.670%. The Murphi models hold the three parks and the probe followers.
+
+The testbench gains ``third_miss_rounds`` and ``probe_rounds``, joined to run 5. On release 1.4 each took 12,300 of 12,800 west slots, and on release 1.5 each takes all of them. The workload still misses two sectors per cycle on every one of twelve seeds, 50.848 to 51.191 GB/s (mean 51.072), because a bank granted two or three line drains in a row spends 8 to 12 cycles of L on drain reads while both ports may send to it. Two forms of drain pacing lost more slots and were not kept, and a further queue slot does not fit the bank, so the miss is final for this outline (run record Three parks and probe followers).
+
+Every level was signed off on its new layout, with flat timing, the own simulations and checks, and the hand-off views. Flat timing of the grade fails one output budget, and the tops miss their throughput goal. Figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - 800 MHz
+     - Grade
+   * - Core clock, setup with 5% OCV at SS
+     - 1.25 ns; 1.111 ns for the grade
+     - bank +70.2 ps, top +119.2 ps, flat +69.8 ps
+     - bank +40.2 ps, top +56.6 ps, changed top +56.6 ps, flat +51.2 ps
+   * - Hold at SS and FF
+     - 0 ps
+     - bank +9.0 ps, top +4.9 ps, flat +19.7 ps slow, +4.9 ps fast
+     - bank +9.0 ps, top +8.6 ps, changed top +8.6 ps, flat +27.6 ps slow, +8.6 ps fast
+   * - Partition port budgets in flat timing
+     - 0 ps margin or more
+     - in +44.9 ps, out +20.6 ps
+     - in +139.5 ps, out -27.3 ps at ``u_bank3/scan_out[3]`` against its 790 ps (open), every other output +44.3 ps or more
+   * - ``shift`` setup at 10 ns, ``scan_en`` included
+     - 0 ps margin or more
+     - bank +2.665 ns, top +3.189 ns
+     - bank +2.215 ns, top +2.690 ns, changed top +2.690 ns, flat +2.710 ns
+   * - Throughput, workload seed 1
+     - 51.2 GB/s; 57.605 GB/s for the grade
+     - 51.0925 GB/s (open)
+     - 57.4848 GB/s at both tops (open)
+   * - ``victim_rounds``, ``third_miss_rounds``, ``probe_rounds``
+     - every one of 12,800 west slots
+     - 12,800 each
+     - 12,800 each
+   * - Starting utilization of the bank
+     - 54%
+     - 53.670%
+     - 53.759%, 16 spare groups included
+   * - SLVT share
+     - 35% or less
+     - bank 3.1%, top 1.5%
+     - bank 4.3%, top 1.8%, changed top 1.8%
+   * - Power, workload at typical (estimate, SRAMs typical only)
+     - none
+     - bank 36.3 mW, unit 181.8 mW
+     - bank 40.0 mW, unit 200.7 mW, changed top 200.7 mW
+
+Open items of release 1.5
+-------------------------
+
+- ``rcu:goals``, ``rcu_900:goals`` and ``rcu_900-metal:goals``. The workload's throughput over 20,000 cycles, final after three attempts.
+- ``bank-grt:overflow``, ``top-grt:overflow``, ``bank-900-grt:overflow`` and ``top-900-grt:overflow``.
+- ``rcu-eco:frozen``, tried again on a fresh build of commit 77d09c8 with the same refusal.
+- ``top-900-flat:budget``. Flat timing of the grade fails the budget of ``u_bank3/scan_out[3]`` by 27.3 ps at the slow corner.
 
 Rebuilds
 ========

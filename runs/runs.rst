@@ -2,7 +2,7 @@
 Runs
 ====
 
-Each row is one run of the layout flow. Setup WNS is at the slow corner and hold WNS at the fast one. Runs g1 of the bank and the top are the 900 MHz grade at 1.111 ns, whose slack counts against that period, and runs s1 to s4 of the top and m1 and m2 of the changed top are release 1.2's layouts at the same period; s1 to s3 ran on scripts that changed before their commit, which holds the change that each run led to, and m1 is the first ECO run, whose spare gate kept one input on its tie. Runs p1 are release 1.4's layouts of every level from one RTL, with slack from their sign-off runs, which were stopped before their end. Runs c1 and c2 of the bank, t1 of the top and n1 and n2 of the changed top are release 1.3's, at the same period; c2 ran from a floorplan hook outside the repository and was not kept, and n1 is the metal stage's first try, which the stage made again with another spare gate. Bank r8 and top r6 are the layouts of the RTL changed for throughput, with the bank widened to 3,400 sites; their figures are the flow's own on extracted wires until the sign-off runs give theirs. Placement figures use ideal clocks; later stages use the propagated tree, estimated wires up to global routing and extracted wires after detailed routing. Overflow counts global-routing tracks over the capacity left after the 0.25 layer adjustment. DRC is the detailed router's count. Area is standard-cell area without fill and taps. Commit is the first commit that holds the run's scripts; runs r1 to r6 of the bank and r1 to r4 of the top were made on scripts committed with the run that followed them. A record of each run that decided something is listed below the table.
+Each row is one run of the layout flow. Setup WNS is at the slow corner and hold WNS at the fast one. Runs g1 of the bank and the top are the 900 MHz grade at 1.111 ns, whose slack counts against that period, and runs s1 to s4 of the top and m1 and m2 of the changed top are release 1.2's layouts at the same period; s1 to s3 ran on scripts that changed before their commit, which holds the change that each run led to, and m1 is the first ECO run, whose spare gate kept one input on its tie. Runs p1 are release 1.4's layouts of every level from one RTL, with slack from their sign-off runs, which were stopped before their end. Runs q1 are release 1.5's layouts of every level, with three parks in each bank, and their slack comes from their whole sign-off runs. Runs c1 and c2 of the bank, t1 of the top and n1 and n2 of the changed top are release 1.3's, at the same period; c2 ran from a floorplan hook outside the repository and was not kept, and n1 is the metal stage's first try, which the stage made again with another spare gate. Bank r8 and top r6 are the layouts of the RTL changed for throughput, with the bank widened to 3,400 sites; their figures are the flow's own on extracted wires until the sign-off runs give theirs. Placement figures use ideal clocks; later stages use the propagated tree, estimated wires up to global routing and extracted wires after detailed routing. Overflow counts global-routing tracks over the capacity left after the 0.25 layer adjustment. DRC is the detailed router's count. Area is standard-cell area without fill and taps. Commit is the first commit that holds the run's scripts; runs r1 to r6 of the bank and r1 to r4 of the top were made on scripts committed with the run that followed them. A record of each run that decided something is listed below the table.
 
 .. list-table::
    :header-rows: 1
@@ -481,6 +481,50 @@ Each row is one run of the layout flow. Setup WNS is at the slow corner and hold
      - n/a
      - n/a
      - n/a
+   * - bank q1
+     - ``rcu_bank``
+     - 11772f5
+     - final
+     - +70.2 (sign-off)
+     - 0
+     - +9.0 (sign-off)
+     - 2 on 2
+     - 0
+     - 5,753.8 (sign-off)
+     - 26,522 (synthesis)
+   * - top q1
+     - ``rcu``
+     - 11772f5
+     - final
+     - +119.2 (sign-off)
+     - 0
+     - +4.9 (sign-off)
+     - 27 on 27
+     - 0
+     - 5,375.7 (sign-off)
+     - 17,883 (synthesis)
+   * - bank q1 at 1.111 ns
+     - ``rcu_bank_900``
+     - 11772f5
+     - final
+     - +40.2 (sign-off)
+     - 0
+     - +9.0 (sign-off)
+     - 5 on 5
+     - 0
+     - 5,812.5 (sign-off)
+     - 26,687 (synthesis)
+   * - top q1 at 1.111 ns
+     - ``rcu_900``
+     - 11772f5
+     - final
+     - +56.6 (sign-off)
+     - 0
+     - +8.6 (sign-off)
+     - 44 on 42
+     - 0
+     - 5,506.5 (sign-off)
+     - 17,857 (synthesis)
 
 Records
 =======
@@ -503,3 +547,4 @@ Records
 - Spare cells and the metal-only change
 - Spare cells in the bank
 - Two parks for throughput
+- Three parks and probe followers
