@@ -73,17 +73,3 @@ set_output_delay {*}$register_port -min 0 [get_ports {scan_out[8]}]
 # 10 ns shift period, where the shift mode of sign-off times it. Its setup at the functional period
 # is therefore false, and only its hold paths are repaired here.
 set_false_path -setup -from [get_ports scan_en]
-
-# The chain ends of u_bank3 reach the die ports scan_out[0] to scan_out[7] through the top alone.
-# The bank leaves 850 ps outside itself for them, counted from the mean clock of its registers,
-# and the die ports take 600 ps of that from the top's reference register. The top's wires and
-# buffers thus have 250 ps, less the clock between the two: the reference register's early arrival
-# under the 5% derate, and what the balance leaves between the banks' registers and the top's mean,
-# for which 40 ps are held. The output delays above count the bank's own clock-to-output, which is
-# shorter than its share of the budget, so they let these nets take more than the budget allows.
-# The top's share alone, from the bank pin to the die port, is held to 210 ps here. This cuts the
-# flow's own timing of the whole path at the bank pin; the bank's sign-off holds the bank's side,
-# and sign-off and flat timing time the whole path with the constraints of the func mode.
-foreach index {0 1 2 3 4 5 6 7} {
-  set_max_delay -ignore_clock_latency -from [get_pins u_bank3/scan_out[$index]] -to [get_ports scan_out[$index]] 810
-}
