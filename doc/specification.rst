@@ -803,7 +803,7 @@ In release 1.0's flat timing the top's side of the bank outputs took at most 839
      - 750 ps
      - 321 ps
 
-The bank's ``func`` constraints and its sign-off configuration state these budgets. Flat timing across both levels at 1.111 ns proves them on the grade's routed levels, with the ``scan_out`` group held to its 790 ps, and measures the top's side of each group at the slow corner as follows (run record 900 MHz grade).
+The bank's ``func`` constraints and its sign-off configuration state these budgets. Flat timing across both levels at 1.111 ns proves them on the grade's routed levels, with the ``scan_out`` group held to its 790 ps, and measures the top's side of each group at the slow corner as follows (run record Chain ends through the top).
 
 .. list-table::
    :header-rows: 1
@@ -813,19 +813,19 @@ The bank's ``func`` constraints and its sign-off configuration state these budge
      - Top's side
      - Margin
    * - ``scan_out``
-     - ``scan_out[7]`` of ``u_bank3``
-     - 765.6 ps
-     - +24.4 ps
+     - ``scan_out[2]`` of ``u_bank3``
+     - 717.3 ps
+     - +72.8 ps
    * - other outputs
      - ``out_valid`` of ``u_bank2``
-     - 783.7 ps
-     - +66.3 ps
+     - 788.9 ps
+     - +61.1 ps
    * - inputs
-     - ``in_mask[4]`` of ``u_bank1``
-     - 664.0 ps
-     - +86.0 ps
+     - ``in_data[39]`` of ``u_bank3``
+     - 668.2 ps
+     - +81.8 ps
 
-The top's side of a chain end runs to the unit's ``scan_out`` port or to the next bank's chain input and takes up to 765.6 ps, so the 790 ps outside serves the top as well as the bank. The ``shift`` mode keeps 5 ns of each input (6.25 ns of ``scan_en`` and ``scan_in``) and 5.5 ns of each output outside the bank. Placing the last flip-flop of each chain beside its ``scan_out`` pin was the alternative, and it was not taken.
+The chain ends of ``u_bank3`` run through the top alone to the die ports ``scan_out[0]`` to ``scan_out[7]``, which lie on the south edge in the channel between ``u_bank2`` and ``u_bank3``, and those of the other banks run to the next bank's chain input. They are the only bank pins that meet a die port with no register between. The top's side of such a chain end is the die port's 600 ps, the top's wires and buffers from the bank pin to the die port, and the clock between the bank's registers and the top's reference register, which the port's 600 ps count from. The top's own timing of these paths counts the bank's own clock-to-output, which is shorter than the bank's 281 ps inside, so it leaves them slack that the budget does not give. The grade top's flow therefore holds its wires and buffers from the bank pin to the die port to 150 ps: 790 ps less the port's 600 ps and 40 ps held for the clock, namely the reference register's early arrival under the 5% derate and what the balance leaves between the banks' registers and the top's mean. They take 84 to 103 ps. The 800 MHz top's flow has no such limit: its 850 ps leave the same nets 82.5 ps or more (run record Chain ends through the top). The ``shift`` mode keeps 5 ns of each input (6.25 ns of ``scan_en`` and ``scan_in``) and 5.5 ns of each output outside the bank. Placing the last flip-flop of each chain beside its ``scan_out`` pin was the alternative, and it was not taken.
 
 Area budget of the grade's bank
 -------------------------------
