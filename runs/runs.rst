@@ -2,7 +2,7 @@
 Runs
 ====
 
-Each row is one run of the layout flow. Setup WNS is at the slow corner and hold WNS at the fast one. Runs g1 of the bank and the top are the 900 MHz grade at 1.111 ns, whose slack counts against that period, and runs s1 to s4 of the top and m1 and m2 of the changed top are release 1.2's layouts at the same period; s1 to s3 ran on scripts that changed before their commit, which holds the change that each run led to, and m1 is the first ECO run, whose spare gate kept one input on its tie. Runs p1 are release 1.4's layouts of every level from one RTL, with slack from their sign-off runs, which were stopped before their end. Runs q1 are release 1.5's layouts of every level, with three parks in each bank, and their slack comes from their whole sign-off runs. Runs c1 and c2 of the bank, t1 of the top and n1 and n2 of the changed top are release 1.3's, at the same period; c2 ran from a floorplan hook outside the repository and was not kept, and n1 is the metal stage's first try, which the stage made again with another spare gate. Bank r8 and top r6 are the layouts of the RTL changed for throughput, with the bank widened to 3,400 sites; their figures are the flow's own on extracted wires until the sign-off runs give theirs. Placement figures use ideal clocks; later stages use the propagated tree, estimated wires up to global routing and extracted wires after detailed routing. Overflow counts global-routing tracks over the capacity left after the 0.25 layer adjustment. DRC is the detailed router's count. Area is standard-cell area without fill and taps. Commit is the first commit that holds the run's scripts; runs r1 to r6 of the bank and r1 to r4 of the top were made on scripts committed with the run that followed them. A record of each run that decided something is listed below the table.
+Each row is one run of the layout flow. Setup WNS is at the slow corner and hold WNS at the fast one. Runs g1 of the bank and the top are the 900 MHz grade at 1.111 ns, whose slack counts against that period, and runs s1 to s4 of the top and m1 and m2 of the changed top are release 1.2's layouts at the same period; s1 to s3 ran on scripts that changed before their commit, which holds the change that each run led to, and m1 is the first ECO run, whose spare gate kept one input on its tie. Runs p1 are release 1.4's layouts of every level from one RTL, with slack from their sign-off runs, which were stopped before their end. Runs q1 are release 1.5's layouts of every level, with three parks in each bank, and their slack comes from their whole sign-off runs. Run u1 of the grade's top is release 1.6's layout, whose flow holds the chain ends of ``u_bank3`` to the budget, on release 1.5's grade bank, and run u1 of the 800 MHz top is the same limit tried at 800 MHz on release 1.5's bank, whose sign-off run was stopped after its slack check and whose flat timing failed a budget, so it was not kept. Runs c1 and c2 of the bank, t1 of the top and n1 and n2 of the changed top are release 1.3's, at the same period; c2 ran from a floorplan hook outside the repository and was not kept, and n1 is the metal stage's first try, which the stage made again with another spare gate. Bank r8 and top r6 are the layouts of the RTL changed for throughput, with the bank widened to 3,400 sites; their figures are the flow's own on extracted wires until the sign-off runs give theirs. Placement figures use ideal clocks; later stages use the propagated tree, estimated wires up to global routing and extracted wires after detailed routing. Overflow counts global-routing tracks over the capacity left after the 0.25 layer adjustment. DRC is the detailed router's count. Area is standard-cell area without fill and taps. Commit is the first commit that holds the run's scripts; runs r1 to r6 of the bank and r1 to r4 of the top were made on scripts committed with the run that followed them. A record of each run that decided something is listed below the table.
 
 .. list-table::
    :header-rows: 1
@@ -525,6 +525,28 @@ Each row is one run of the layout flow. Setup WNS is at the slow corner and hold
      - 0
      - 5,506.5 (sign-off)
      - 17,857 (synthesis)
+   * - top u1 at 1.111 ns
+     - ``rcu_900``
+     - 7f170b2
+     - final
+     - +46.1 (sign-off)
+     - 0
+     - +13.7 (sign-off)
+     - 25 on 24
+     - 0
+     - 5,497.8 (sign-off)
+     - 17,857 (synthesis)
+   * - top u1
+     - ``rcu``
+     - 68685d3
+     - final
+     - +80.9 (sign-off, stopped)
+     - 0
+     - +5.2 (sign-off, stopped)
+     - 39 on 39
+     - 0
+     - 5,321 (flow)
+     - 17,883 (synthesis)
 
 Records
 =======
@@ -548,3 +570,4 @@ Records
 - Spare cells in the bank
 - Two parks for throughput
 - Three parks and probe followers
+- Chain ends through the top

@@ -41,18 +41,18 @@ rcu_900,bench_random_throughput_gbps,57.6058
 rcu_900,bench_third_miss_throughput_gbps,57.6058
 rcu_900,bench_throughput_gbps,57.4848
 rcu_900,bench_victim_throughput_gbps,57.6058
-rcu_900,cell_area_um2,5506.46
+rcu_900,cell_area_um2,5497.83
 rcu_900,core_area_um2,18822
 rcu_900,die_area_um2,69150.3
 rcu_900,excepted_endpoints,0
 rcu_900,exceptions,1
-rcu_900,hold_slack_ns,0.0086
+rcu_900,hold_slack_ns,0.013661
 rcu_900,period_ns,1.111
-rcu_900,power_mw,200.742
-rcu_900,setup_slack_ns,0.05656
+rcu_900,power_mw,200.525
+rcu_900,setup_slack_ns,0.046147
 rcu_900,synth_cells,17857
 rcu_900,timed_endpoints,37503
-rcu_900,wire_length_um,531384
+rcu_900,wire_length_um,530639
 rcu_900-metal,bench_cycles,22195
 rcu_900-metal,bench_probe_latency_cycles,11
 rcu_900-metal,bench_probe_rounds_throughput_gbps,57.6058
@@ -60,18 +60,18 @@ rcu_900-metal,bench_random_throughput_gbps,57.6058
 rcu_900-metal,bench_third_miss_throughput_gbps,57.6058
 rcu_900-metal,bench_throughput_gbps,57.4848
 rcu_900-metal,bench_victim_throughput_gbps,57.6058
-rcu_900-metal,cell_area_um2,5506.46
+rcu_900-metal,cell_area_um2,5497.83
 rcu_900-metal,core_area_um2,18822
 rcu_900-metal,die_area_um2,69150.3
 rcu_900-metal,excepted_endpoints,0
 rcu_900-metal,exceptions,1
-rcu_900-metal,hold_slack_ns,0.0086
+rcu_900-metal,hold_slack_ns,0.013661
 rcu_900-metal,period_ns,1.111
-rcu_900-metal,power_mw,200.742
-rcu_900-metal,setup_slack_ns,0.05656
+rcu_900-metal,power_mw,200.525
+rcu_900-metal,setup_slack_ns,0.046147
 rcu_900-metal,synth_cells,17877
 rcu_900-metal,timed_endpoints,37503
-rcu_900-metal,wire_length_um,531423
+rcu_900-metal,wire_length_um,530676
 rcu_bank,bench_cycles,22195
 rcu_bank,bench_probe_latency_cycles,11
 rcu_bank,bench_probe_rounds_throughput_gbps,51.2
