@@ -2,7 +2,7 @@
 Knickpoint-RCU releases
 =======================
 
-Knickpoint-RCU is the FP32 reduction coalescing unit of a GPU L2 slice, built in ASAP7 as a top level ``rcu`` with four hardened ``rcu_bank`` partitions and 20 SRAMs. Release 1.0 is the design at 800 MHz. After its first full sign-off, opcode 1 became FP32 max in the banks, as an ECO on the signed-off bank. A faster grade of the same unit, with FP32 max in its RTL, closes at 900 MHz in the same outlines as release 1.1. Release 1.2 lays out the grade's top again with 30 groups of spare gates and makes one change of the register port on it in metal only. Release 1.3 lays out the grade's bank again with 16 groups of spare gates, and the top and its metal-only change again on that bank. Release 1.4 lays out every level again from one RTL with two parks for misses in full sets in each bank, and release 1.5 with three parks and probes that follow a park. Each release is built by one commit and one make target, and the two targets can still rebuild release 1.0 and the newest grade release from the same checkout.
+Knickpoint-RCU is the FP32 reduction coalescing unit of a GPU L2 slice, built in ASAP7 as a top level ``rcu`` with four hardened ``rcu_bank`` partitions and 20 SRAMs. Release 1.0 is the design at 800 MHz. After its first full sign-off, opcode 1 became FP32 max in the banks, as an ECO on the signed-off bank. A faster grade of the same unit, with FP32 max in its RTL, closes at 900 MHz in the same outlines as release 1.1. Release 1.2 lays out the grade's top again with 30 groups of spare gates and makes one change of the register port on it in metal only. Release 1.3 lays out the grade's bank again with 16 groups of spare gates, and the top and its metal-only change again on that bank. Release 1.4 lays out every level again from one RTL with two parks for misses in full sets in each bank, and release 1.5 with three parks and probes that follow a park. Release 1.6 lays out the grade's top and its metal-only change again, so that the chain ends of ``u_bank3`` hold their partition budget through the top. Each release is built by one commit and one make target, and the two targets can still rebuild release 1.0 and the newest grade release from the same checkout.
 
 .. list-table::
    :header-rows: 1
@@ -49,6 +49,12 @@ Knickpoint-RCU is the FP32 reduction coalescing unit of a GPU L2 slice, built in
      - Every level laid out again with three parks in each bank and probes that follow a park, and the 800 MHz bank synthesized for least area
      - commit 11772f5, ``make signoff`` and ``make signoff-900``
      - **SIGNOFF PASS** at both banks (``rcu_bank`` also with ``--release``), **SIGNOFF OPEN** at the three tops on the workload's throughput goal alone; flat timing of the grade fails one output budget
+   * - 1.6
+     - both clocks of release 1.0 and of the grade
+     - ``rcu_bank``, ``rcu`` and ``rcu_bank_900`` of release 1.5, ``rcu_900`` and ``rcu_900-metal``
+     - The grade's top laid out again with its flow holding the top's share of the chain ends of ``u_bank3`` to 150 ps, and the metal-only change made again on it
+     - commit 9872604, ``make signoff`` and ``make signoff-900``
+     - as release 1.5 at the banks and the 800 MHz top; **SIGNOFF OPEN** at ``rcu_900`` and ``rcu_900-metal`` on the workload's throughput goal alone, and flat timing passes at both clocks
 
 Only a **SIGNOFF PASS** verdict of the sign-off command is signed off. Commits between 8aa242f and the next release changed only run records and documents, apart from the open item of the global route in ``signoff/pending`` and the renewed runs/signoff.csv, and so do the commits after 22d87eb.
 
@@ -376,7 +382,53 @@ Open items of release 1.5
 - ``rcu:goals``, ``rcu_900:goals`` and ``rcu_900-metal:goals``. The workload's throughput over 20,000 cycles, final after three attempts.
 - ``bank-grt:overflow``, ``top-grt:overflow``, ``bank-900-grt:overflow`` and ``top-900-grt:overflow``.
 - ``rcu-eco:frozen``, tried again on a fresh build of commit 77d09c8 with the same refusal.
-- ``top-900-flat:budget``. Flat timing of the grade fails the budget of ``u_bank3/scan_out[3]`` by 27.3 ps at the slow corner.
+- ``top-900-flat:budget``. Flat timing of the grade fails the budget of ``u_bank3/scan_out[3]`` by 27.3 ps at the slow corner; closed in release 1.6.
+
+Release 1.6
+===========
+
+Release 1.6 is release 1.5 with the grade's top ``rcu_900`` laid out again and the metal-only change ``rcu_900-metal`` made again on it, of commit 9872604. The RTL, the banks, the 800 MHz top and every sign-off constraint are those of release 1.5. The eight chain ends of ``u_bank3`` are the only bank pins that meet a die port with no register between, and flat timing of release 1.5's grade found five of them over the 790 ps that the bank leaves outside, ``scan_out[3]`` by 27.3 ps. The top's constraints time those paths with the bank's own clock-to-output, so nothing held the top's share to the budget, and release 1.5's layout took both more clock (its balance kept a pad stage ahead of each bank) and slower buffering. The grade top's flow now holds its wires and buffers from each of those bank pins to its die port to 150 ps (Knickpoint-RCU specification, section Partition port budgets at the grade). The same limit at 800 MHz, where those nets keep 82.5 ps or more, was tried and taken back, because the 800 MHz top laid out again with it broke the budget of ``u_bank2/out_valid`` by 34.3 ps (run record Chain ends through the top).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Grade, release 1.6
+   * - Core clock, setup with 5% OCV at SS
+     - 1.111 ns
+     - top +46.1 ps, changed top +46.1 ps, flat +46.4 ps
+   * - Hold at SS and FF
+     - 0 ps
+     - top +13.7 ps, changed top +13.7 ps, flat +25.3 ps slow, +9.0 ps fast
+   * - Partition port budgets in flat timing
+     - 0 ps margin or more
+     - in +81.8 ps, out +61.1 ps (``u_bank2/out_valid``), ``scan_out`` +72.8 ps against its 790 ps, at both tops
+   * - ``shift`` setup at 10 ns, ``scan_en`` included
+     - 0 ps margin or more
+     - top +2.595 ns, changed top +2.595 ns, flat +2.616 ns
+   * - Throughput, workload seed 1
+     - 57.605 GB/s
+     - 57.4848 GB/s at both tops (open)
+   * - SLVT share
+     - 35% or less
+     - top 1.3%, changed top 1.3%
+   * - Static IR drop
+     - 2% at the top
+     - top 1.63%, changed top 1.63%
+   * - Power, workload at typical (estimate, SRAMs typical only)
+     - none
+     - unit 200.5 mW, changed top 200.5 mW
+
+The banks' and the 800 MHz top's figures are those of release 1.5.
+
+Open items of release 1.6
+-------------------------
+
+- ``rcu:goals``, ``rcu_900:goals`` and ``rcu_900-metal:goals``, as in release 1.5.
+- ``bank-grt:overflow``, ``top-grt:overflow``, ``bank-900-grt:overflow`` and ``top-900-grt:overflow`` (the grade's top now 25 tracks on 24 edges).
+- ``rcu-eco:frozen``, tried again with the same refusal.
+- The tops' flows hold no other bank pin to its partition budget. Flat timing proves those budgets on each layout, and the 800 MHz trial shows that a layout can move one by more than 50 ps.
 
 Rebuilds
 ========
