@@ -58,7 +58,7 @@ The 800 MHz top's chain ends take 145.0 to 187.2 ps of the top's wires and buffe
 Sign-off runs
 =============
 
-The clone's layouts were signed off with ``make signoff-top-900 RECORD=--record`` and ``make metal-final`` followed by ``make signoff-top-metal RECORD=--record``. The grade bank is release 1.5's build, copied into the clone with its sign-off folder; its layout and its **SIGNOFF PASS** of release 1.5 stand. The first ``rcu_900`` run ended **SIGNOFF FAIL** on ``power`` and ``ir``, because the compiler of their activity simulation was killed for want of memory while three top sign-off runs and a CI run shared the machine; every other check passed. It was run again in full on a quieter machine.
+The clone's layouts were signed off with ``make signoff-top-900 RECORD=--record`` and ``make metal-final`` followed by ``make signoff-top-metal RECORD=--record``. The grade bank is release 1.5's build, copied into the clone with its sign-off folder; its layout and its **SIGNOFF PASS** of release 1.5 stand. The first ``rcu_900`` run ended **SIGNOFF FAIL** on ``power`` and ``ir``, because the compiler of their activity simulation was killed for want of memory while three top sign-off runs and a CI run shared the machine; every other check passed but the throughput goal. It was run again in full on a quieter machine.
 
 .. list-table::
    :header-rows: 1
